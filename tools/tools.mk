@@ -1,0 +1,5 @@
+# Tool names; every other make include refers to these variables
+SYNTH ?= gatesyn
+PNR ?= laypnr
+SIM4 ?= poppy
+EQUIV ?= eqcheck
