@@ -8,6 +8,7 @@
     "rtl/hcd_reset_sync.sv",
     "rtl/hcd_sram.sv",
     "rtl/hcd_hash.sv",
+    "rtl/hcd_lowest_set.sv",
     "rtl/hcd_purity.sv",
     "rtl/hcd_peel_queue.sv",
     "rtl/hcd_bank.sv",
@@ -23,25 +24,60 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_reg", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_reg",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_reg_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_reg_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "cactus_hcd_tb",
-    "files": ["tb/cactus_hcd_tb.sv"],
+    "files": [
+      "tb/cactus_hcd_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/reference.py",
-  "macros": ["fakeram7_256x256"],
+  "macros": [
+    "fakeram7_256x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/cactus_hcd_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/cactus_hcd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,15 @@
+# Sign-off runs, each with its own report folder
+
+SIGNOFF_CONFIG := signoff/cactus_hcd.toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff-function signoff-early signoff-full
+
+signoff-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/function
+
+signoff-early: $(PLACED_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early
+
+signoff-full:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/full

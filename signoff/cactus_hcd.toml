@@ -1,0 +1,79 @@
+include = "signoff/cactus_hcd.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/cactus_hcd.synth.v"
+
+# Seven-layer technology LEF from scripts/make_kit.py, then the stock cells
+[platform]
+lef = [
+  "build/kit/lef/asap7_tech_7m.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+  "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
+]
+
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cactus_hcd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cactus_hcd_shift.sdc"]
+
+# Functional ports keep their functional budgets while the chains shift
+[[timing.port]]
+name = "desc_*"
+modes = ["shift"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = "rpt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.55]
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 4.5]
+output_ns = [0.0, 4.5]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["func"]
+reason = "each reset pin is asynchronous and enters its own domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_reg_n"]
+modes = ["shift"]
+reason = "in shift the synchronizers are scan flops and take their scan input, so the reset pins reach only their first stages"
+
+# Register port handshake between clk_reg and clk_core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_port.req_level*", "u_regfile.ack_level*"]
+reason = "request and acknowledge levels of the four-phase register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.command_write*", "u_reg_port.command_addr*", "u_reg_port.command_wdata*"]
+reason = "the command is held while the request level is high, and the core captures it only once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regfile.read_data*"]
+reason = "the read data is loaded before the acknowledge level rises and held until the request falls, and clk_reg takes it only on the synchronized acknowledge"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted in the layout, and the RTL ties scan_out low"
