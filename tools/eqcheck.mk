@@ -1,0 +1,61 @@
+# Equivalence of the netlists with the RTL, with scan held off (eqcheck)
+#
+# eqcheck refuses paths through the build link and inputs in its own folder,
+# so each job runs in the real folder with its inputs copied one level below.
+# The scan outputs are taken off both sides: the RTL ties them low and the
+# layout stitches the chains to them.
+
+EQ_DIR := $(BUILD)/eq
+EQ_REF := $(EQ_DIR)/ref/cactus_hcd.ref.v
+EQ_PLACED_NETLIST ?= $(BUILD)/pnr/3_place.v
+
+.PHONY: eqcheck eqcheck-synth eqcheck-placed
+eqcheck: eqcheck-synth
+
+# Second expansion, because tools/synth.mk, which sets RTL_FILES and
+# SYN_NETLIST, is read after this file.
+.SECONDEXPANSION:
+
+$(EQ_REF): $$(RTL_FILES) design.json
+	mkdir -p $(dir $@)
+	$(SYNTH) ref --top cactus_hcd $(addprefix --lib ,$(SYN_LIBS)) -G PEEL_DEPTH=$(PEEL_DEPTH) \
+	  --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $@ $(RTL_FILES)
+
+# Job folder, netlist, hint folder (may be empty), cells to drop (may be empty)
+define eq_job
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	cp $(EQ_REF) $(EQ_REF).boxes $(1)/in/
+	sed -e '1,/);/ s/, scan_out);/);/' -e 's/^  output \[8:0\] scan_out;/  wire [8:0] scan_out;/' $(2) > $(1)/in/netlist.v
+	grep -q '^  wire \[8:0\] scan_out;' $(1)/in/netlist.v
+	$(if $(3),cp -r $(3) $(1)/in/hints)
+	{ echo "input_paths:"; \
+	  echo "  - ['in/cactus_hcd.ref.v', 'in/cactus_hcd.ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/cactus_hcd.ref.v.boxes']"; \
+	  echo "verilog_design1_top: cactus_hcd"; \
+	  echo "verilog_design2_top: cactus_hcd"; \
+	  echo "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(SYN_LIBS),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  if grep -q '^\(x\|undriven\|full_case\|parallel_case\) ' $(EQ_DIR)/ref/findings.txt; then \
+	    echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: [clk_core, clk_reg]"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0}"; \
+	  $(if $(3),echo "hints: ['in/hints']";) \
+	  $(if $(4),echo "ignored_cells: [$(subst $(eval) ,$(comma) ,$(foreach cell,$(4),'$(cell)'))]";) \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 3600"; \
+	  echo "report_json: report.json"; } > $(1)/job.yaml
+	cd "$$(realpath $(1))" && { $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
+	  status=$$?; grep "Verdict" eqcheck.log; exit $$status; }
+endef
+
+comma := ,
+
+eqcheck-synth: $(EQ_REF) $$(SYN_NETLIST)
+	$(call eq_job,$(EQ_DIR)/synth,$(SYN_NETLIST),$(SYN_DIR)/stages)
+
+# Taps and fill have no function and no counterpart in the RTL.
+eqcheck-placed: $(EQ_REF) $(EQ_PLACED_NETLIST)
+	$(call eq_job,$(EQ_DIR)/placed,$(EQ_PLACED_NETLIST),$(SYN_DIR)/stages,TAPCELL* FILLER* DECAP*)

@@ -1,0 +1,27 @@
+# Synthesis with gatesyn, and the cell count by unit
+
+# The depth comes from the package, so the netlist matches the RTL as written
+PEEL_DEPTH ?= $(shell sed -n 's/.*PEEL_DEPTH *= *\([0-9][0-9]*\).*/\1/p' rtl/hcd_pkg.sv | head -1)
+SYN_DIR := $(BUILD)/syn
+SYN_NETLIST := $(SYN_DIR)/cactus_hcd.synth.v
+SYN_SDC := constraints/cactus_hcd_func.sdc
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYN_LIBS = $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+           $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+           $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+           $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+           $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+           $(ASAP7_LIB_DIR)/fakeram7_256x256.lib
+
+.PHONY: synth
+synth: $(SYN_NETLIST)
+
+$(SYN_NETLIST): tools/synth.tcl $(SYN_SDC) $(RTL_FILES) design.json $(BUILD)/kit/lef/asap7_tech_7m.lef
+	mkdir -p $(SYN_DIR)
+	$(SYNTH) tools/synth.tcl $(SYN_DIR) $(PEEL_DEPTH) $(SYN_SDC) $(BUILD)/kit $(THREADS) $(RTL_FILES) \
+	  > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
+	grep -h "FLOW-040\|PROOF-001" $(SYN_DIR)/synth.log
+	python3 scripts/cell_counts.py $@ $(addprefix --lib ,$(filter-out %fakeram7_256x256.lib,$(SYN_LIBS))) \
+	  > $(SYN_DIR)/cells_by_unit.txt
