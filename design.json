@@ -50,6 +50,7 @@
   "bench": {
     "top": "cactus_hcd_tb",
     "files": [
+      "tb/hcd_tb_pkg.sv",
       "tb/cactus_hcd_tb.sv"
     ],
     "inc": [],
@@ -57,7 +58,16 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=stalls +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=reg_reset +seed=4",
+      "+test=reset_min +seed=5",
+      "+test=limits +seed=6",
+      "+test=epoch_len +seed=7",
+      "+test=peel_end +seed=8",
+      "+test=alias +seed=9",
+      "+test=budget +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
