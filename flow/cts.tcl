@@ -1,0 +1,121 @@
+# Clock tree, SRAM clock taps, and setup and hold repair at the slow and fast corners
+source flow/settings.tcl
+set results $::env(RESULTS)
+set_thread_count $::env(THREADS)
+
+define_corners SS FF
+foreach lib [corner_libs SS {L SL}] { read_liberty -corner SS $lib }
+foreach lib [corner_libs FF {L SL}] { read_liberty -corner FF $lib }
+read_db $results/3_place.odb
+read_sdc $::env(SDC)
+source $rc_script
+source flow/timing_checks.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $bottom_routing_layer-$top_routing_layer \
+  -clock $clock_bottom_layer-$top_routing_layer
+set dont_use $dont_use_cells
+if {"SL" ni $repair_flavours} { lappend dont_use *_ASAP7_75t_SL }
+set_dont_use $dont_use
+
+# Banks off the tree
+# The tree builder would give the nine bank clock pins a tree of their own, balanced against
+# their model's insertion delay and far from the flops beside them. They are taken off while
+# the register tree is built and hung on it afterwards.
+set block [ord::get_db_block]
+set bank_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $macro_master} { continue }
+  set pin [$inst findITerm clk]
+  lappend bank_clocks [list $inst [$pin getNet]]
+  $pin disconnect
+}
+
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+  -sink_clustering_size $clock_sink_cluster
+
+# Bank clocks one stage ahead
+# Each bank clock pin joins the input net of the nearest leaf buffer of its own clock, so the
+# bank is clocked one buffer delay before the flops that launch its write data. That early edge
+# buys the hold margin on the combinational write-data inputs.
+proc leaf_buffers {net} {
+  set leaves {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+    foreach term [$inst getITerms] {
+      if {[$term isOutputSignal]} { set below [$term getNet] }
+    }
+    set drives_flops 0
+    foreach load [$below getITerms] {
+      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} { set drives_flops 1 }
+    }
+    if {$drives_flops} {
+      lappend leaves [list $inst $net]
+    } else {
+      set leaves [concat $leaves [leaf_buffers $below]]
+    }
+  }
+  return $leaves
+}
+
+foreach entry $bank_clocks {
+  lassign $entry bank root_net
+  set leaves [leaf_buffers $root_net]
+  set pin [[$bank findITerm clk] getBBox]
+  set best ""
+  set best_distance 1e30
+  foreach leaf $leaves {
+    lassign $leaf buffer input_net
+    set box [$buffer getBBox]
+    set distance [expr {abs([$box xMin] - [$pin xMin]) + abs([$box yMin] - [$pin yMin])}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $input_net
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf buffer under [$root_net getName] for [$bank getName]"
+  }
+  [$bank findITerm clk] connect $best
+  puts [format "cts: %s clocked from %s, %.1f um from its leaf buffer" [$bank getName] [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
+}
+
+# Timing with the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+
+# Repair
+# scan_en is left free while repairing, so that hold repair also mends the shift paths from
+# QN to SI. Reports and checks are in the functional mode again.
+unset_case_analysis [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+global_connect
+
+# Reports in the functional mode
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+set report $results/4_cts.rpt
+report_clock_skew > $report
+report_worst_slack -max >> $report
+report_worst_slack -min >> $report
+report_tns >> $report
+report_checks -path_delay max -group_path_count 5 -corner SS >> $report
+report_checks -path_delay min -group_path_count 5 -corner FF >> $report
+report_design_area >> $report
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+check_untimed_ends $results/4_cts.unconstrained $report
+
+write_db $results/4_cts.odb
+write_def $results/4_cts.def
+
+stage_checks {placement clocked}

@@ -1,0 +1,108 @@
+"""Small PNG of a placed or routed layout: banks, and the cells coloured by the unit they belong to."""
+
+import argparse
+import os
+import re
+import sys
+
+import klayout.db as db
+import klayout.lay as lay
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+CELL_LEFS = ["asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram7_256x256.lef"]
+
+# Units by instance name, first match wins, with their colours
+UNITS = [
+    ("banks", r"u_ram$", 0xc8c8c8),
+    ("row 0", r"^u_sketch\.u_row0\.", 0xe05050),
+    ("row 1", r"^u_sketch\.u_row1\.", 0x50c050),
+    ("row 2", r"^u_sketch\.u_row2\.", 0x5080ff),
+    ("commit", r"^u_sketch\.", 0xf0d040),
+    ("reports", r"^u_reports\.", 0xe060e0),
+    ("registers", r"^u_reg", 0x40e0e0),
+    ("stages", r"^u_stage", 0xffffff),
+    ("epoch", r"^u_epoch\.", 0xff9020),
+    ("other", r"", 0x606060),
+]
+SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+
+
+def cell_sizes(paths):
+    sizes = {}
+    name = None
+    for path in paths:
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    name = words[1]
+                elif name and words[:1] == ["SIZE"]:
+                    sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("png")
+    parser.add_argument("--width", type=int, default=900)
+    args = parser.parse_args()
+
+    lefs = [os.path.join(PLATFORM, "lef", name) for name in CELL_LEFS]
+    for path in lefs + [args.def_file]:
+        if not os.path.isfile(path):
+            sys.exit(f"layout_picture: missing {path}")
+    sizes = cell_sizes(lefs)
+    with open(args.def_file) as handle:
+        text = handle.read()
+    scale = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
+
+    layout = db.Layout()
+    layout.dbu = 1.0 / scale
+    top = layout.create_cell("layout")
+    layers = {unit: layout.layer(index, 0) for index, (unit, pattern, colour) in enumerate(UNITS)}
+    outline = layout.layer(100, 0)
+    top.shapes(outline).insert(db.Box(*die))
+    placed = 0
+    for name, master, x, y, orient in re.findall(
+            r"^\s*- (\S+) (\S+)[^;]*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", components, re.M):
+        if SKIPPED.match(master) or master not in sizes:
+            continue
+        width, height = (round(size * scale) for size in sizes[master])
+        if orient in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        unit = next(unit for unit, pattern, colour in UNITS if re.search(pattern, name.replace("\\", "")))
+        top.shapes(layers[unit]).insert(db.Box(int(x), int(y), int(x) + width, int(y) + height))
+        placed += 1
+    if placed == 0:
+        sys.exit(f"layout_picture: no placed cells in {args.def_file}")
+
+    view = lay.LayoutView()
+    view.set_config("background-color", "#101010")
+    view.set_config("grid-visible", "false")
+    index = view.show_layout(layout, False)
+    props = lay.LayerPropertiesNode()
+    props.source = f"100/0@{index + 1}"
+    props.frame_color = 0xa0a0a0
+    props.fill_color = 0x101010
+    props.dither_pattern = 0
+    view.insert_layer(view.end_layers(), props)
+    for unit, pattern, colour in reversed(UNITS):
+        props = lay.LayerPropertiesNode()
+        props.source = f"{UNITS.index((unit, pattern, colour))}/0@{index + 1}"
+        props.fill_color = colour
+        props.frame_color = colour
+        props.dither_pattern = 0
+        props.width = 0
+        view.insert_layer(view.end_layers(), props)
+    view.max_hier()
+    view.zoom_box(db.DBox(die[0] / scale, die[1] / scale, die[2] / scale, die[3] / scale))
+    height = int(args.width * (die[3] - die[1]) / (die[2] - die[0]))
+    view.save_image(args.png, args.width, height)
+    print(f"layout_picture: wrote {args.png} ({args.width} x {height}, {placed} cells)")
+
+
+if __name__ == "__main__":
+    main()
