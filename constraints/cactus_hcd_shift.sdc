@@ -68,6 +68,9 @@ set_output_delay {*}$reg_outside -min 0 $register_out
 # Both reset pins are asynchronous and enter two-flop synchronizers, so only
 # their delay to the first stage is bounded (1 ns) and their hold is not checked.
 set reset_pins [get_ports {rst_core_n rst_reg_n}]
+# A zero input delay on each reset's own clock lets the timer start the bounded path at the pin
+set_input_delay -clock clk_core 0 [get_ports rst_core_n]
+set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins
 set_false_path -hold -from $reset_pins
 

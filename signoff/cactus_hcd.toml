@@ -3,6 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/syn/cactus_hcd.synth.v"
+def = "build/pnr/6_final.def"
+gds = "build/pnr/6_final.gds"
 
 # Seven-layer technology LEF from scripts/make_kit.py, then the stock cells
 [platform]
@@ -23,6 +25,13 @@ sdc = ["constraints/cactus_hcd_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cactus_hcd_shift.sdc"]
+
+# Scan ends idle in func mode; they keep the descriptors' budget on their chain's clock
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.4]
+output_ns = [0.0, 0.4]
 
 # Functional ports keep their functional budgets while the chains shift
 [[timing.port]]
@@ -77,3 +86,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted in the layout, and the RTL ties scan_out low"
+
+# Feed points of the chip redistribution on M7, 40 um lattice with the block's fixed phase
+# (written by flow/pdn.tcl into build/pnr/power_sources.toml)
+[power]
+sources.VDD = [["M7", 18.000, 20.000], ["M7", 18.000, 60.000], ["M7", 18.000, 100.000], ["M7", 18.000, 140.000], ["M7", 18.000, 180.000], ["M7", 58.000, 20.000], ["M7", 58.000, 60.000], ["M7", 58.000, 100.000], ["M7", 58.000, 140.000], ["M7", 58.000, 180.000], ["M7", 98.000, 20.000], ["M7", 98.000, 60.000], ["M7", 98.000, 100.000], ["M7", 98.000, 140.000], ["M7", 98.000, 180.000], ["M7", 138.000, 20.000], ["M7", 138.000, 60.000], ["M7", 138.000, 100.000], ["M7", 138.000, 140.000], ["M7", 138.000, 180.000], ["M7", 178.000, 20.000], ["M7", 178.000, 60.000], ["M7", 178.000, 100.000], ["M7", 178.000, 140.000], ["M7", 178.000, 180.000], ["M7", 218.000, 20.000], ["M7", 218.000, 60.000], ["M7", 218.000, 100.000], ["M7", 218.000, 140.000], ["M7", 218.000, 180.000], ["M7", 258.000, 20.000], ["M7", 258.000, 60.000], ["M7", 258.000, 100.000], ["M7", 258.000, 140.000], ["M7", 258.000, 180.000]]
+sources.VSS = [["M7", 14.000, 35.000], ["M7", 14.000, 75.000], ["M7", 14.000, 115.000], ["M7", 14.000, 155.000], ["M7", 14.000, 195.000], ["M7", 54.000, 35.000], ["M7", 54.000, 75.000], ["M7", 54.000, 115.000], ["M7", 54.000, 155.000], ["M7", 54.000, 195.000], ["M7", 94.000, 35.000], ["M7", 94.000, 75.000], ["M7", 94.000, 115.000], ["M7", 94.000, 155.000], ["M7", 94.000, 195.000], ["M7", 134.000, 35.000], ["M7", 134.000, 75.000], ["M7", 134.000, 115.000], ["M7", 134.000, 155.000], ["M7", 134.000, 195.000], ["M7", 174.000, 35.000], ["M7", 174.000, 75.000], ["M7", 174.000, 115.000], ["M7", 174.000, 155.000], ["M7", 174.000, 195.000], ["M7", 214.000, 35.000], ["M7", 214.000, 75.000], ["M7", 214.000, 115.000], ["M7", 214.000, 155.000], ["M7", 214.000, 195.000], ["M7", 254.000, 35.000], ["M7", 254.000, 75.000], ["M7", 254.000, 115.000], ["M7", 254.000, 155.000], ["M7", 254.000, 195.000], ["M7", 294.000, 35.000], ["M7", 294.000, 75.000], ["M7", 294.000, 115.000], ["M7", 294.000, 155.000], ["M7", 294.000, 195.000]]
