@@ -26,8 +26,7 @@ define eq_job
 	rm -rf $(1)
 	mkdir -p $(1)/in
 	cp $(EQ_REF) $(EQ_REF).boxes $(1)/in/
-	sed -e '1,/);/ s/, scan_out);/);/' -e 's/^  output \[8:0\] scan_out;/  wire [8:0] scan_out;/' $(2) > $(1)/in/netlist.v
-	grep -q '^  wire \[8:0\] scan_out;' $(1)/in/netlist.v
+	python3 scripts/drop_output_port.py $(2) scan_out -o $(1)/in/netlist.v
 	$(if $(3),cp -r $(3) $(1)/in/hints)
 	{ echo "input_paths:"; \
 	  echo "  - ['in/cactus_hcd.ref.v', 'in/cactus_hcd.ref.v.boxes']"; \
