@@ -67,7 +67,9 @@
       "+test=epoch_len +seed=7",
       "+test=peel_end +seed=8",
       "+test=alias +seed=9",
-      "+test=budget +seed=10"
+      "+test=budget +seed=10",
+      "+test=saturate +seed=11",
+      "+test=hazard +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
