@@ -4,7 +4,7 @@ BENCH_TOP := cactus_hcd_tb
 BENCH_DIR := $(BUILD)/tb
 # Each run is TEST:SEED, as in the plusargs of design.json
 BENCH_RUNS ?= workload:1 stalls:2 core_reset:3 reg_reset:4 reset_min:5 limits:6 epoch_len:7 \
-  peel_end:8 alias:9 budget:10 saturate:11
+  peel_end:8 alias:9 budget:10 saturate:11 hazard:12
 BENCH_SEED ?= 1
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_MODELS := tb/models/fakeram7_256x256.sv tb/models/ICGx1_ASAP7_75t_L.sv
