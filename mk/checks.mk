@@ -1,0 +1,67 @@
+# Checks of the targets that sign-off does not measure
+
+CHECKS_DIR := $(BUILD)/checks
+PNR_DIR ?= $(BUILD)/pnr
+PYTHON ?= python3
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+
+# Cell functions for the scan shift come from the typical Liberty of both flavours
+CHECK_LIBERTY := $(foreach flavour,LVT SLVT,\
+  $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(flavour)_TT_nldm_2*.lib.gz)) \
+  $(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(flavour)_TT_nldm_2*.lib))
+CHECK_LEF := $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(ASAP7_DIR)/lef/fakeram7_256x256.lef
+
+.PHONY: scan-shift reset-x slvt-share utilization own-checks
+
+SCAN_NETLIST ?= $(PNR_DIR)/6_final.v
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(PYTHON) scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  $(addprefix --liberty ,$(CHECK_LIBERTY)) --sram-model tb/models/fakeram7_256x256.sv \
+	  --harness tb/scan_shift_tb.sv --work $(CHECKS_DIR)/scan_shift --simulator '$(SCAN_SHIFT_SIM)'
+
+# RESET_X_FLAGS can put a changed file in place of a design file (--replace FILE=OTHER)
+RESET_X_FLAGS ?=
+
+reset-x:
+	$(PYTHON) scripts/reset_x_check.py --design design.json \
+	  --model tb/models/fakeram7_256x256.sv --model tb/models/ICGx1_ASAP7_75t_L.sv \
+	  --harness tb/reset_x_tb.sv --work $(CHECKS_DIR)/reset_x --simulator '$(RESET_X_SIM)' $(RESET_X_FLAGS)
+
+SLVT_LAYOUT ?= $(PNR_DIR)/6_final.def
+
+slvt-share: $(SLVT_LAYOUT)
+	$(PYTHON) scripts/slvt_share.py $(SLVT_LAYOUT)
+
+# The floorplan checkpoint has no DEF of its own
+FLOORPLAN_DEF := $(CHECKS_DIR)/1_floorplan.def
+
+$(FLOORPLAN_DEF): $(PNR_DIR)/1_floorplan.odb scripts/write_def.tcl
+	@mkdir -p $(@D)
+	ODB=$< DEF=$@ $(call pnr_stage,scripts/write_def.tcl,$(CHECKS_DIR)/1_floorplan_def.log)
+
+utilization: $(FLOORPLAN_DEF)
+	$(PYTHON) scripts/utilization.py $(FLOORPLAN_DEF) $(addprefix --lef ,$(CHECK_LEF))
+
+# Every check runs, and the target fails when one of them did. The layout files are brought up to
+# date here once, and each check then takes them as they are, so that a file marked old with -o on
+# the command line is not rebuilt by the checks' own make calls.
+OWN_CHECKS := scan-shift reset-x slvt-share utilization strap-share removed-layers
+OWN_CHECK_INPUTS := $(SCAN_NETLIST) $(SCAN_CHAINS) $(SLVT_LAYOUT) $(FLOORPLAN_DEF) \
+  $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
+
+own-checks: $(OWN_CHECK_INPUTS)
+	@mkdir -p $(CHECKS_DIR); failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $(addprefix -o ,$(OWN_CHECK_INPUTS)) $$check > $(CHECKS_DIR)/$$check.log 2>&1; then \
+	    verdict=pass; \
+	  else \
+	    verdict=FAIL; failed=$$((failed + 1)); tail -15 $(CHECKS_DIR)/$$check.log; \
+	  fi; \
+	  echo "own checks: $$check $$verdict ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	echo "own checks: $$failed failed"; \
+	test $$failed -eq 0
