@@ -16,8 +16,12 @@ set dbu [$block getDefUnits]
 set cell_area 0.0
 set macro_area 0.0
 set banks {}
+# Flops are counted at the size of their scan twins, since they are swapped before placement
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive flavour]} {
+    set master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$flavour]
+  }
   set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
   if {[$master getName] eq $macro_master} {
     set macro_area [expr {$macro_area + $area}]

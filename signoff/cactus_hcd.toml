@@ -59,12 +59,6 @@ from = ["rst_core_n", "rst_reg_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and enters its own domain's two-flop synchronizer"
 
-[[crossing]]
-scheme = "reset"
-from = ["rst_core_n", "rst_reg_n"]
-modes = ["shift"]
-reason = "in shift the synchronizers are scan flops and take their scan input, so the reset pins reach only their first stages"
-
 # Register port handshake between clk_reg and clk_core
 [[crossing]]
 scheme = "synchroniser"
@@ -92,3 +86,9 @@ reason = "scan flops and chains are inserted in the layout, and the RTL ties sca
 [power]
 sources.VDD = [["M7", 18.000, 20.000], ["M7", 18.000, 60.000], ["M7", 18.000, 100.000], ["M7", 18.000, 140.000], ["M7", 18.000, 180.000], ["M7", 58.000, 20.000], ["M7", 58.000, 60.000], ["M7", 58.000, 100.000], ["M7", 58.000, 140.000], ["M7", 58.000, 180.000], ["M7", 98.000, 20.000], ["M7", 98.000, 60.000], ["M7", 98.000, 100.000], ["M7", 98.000, 140.000], ["M7", 98.000, 180.000], ["M7", 138.000, 20.000], ["M7", 138.000, 60.000], ["M7", 138.000, 100.000], ["M7", 138.000, 140.000], ["M7", 138.000, 180.000], ["M7", 178.000, 20.000], ["M7", 178.000, 60.000], ["M7", 178.000, 100.000], ["M7", 178.000, 140.000], ["M7", 178.000, 180.000], ["M7", 218.000, 20.000], ["M7", 218.000, 60.000], ["M7", 218.000, 100.000], ["M7", 218.000, 140.000], ["M7", 218.000, 180.000], ["M7", 258.000, 20.000], ["M7", 258.000, 60.000], ["M7", 258.000, 100.000], ["M7", 258.000, 140.000], ["M7", 258.000, 180.000]]
 sources.VSS = [["M7", 14.000, 35.000], ["M7", 14.000, 75.000], ["M7", 14.000, 115.000], ["M7", 14.000, 155.000], ["M7", 14.000, 195.000], ["M7", 54.000, 35.000], ["M7", 54.000, 75.000], ["M7", 54.000, 115.000], ["M7", 54.000, 155.000], ["M7", 54.000, 195.000], ["M7", 94.000, 35.000], ["M7", 94.000, 75.000], ["M7", 94.000, 115.000], ["M7", 94.000, 155.000], ["M7", 94.000, 195.000], ["M7", 134.000, 35.000], ["M7", 134.000, 75.000], ["M7", 134.000, 115.000], ["M7", 134.000, 155.000], ["M7", 134.000, 195.000], ["M7", 174.000, 35.000], ["M7", 174.000, 75.000], ["M7", 174.000, 115.000], ["M7", 174.000, 155.000], ["M7", 174.000, 195.000], ["M7", 214.000, 35.000], ["M7", 214.000, 75.000], ["M7", 214.000, 115.000], ["M7", 214.000, 155.000], ["M7", 214.000, 195.000], ["M7", 254.000, 35.000], ["M7", 254.000, 75.000], ["M7", 254.000, 115.000], ["M7", 254.000, 155.000], ["M7", 254.000, 195.000], ["M7", 294.000, 35.000], ["M7", 294.000, 75.000], ["M7", 294.000, 115.000], ["M7", 294.000, 155.000], ["M7", 294.000, 195.000]]
+
+# No register is wider than 17 bits, so the upper read-data bits are tied low
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "the register map is 17 bits wide at most and the upper bits of reg_rdata read 0 by specification"
