@@ -138,6 +138,9 @@ def read_settings(path):
     return settings
 
 
+SCAN_TWIN = re.compile(r"^DFFHQNx([123])_ASAP7_75t_(\w+)$")
+
+
 def netlist_cell_area(path, cells):
     area = 0.0
     macros = 0.0
@@ -146,7 +149,9 @@ def netlist_cell_area(path, cells):
         for line in netlist:
             match = pattern.match(line)
             if match and match.group(1) in cells:
-                width, height = cells[match.group(1)]["size"]
+                # Flops count at their scan twins' size, as the floorplan sizes the outline
+                master = SCAN_TWIN.sub(r"SDFHx\1_ASAP7_75t_\2", match.group(1))
+                width, height = cells[master if master in cells else match.group(1)]["size"]
                 if match.group(1) == BANK:
                     macros += width * height
                 else:
@@ -210,7 +215,7 @@ def main():
     failures.check(abs(utilization - 52.0) <= args.tolerance,
                    f"outline: starting utilization {utilization:.2f}%, not within {args.tolerance}% of 52%")
     print(f"outline: die {die_width:.3f} x {die_height:.3f} um (ratio {ratio:.4f}), core "
-          f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, synthesized cells {cell_area:.1f} um2, "
+          f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, cells at scan size {cell_area:.1f} um2, "
           f"banks {macro_area:.1f} um2, starting utilization {utilization:.2f}%")
 
     # Banks
