@@ -62,8 +62,9 @@ the Cactus-HCD specification. Covering runs are testbench runs selected with
      - medium
      - Every clock-gate wrapper ORs its domain's synchronized reset into the
        enable. Reset synchronizers and handshake flops are never gated.
-     - ``core_reset`` (reset with the receiver stalled and reports waiting).
-       The four-state reset simulation is not yet written.
+     - ``core_reset`` (reset with the receiver stalled and reports waiting),
+       and the four-state reset simulation of the own checks, which finds no
+       unknown control output after the resets in three reset orders.
    * - DR-5
      - A steady prefix has 3,000 descriptors in every epoch. In epoch 1 the
        turnover writes the counts of epoch 0 minus a zeroed forecast, and the
@@ -91,8 +92,11 @@ the Cactus-HCD specification. Covering runs are testbench runs selected with
        combinational. The SRAM clock arrives early, sized at FF from the
        operand paths, with its setup cost checked at SS. The purity check of a
        written word is not chained behind the lane adder.
-     - The first clock-tree run record, with hold at FF on the SRAM inputs and
-       the count of hold buffers on SRAM pins. Not yet run.
+     - The run record SRAM clocks one stage ahead. Each bank clock hangs one
+       leaf-buffer stage ahead of its flops, and hold and setup are met after
+       routing (+4.32 ps and +74.68 ps). Hold repair still drives 105 SRAM
+       inputs straight from a hold buffer, and the hold slack of the SRAM
+       inputs at FF is only bounded (at least 7.26 ps), not reported.
    * - DR-8
      - One step of peel-queue depth costs 280 to 360 cells, not 250. Changing
        the depth from 16 to 32 after the outline is fixed at 61,740 um2 gives
@@ -102,7 +106,9 @@ the Cactus-HCD specification. Covering runs are testbench runs selected with
        again, and only then is the outline derived.
      - The run record First synthesis and the peel-queue depth, with cells at
        depths 8, 16 and 32 and by unit at 16. Depth 32 was chosen, and the
-       floorplan script derives the outline from that netlist.
+       floorplan script derives the outline from that netlist. The run record
+       Utilization and the outline gives 51.94% once the scan flops are
+       counted at their own size.
    * - DR-9
      - The report FIFO was placed in row 1's pin channel, which already holds
        both banks' read-modify-write logic and 1,046 pin escapes.
@@ -110,7 +116,8 @@ the Cactus-HCD specification. Covering runs are testbench runs selected with
      - The FIFO and the report registers sit in the middle band at the centre,
        and the report pins are reached through the channel mouth or over a
        bank on M5.
-     - The floorplan check in CI and the placement picture.
+     - The floorplan check, which runs in CI on every landing on the placed
+       design, and the placement picture.
    * - DR-10
      - The outline (about 294 x 210 um) is not a multiple of 40 um, so four
        instances abutted west to east sit at lattice offsets 0, 14, 28 and
@@ -118,9 +125,10 @@ the Cactus-HCD specification. Covering runs are testbench runs selected with
      - low
      - The lattice has a fixed phase to the block's origin, and the integration
        notes require every instance origin on the chip's 40 um grid.
-     - The feed points in the sign-off configuration, checked by the grid
-       script, and the Cactus-HCD integration notes.
-   * - Second review, case 1
+     - The power sources of the sign-off configuration at the lattice points,
+       which the grid script checks against its straps, and the Cactus-HCD
+       integration notes, section Placement.
+   * - Second review, case 1 (hash)
      - With the linear H3 hash, keys A, B and C that share a bucket with +512
        each leave every sum at 0 or 512 and a count with low bits 512. The
        bucket decodes to D = A xor B xor C, and h(D) = h(A) xor h(B) xor h(C)
@@ -129,8 +137,9 @@ the Cactus-HCD specification. Covering runs are testbench runs selected with
      - The nonlinear two-round hash. D now passes the hash check for about one
        such bucket in 256, which the specification states as a remaining limit.
      - ``alias`` (three +512 keys in one row 0 bucket whose mixture must not be
-       reported). The hash generator checks rank and diffusion.
-   * - Second review, case 2
+       reported). The hash generator checks rank and diffusion, and the
+       reference model has the same case under both hashes.
+   * - Second review, case 2 (budget stop)
      - A candidate waits for a report slot while ``rpt_ready`` is low when the
        decode reaches its budget. The stop flushes the queues but not the
        waiting candidate, which commits after the clear pass and pushes peels

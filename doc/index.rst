@@ -15,5 +15,9 @@ between two epochs. Its documents are:
   and receives
 * `Cactus-HCD design review <design_review.html>`_, the findings against the
   plan and their fixes
+* `Cactus-HCD models <models.html>`_, the reference model and the Murphi models
+  of the peel protocol, with what they found
+* `Cactus-HCD own checks <own_checks.html>`_, the checks that the project runs
+  beside sign-off
 
 The pages build with docutils (``python3 -m docutils NAME.rst NAME.html``).

@@ -13,9 +13,8 @@ specification.
 Placement
 =========
 
-The die is 1.4 times wider than tall, and its size is set from the first
-synthesis as the Cactus-HCD specification, section Floorplan, derives. The
-block uses M1 to M7, the whole stack of this product, so nothing of the chip
+The die is 301.968 um wide (west to east) and 215.730 um tall, as the
+Cactus-HCD specification, section Floorplan, derives. The block uses M1 to M7, the whole stack of this product, so nothing of the chip
 can be routed over an instance. Chip wiring runs in the channels between
 instances.
 
@@ -26,20 +25,24 @@ the block's own coordinates (origin at the lower left corner of the die):
 ======= ==============================
 Net     Feed points (um)
 ======= ==============================
-VDD     (10 + 40i, 10 + 40j)
-VSS     (30 + 40i, 30 + 40j)
+VDD     (18 + 40i, 20 + 40j)
+VSS     (14 + 40i, 35 + 40j)
 ======= ==============================
 
 Every instance must therefore be placed with its origin on the chip's 40 um
-grid, in the phase that puts the chip's VDD points at (10, 10) of the block.
-The outline is not a multiple of 40 um, so instances placed side by side are
-stepped by the next multiple of 40 um above the die width, and the gap is a
-routing channel. For example, a die 297 um wide is stepped by 320 um, which
-leaves a 23 um channel.
+grid, in the phase that puts the chip's VDD points at (18, 20) of the block.
+At this outline the die holds 40 VDD and 40 VSS points, and the block's drop
+analysis assumes all of them. The outline is not a multiple of 40 um, so
+instances placed side by side are stepped by the next multiple of 40 um above
+the die size, and the gap is a routing channel. The die of 301.968 um is
+stepped by 320 um west to east, which leaves an 18.032 um channel, and its
+215.730 um height by 240 um, which leaves 24.270 um.
 
-Instances are placed unmirrored (R0). A mirrored instance moves the straps off
-the lattice unless the mirrored side of the die is 20 um more than a multiple
-of 40 um, which the outline does not provide.
+Instances are placed unmirrored (R0). The M7 straps repeat every 8 um, and a
+mirror about the north-south axis puts them off the feed columns unless the
+die width is 4 um more than a multiple of 8 um, which 301.968 um is not. A
+mirror about the east-west axis keeps the straps under the points but puts
+the points at other places than the drop analysis assumed.
 
 The static drop limit of 3% of the supply applies inside the block, from the
 feed points to the cells. Any drop in the redistribution above the feed points

@@ -1,0 +1,126 @@
+====
+Runs
+====
+
+These are the runs that decided something on the way to the current layout.
+Timing is in picoseconds at the slow corner (setup) and the fast corner
+(hold). Synthesis slack is the synthesis estimate of the layout, and layout
+slack is the flow's own figure after extraction unless the note says
+otherwise. A dash means that the run did not give the figure or that its log
+was not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 8 6 7 10 9 12 12
+
+   * - Run
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - Synthesis, depth 8
+     - synthesis
+     - 0 (missed)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5,467 (38,666 cells)
+     - First synthesis and the peel-queue depth
+   * - Synthesis, depth 16
+     - synthesis
+     - +5
+     - \-
+     - \-
+     - \-
+     - \-
+     - 5,917 (39,830 cells)
+     - First synthesis and the peel-queue depth
+   * - Synthesis, depth 32
+     - synthesis
+     - +1
+     - \-
+     - \-
+     - \-
+     - \-
+     - 7,037 (45,384 cells)
+     - First synthesis and the peel-queue depth
+   * - Synthesis at depth 32, full sketch
+     - synthesis
+     - +1
+     - \-
+     - \-
+     - \-
+     - \-
+     - 31,665 with the SRAMs (44,650 cells)
+     - First synthesis and the peel-queue depth
+   * - Layout, north tier unflipped
+     - clock tree
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - North tier orientation and hold buffers
+   * - Layout, north tier flipped, first outline
+     - routed
+     - +47 (a)
+     - 0
+     - +6.8 (a)
+     - \-
+     - 0
+     - 33,119
+     - North tier orientation and hold buffers
+   * - Layout after the outline fix
+     - routed, GDS
+     - +74.68
+     - 0
+     - +4.32
+     - 2,092 (b)
+     - 0
+     - 33,620
+     - Utilization and the outline, SRAM clocks one stage ahead
+   * - First full sign-off
+     - every check up to ir (c)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 44,355 cells
+     - First full sign-off pass
+   * - Second full sign-off
+     - running
+     - running
+     - running
+     - running
+     - running
+     - running
+     - running
+     - \-
+
+Notes on the table:
+
+(a) From a sign-off preview on that routed layout (slack, clocks, routing and
+electrical checks only). The flow's own figures for a later layout on the
+same outline were +35.41 ps setup and +6.10 ps hold.
+
+(b) Tracks over the global router's adjusted capacity, on 1,925 gcell edges
+that all had free tracks left. Detailed routing ended with 0 violations. The
+DRC column counts the router's violations, since the deck was not run
+outside sign-off.
+
+(c) The layout was rebuilt part-way through this run, so its later checks
+did not all see one layout. Every check that it reached passed except the
+pending rows and the two open items in its record. It gave 69.3 mW of power
+and a static drop of 1.58% on VDD. Its log ends after the drop check, with
+no DRC line and no verdict.
+
+The hold-buffer counts that decided the bank orientation (9,560 unflipped,
+1,900 flipped) are given in that record. The area of the first three
+synthesis rows is cell area without the SRAMs.
