@@ -87,6 +87,7 @@ read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
+source flow/port_skew.tcl
 
 # Repair
 # scan_en is left free while repairing, so that hold repair also mends the shift paths from

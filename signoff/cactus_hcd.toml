@@ -84,7 +84,7 @@ reason = "scan flops and chains are inserted in the layout, and the RTL ties sca
 # Feed points of the chip redistribution on M7, 40 um lattice with the block's fixed phase
 # (written by flow/pdn.tcl into build/pnr/power_sources.toml)
 [power]
-sources.VDD = [["M7", 18.000, 20.000], ["M7", 18.000, 60.000], ["M7", 18.000, 100.000], ["M7", 18.000, 140.000], ["M7", 18.000, 180.000], ["M7", 58.000, 20.000], ["M7", 58.000, 60.000], ["M7", 58.000, 100.000], ["M7", 58.000, 140.000], ["M7", 58.000, 180.000], ["M7", 98.000, 20.000], ["M7", 98.000, 60.000], ["M7", 98.000, 100.000], ["M7", 98.000, 140.000], ["M7", 98.000, 180.000], ["M7", 138.000, 20.000], ["M7", 138.000, 60.000], ["M7", 138.000, 100.000], ["M7", 138.000, 140.000], ["M7", 138.000, 180.000], ["M7", 178.000, 20.000], ["M7", 178.000, 60.000], ["M7", 178.000, 100.000], ["M7", 178.000, 140.000], ["M7", 178.000, 180.000], ["M7", 218.000, 20.000], ["M7", 218.000, 60.000], ["M7", 218.000, 100.000], ["M7", 218.000, 140.000], ["M7", 218.000, 180.000], ["M7", 258.000, 20.000], ["M7", 258.000, 60.000], ["M7", 258.000, 100.000], ["M7", 258.000, 140.000], ["M7", 258.000, 180.000]]
+sources.VDD = [["M7", 18.000, 20.000], ["M7", 18.000, 60.000], ["M7", 18.000, 100.000], ["M7", 18.000, 140.000], ["M7", 18.000, 180.000], ["M7", 58.000, 20.000], ["M7", 58.000, 60.000], ["M7", 58.000, 100.000], ["M7", 58.000, 140.000], ["M7", 58.000, 180.000], ["M7", 98.000, 20.000], ["M7", 98.000, 60.000], ["M7", 98.000, 100.000], ["M7", 98.000, 140.000], ["M7", 98.000, 180.000], ["M7", 138.000, 20.000], ["M7", 138.000, 60.000], ["M7", 138.000, 100.000], ["M7", 138.000, 140.000], ["M7", 138.000, 180.000], ["M7", 178.000, 20.000], ["M7", 178.000, 60.000], ["M7", 178.000, 100.000], ["M7", 178.000, 140.000], ["M7", 178.000, 180.000], ["M7", 218.000, 20.000], ["M7", 218.000, 60.000], ["M7", 218.000, 100.000], ["M7", 218.000, 140.000], ["M7", 218.000, 180.000], ["M7", 258.000, 20.000], ["M7", 258.000, 60.000], ["M7", 258.000, 100.000], ["M7", 258.000, 140.000], ["M7", 258.000, 180.000], ["M7", 298.000, 20.000], ["M7", 298.000, 60.000], ["M7", 298.000, 100.000], ["M7", 298.000, 140.000], ["M7", 298.000, 180.000]]
 sources.VSS = [["M7", 14.000, 35.000], ["M7", 14.000, 75.000], ["M7", 14.000, 115.000], ["M7", 14.000, 155.000], ["M7", 14.000, 195.000], ["M7", 54.000, 35.000], ["M7", 54.000, 75.000], ["M7", 54.000, 115.000], ["M7", 54.000, 155.000], ["M7", 54.000, 195.000], ["M7", 94.000, 35.000], ["M7", 94.000, 75.000], ["M7", 94.000, 115.000], ["M7", 94.000, 155.000], ["M7", 94.000, 195.000], ["M7", 134.000, 35.000], ["M7", 134.000, 75.000], ["M7", 134.000, 115.000], ["M7", 134.000, 155.000], ["M7", 134.000, 195.000], ["M7", 174.000, 35.000], ["M7", 174.000, 75.000], ["M7", 174.000, 115.000], ["M7", 174.000, 155.000], ["M7", 174.000, 195.000], ["M7", 214.000, 35.000], ["M7", 214.000, 75.000], ["M7", 214.000, 115.000], ["M7", 214.000, 155.000], ["M7", 214.000, 195.000], ["M7", 254.000, 35.000], ["M7", 254.000, 75.000], ["M7", 254.000, 115.000], ["M7", 254.000, 155.000], ["M7", 254.000, 195.000], ["M7", 294.000, 35.000], ["M7", 294.000, 75.000], ["M7", 294.000, 115.000], ["M7", 294.000, 155.000], ["M7", 294.000, 195.000]]
 
 # No register is wider than 17 bits, so the upper read-data bits are tied low
