@@ -18,7 +18,14 @@ SYN_LIBS = $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
 .PHONY: synth
 synth: $(SYN_NETLIST)
 
-$(SYN_NETLIST): tools/synth.tcl $(SYN_SDC) $(RTL_FILES) design.json $(BUILD)/kit/lef/asap7_tech_7m.lef
+# Synthesis runs again only when the content of an input changes, not its date
+$(SYN_DIR)/synth.sum: FORCE | $(BUILD)/kit/lef/asap7_tech_7m.lef
+	@mkdir -p $(@D)
+	@{ echo "depth $(PEEL_DEPTH) files $(RTL_FILES)"; \
+	   sha256sum tools/synth.tcl $(SYN_SDC) $(RTL_FILES) $(BUILD)/kit/lef/asap7_tech_7m.lef; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
+
+$(SYN_NETLIST): $(SYN_DIR)/synth.sum
 	mkdir -p $(SYN_DIR)
 	$(SYNTH) tools/synth.tcl $(SYN_DIR) $(PEEL_DEPTH) $(SYN_SDC) $(BUILD)/kit $(THREADS) $(RTL_FILES) \
 	  > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
