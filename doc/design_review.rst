@@ -3,7 +3,8 @@ Cactus-HCD design review
 ==========================
 
 The plan was reviewed against the Cactus-HCD requirements before design work
-began, and again after the hash and the budget stop changed. Each finding below
+began. A second reading of the plan found two more cases, which changed the
+row hash and the budget stop before the RTL was written. Each finding below
 has a failing case that was worked through step by step. The fixes are part of
 the Cactus-HCD specification. Covering runs are testbench runs selected with
 ``+test=NAME`` unless another check is named.
