@@ -1,8 +1,9 @@
 # Port registers near the mean clock arrival
 # Sign-off holds every register on a port path to within 50 ps of the mean arrival of its clock.
-# The tree balances all sinks together, so a register at the far end of a leaf net can land
-# later than that. Such a register is moved one buffer up the tree, onto the input net of its
-# own leaf buffer. The arrivals come from the port-budget helper that the constraints source.
+# The tree balances all sinks together, so a register at the far end of a long leaf net can land
+# later than that. Such a register gets a clock buffer of its own, placed beside it and driven
+# from the net two buffers up, so it arrives one stage earlier and keeps a sharp edge at the
+# clock pin. The arrivals come from the port-budget helper that the constraints source.
 set skew_corner SS
 # Arrivals and the limit are in the library's time unit (ps)
 set skew_limit 35
@@ -22,6 +23,7 @@ foreach cell [get_fanin -to [all_outputs] -startpoints_only -only_cells] {
 }
 set port_registers [lsort -unique $port_registers]
 
+set buffer_count 0
 foreach clock {clk_core clk_reg} {
   set found [::clock_arrival::sinks $clock]
   if {![dict exists $found $skew_corner]} {
@@ -41,12 +43,29 @@ foreach clock {clk_core clk_reg} {
       puts [format "port skew: %s is %.1f ps late and has no leaf buffer to climb" $name [expr {$latency - $mean}]]
       continue
     }
+    # Two stages up where the leaf buffer is driven by another buffer, so the private buffer
+    # replaces one stage of the tree rather than adding one
     set upper_net [[[$driver getInst] findITerm A] getNet]
+    set upper_driver [$upper_net getFirstOutput]
+    if {$upper_driver ne "NULL" && [string match BUF* [[[$upper_driver getInst] getMaster] getName]]} {
+      set upper_net [[[$upper_driver getInst] findITerm A] getNet]
+    }
+    set buffer_master [[$driver getInst] getMaster]
+    set buffer [odb::dbInst_create $block $buffer_master "port_skew_buffer_$buffer_count"]
+    set clock_net [odb::dbNet_create $block "port_skew_clock_$buffer_count"]
+    $clock_net setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $upper_net
+    [$buffer findITerm Y] connect $clock_net
     $clock_pin disconnect
-    $clock_pin connect $upper_net
+    $clock_pin connect $clock_net
     incr moved
-    puts [format "port skew: %s was %.1f ps late, now on %s" $name [expr {$latency - $mean}] [$upper_net getName]]
+    incr buffer_count
+    puts [format "port skew: %s was %.1f ps late, now behind its own buffer from %s" $name [expr {$latency - $mean}] [$upper_net getName]]
   }
-  puts "port skew: $clock mean [format %.1f $mean] ps at $skew_corner, $moved registers moved"
+  puts "port skew: $clock mean [format %.1f $mean] ps at $skew_corner, $moved registers given a buffer"
 }
+detailed_placement
 estimate_parasitics -placement
