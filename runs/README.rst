@@ -95,14 +95,32 @@ was not kept.
      - 44,355 cells
      - First full sign-off pass
    * - Second full sign-off
-     - running
-     - running
-     - running
-     - running
-     - running
-     - running
-     - running
+     - full sign-off, FAIL on port skew
+     - +73.6
+     - 0
+     - +4.8
      - \-
+     - 0
+     - 44,355 cells
+     - Port registers and clock skew
+   * - Third full sign-off, port registers moved up one net
+     - full sign-off, FAIL on clock-pin slew
+     - +85.9
+     - 0
+     - +5.9
+     - \-
+     - 0
+     - 44,355 cells
+     - Port registers and clock skew
+   * - Fourth full sign-off, private buffers for late port registers (ec2a3e1)
+     - SIGNOFF PASS
+     - +73.5
+     - 0
+     - +5.3
+     - 1,921 (b)
+     - 0
+     - 8,316 (52,705 placed cells)
+     - Sign-off, fourth run
 
 Notes on the table:
 
@@ -111,7 +129,10 @@ electrical checks only). The flow's own figures for a later layout on the
 same outline were +35.41 ps setup and +6.10 ps hold.
 
 (b) Tracks over the global router's adjusted capacity, on 1,925 gcell edges
-that all had free tracks left. Detailed routing ended with 0 violations. The
+(1,687 in the fourth run, all in the centre of the middle band) that all had
+free tracks left. Global routing was therefore not free of overflow when
+detailed routing started, against the team's rule; detailed routing still
+closed. Detailed routing ended with 0 violations. The
 DRC column counts the router's violations, since the deck was not run
 outside sign-off.
 
