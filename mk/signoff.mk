@@ -17,7 +17,7 @@ signoff-full:
 # Everything from the checkout to the GDS and views, then the sign-off command and the own
 # checks; both always run, and the target fails when either fails.
 signoff:
-	$(MAKE) kit synth finish gds views check-views eqcheck-final
+	$(MAKE) kit synth finish gds views check-views equiv-final
 	status=0; \
 	$(MAKE) signoff-full || status=1; \
 	$(MAKE) own-checks || status=1; \
