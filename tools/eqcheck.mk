@@ -9,8 +9,8 @@ EQ_DIR := $(BUILD)/eq
 EQ_REF := $(EQ_DIR)/ref/cactus_hcd.ref.v
 EQ_PLACED_NETLIST ?= $(BUILD)/pnr/3_place.v
 
-.PHONY: eqcheck eqcheck-synth eqcheck-placed eqcheck-final
-eqcheck: eqcheck-synth
+.PHONY: equiv equiv-synth equiv-placed equiv-final
+equiv: equiv-synth
 
 # Second expansion, because tools/synth.mk, which sets RTL_FILES and
 # SYN_NETLIST, is read after this file.
@@ -52,13 +52,13 @@ endef
 
 comma := ,
 
-eqcheck-synth: $(EQ_REF) $$(SYN_NETLIST)
+equiv-synth: $(EQ_REF) $$(SYN_NETLIST)
 	$(call eq_job,$(EQ_DIR)/synth,$(SYN_NETLIST),$(SYN_DIR)/stages)
 
 # Taps and fill have no function and no counterpart in the RTL.
-eqcheck-placed: $(EQ_REF) $(EQ_PLACED_NETLIST)
+equiv-placed: $(EQ_REF) $(EQ_PLACED_NETLIST)
 	$(call eq_job,$(EQ_DIR)/placed,$(EQ_PLACED_NETLIST),$(SYN_DIR)/stages,TAPCELL* FILLER* DECAP*)
 
 # The final routed netlist, with fill and decap beside the taps
-eqcheck-final: $(EQ_REF) $(BUILD)/pnr/6_final.v
+equiv-final: $(EQ_REF) $(BUILD)/pnr/6_final.v
 	$(call eq_job,$(EQ_DIR)/final,$(BUILD)/pnr/6_final.v,$(SYN_DIR)/stages,TAPCELL* FILLER* DECAP*)
