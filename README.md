@@ -74,10 +74,6 @@ Open or limited:
 - Five mutants survive, each with its reason in `runs/mutants.rst`; one of
   them (row 1 purity stage 2 bucket register) could be reached by a directed
   test that is not written yet.
-- The locked limits give the planned size as 100,000 cells, while the
-  requirements plan about 50,000; the design has 44,641 at synthesis, which
-  the specification states as its corrected size. The size check passes
-  either way.
 - About 4,400 hold buffers, most of them on the scan shift links, because hold
   repair runs with `scan_en` free.
 
