@@ -33,10 +33,11 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_sink_cluster
 
-# Bank clocks one stage ahead
-# Each bank clock pin joins the input net of the nearest leaf buffer of its own clock, so the
-# bank is clocked one buffer delay before the flops that launch its write data. That early edge
-# buys the hold margin on the combinational write-data inputs.
+# Bank clocks ahead of their flops
+# Each bank clock pin gets a buffer of its own beside the pin, driven from the net two buffers
+# above the nearest leaf buffer of its clock. Hung straight on a leaf buffer's input net, the
+# bank pin loaded that net and arrived with the flops or after them, and hold repair then put
+# buffers on the write data. One stage early buys the bank's 50 ps hold on its inputs.
 proc leaf_buffers {net} {
   set leaves {}
   foreach iterm [$net getITerms] {
@@ -59,6 +60,17 @@ proc leaf_buffers {net} {
   return $leaves
 }
 
+proc upper_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    return $net
+  }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+set bank_clock_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+set dbu [$block getDefUnits]
+set bank_index 0
 foreach entry $bank_clocks {
   lassign $entry bank root_net
   set leaves [leaf_buffers $root_net]
@@ -77,9 +89,29 @@ foreach entry $bank_clocks {
   if {$best eq ""} {
     error "cts: no leaf buffer under [$root_net getName] for [$bank getName]"
   }
-  [$bank findITerm clk] connect $best
-  puts [format "cts: %s clocked from %s, %.1f um from its leaf buffer" [$bank getName] [$best getName] [expr {$best_distance / double([$block getDefUnits])}]]
+  set source_net [upper_net $best]
+  set buffer [odb::dbInst_create $block $bank_clock_master "bank_clock_buffer_$bank_index"]
+  set clock_net [odb::dbNet_create $block "bank_clock_$bank_index"]
+  $clock_net setSigType CLOCK
+  # Beside the pin, clear of the bank's halo, on whichever side the bank faces
+  set bank_box [$bank getBBox]
+  if {[$pin xMin] - [$bank_box xMin] < [$bank_box xMax] - [$pin xMax]} {
+    set x [expr {[$bank_box xMin] - round(4.0 * $dbu) - [$bank_clock_master getWidth]}]
+  } else {
+    set x [expr {[$bank_box xMax] + round(4.0 * $dbu)}]
+  }
+  $buffer setLocation $x [$pin yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $source_net
+  [$buffer findITerm Y] connect $clock_net
+  [$bank findITerm clk] connect $clock_net
+  puts [format "cts: %s clocked by its own buffer from %s, %.1f um from the nearest leaf buffer" \
+    [$bank getName] [$source_net getName] [expr {$best_distance / double($dbu)}]]
+  incr bank_index
 }
+detailed_placement
+
+source flow/scan_reorder.tcl
 
 # Timing with the built tree
 set ::clock_tree_built 1

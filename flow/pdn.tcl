@@ -45,7 +45,9 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch \
   -extend_to_boundary
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Two cuts across each M5 strap are enough for the current of one rail, and the narrow stack
+# leaves the M3 and M4 tracks under the rest of the strap free for signals
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 2 -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
 # V6 cuts at the default pitch stand closer than the deck's cut spacing
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}

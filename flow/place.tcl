@@ -19,7 +19,7 @@ if {"SL" ni $repair_flavours} { lappend dont_use *_ASAP7_75t_SL }
 set_dont_use $dont_use
 
 # Global placement
-global_placement -timing_driven -density $place_density -random_seed $place_seed
+global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
 # Scan
 source flow/scan_stitch.tcl

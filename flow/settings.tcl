@@ -65,11 +65,12 @@ set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Power grid
-# The drop from the single feed points spreads through M5 to M7 alike, so M5 is dense and wide
-# over the cells and M6 runs at its widest width. M6 and M7 straps block 23% and 17% of their
-# tracks, under the quarter that the specification allows.
+# M6 and M7 straps block 23% and 17% of their tracks, under the quarter that the specification
+# allows. Over the cells the M5 pairs repeat every 2.688 um and take a quarter of M5. At twice
+# that density they and the via stacks down to the rails took half of M5 and M3 where the logic
+# is densest, and global routing overflowed there, while the drop used a third of its limit.
 set rail_width 0.018
-set m5_strap {width 0.312 spacing 0.072 pitch 1.344 offset 0.300}
+set m5_strap {width 0.312 spacing 0.072 pitch 2.688 offset 0.300}
 set m5_bank_strap {width 0.216 spacing 0.072 pitch 2.688 offset 0.300}
 set m6_strap {width 0.544 spacing 2.4 pitch 5.888 offset 0.992}
 set m7_strap {width 0.544 pitch 8.0}
@@ -85,14 +86,18 @@ set scan_chains_reg 1
 set scan_curve_size 64
 
 # Placement
-set place_density 0.60
+# The logic takes about a fifth of the free core. A target density of 0.45 with routability
+# driven placement spreads the middle band and the columns beside the banks, which at 0.60
+# held the global routing overflow.
+set place_density 0.45
 set place_seed 1
 
 # Clock tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_sink_cluster 24
-set hold_margin 5
+# Hold is repaired on global-route parasitics, and extraction took 3.3 ps off the worst end
+set hold_margin 10
 set setup_margin 0
 
 # Routing

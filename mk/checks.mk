@@ -15,7 +15,8 @@ CHECK_LEF := $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/a
 .PHONY: scan-shift reset-x slvt-share utilization own-checks
 
 SCAN_NETLIST ?= $(PNR_DIR)/6_final.v
-SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+# The chain order after the clock tree
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains_cts.txt
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(PYTHON) scripts/scan_shift_check.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \

@@ -16,7 +16,8 @@ FLOW_COMMON := flow/settings.tcl flow/timing_checks.tcl tools/pnr_hooks.tcl $(KI
 INPUTS_1_floorplan := flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(NETLIST) $(PNR_SDC)
 INPUTS_2_pdn := flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
 INPUTS_3_place := flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/2_pdn.odb
-INPUTS_4_cts := flow/cts.tcl flow/port_skew.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/3_place.odb
+INPUTS_4_cts := flow/cts.tcl flow/port_skew.tcl flow/scan_reorder.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/3_place.odb \
+  $(PNR_DIR)/scan_chains.txt
 INPUTS_5_route := flow/route.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/4_cts.odb
 INPUTS_6_final := flow/finish.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/5_route.odb
 
@@ -43,7 +44,7 @@ $(PNR_DIR)/%.sum: FORCE
 $(PNR_DIR)/1_floorplan.sum: $(NETLIST) $(KIT_TECH_LEF)
 $(PNR_DIR)/2_pdn.sum: $(PNR_DIR)/1_floorplan.odb
 $(PNR_DIR)/3_place.sum: $(PNR_DIR)/2_pdn.odb
-$(PNR_DIR)/4_cts.sum: $(PNR_DIR)/3_place.odb
+$(PNR_DIR)/4_cts.sum: $(PNR_DIR)/3_place.odb $(PNR_DIR)/scan_chains.txt
 $(PNR_DIR)/5_route.sum: $(PNR_DIR)/4_cts.odb
 $(PNR_DIR)/6_final.sum: $(PNR_DIR)/5_route.odb
 
@@ -57,7 +58,7 @@ $(PNR_DIR)/2_pdn.odb $(PNR_DIR)/power_sources.toml &: $(PNR_DIR)/2_pdn.sum
 $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.odb $(PNR_DIR)/3_place.v $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/3_place.sum
 	$(STAGE_ENV) $(call pnr_stage,flow/place.tcl,$(PNR_DIR)/3_place.log)
 
-$(PNR_DIR)/4_cts.def $(PNR_DIR)/4_cts.odb &: $(PNR_DIR)/4_cts.sum
+$(PNR_DIR)/4_cts.def $(PNR_DIR)/4_cts.odb $(PNR_DIR)/scan_chains_cts.txt &: $(PNR_DIR)/4_cts.sum
 	$(STAGE_ENV) $(call pnr_stage,flow/cts.tcl,$(PNR_DIR)/4_cts.log)
 
 $(PNR_DIR)/5_route.def $(PNR_DIR)/5_route.odb &: $(PNR_DIR)/5_route.sum
