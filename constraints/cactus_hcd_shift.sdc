@@ -65,19 +65,25 @@ set_output_delay {*}$reg_outside -max 4500 $register_out
 set_output_delay {*}$reg_outside -min 0 $register_out
 
 # Resets
-# Both reset pins are asynchronous and enter two-flop synchronizers, so only
-# their delay to the first stage is bounded (1 ns) and their hold is not checked.
 set reset_pins [get_ports {rst_core_n rst_reg_n}]
 # A zero input delay on each reset's own clock lets the timer start the bounded path at the pin
 set_input_delay -clock clk_core 0 [get_ports rst_core_n]
 set_input_delay -clock clk_reg 0 [get_ports rst_reg_n]
+# Both reset pins are asynchronous and enter two-flop synchronizers, so only
+# their delay to the first stage is bounded (1 ns).
 set_max_delay 1000 -ignore_clock_latency -from $reset_pins
+# No hold check from an asynchronous pin into its synchronizer
 set_false_path -hold -from $reset_pins
 
 # Register port crossings
-# The two clocks stay asynchronous in this mode. Functional paths between them
-# keep the 1 ns bound of the functional mode, and hold between them has no meaning.
+# The two clocks stay asynchronous in this mode, and the crossings keep the
+# bound of the functional mode.
+
+# Request and command into the core, bounded to 1 ns
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# Acknowledge and read data back to the port, with the same bound
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_reg]
+# No hold check from clk_reg into clk_core, which are asynchronous
 set_false_path -hold -from [get_clocks clk_reg] -to [get_clocks clk_core]
+# No hold check from clk_core into clk_reg, which are asynchronous
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_reg]

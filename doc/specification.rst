@@ -763,9 +763,68 @@ scan              4.5 ns         5.47 ns of the 10 ns shift clock
 
 Every port is taken as driven by ``BUFx2_ASAP7_75t_L`` and loaded with 4 fF.
 The report output register sits about 105 um from the north edge, so its path
-to the pin must be buffered once or twice. The command and read-data crossings
-between the clocks are bounded by a maximum delay of 1.0 ns, which keeps them
-well inside the time that the two-flop synchronizers give.
+to the pin must be buffered once or twice.
+
+Timing exceptions
+-----------------
+
+Each mode has its own constraints file, and both carry seven exceptions. The
+case analysis on ``scan_en`` sets the mode. Every other exception starts at a
+reset pin or crosses between ``clk_core`` and ``clk_reg``, and these six are the
+same in both files. None of them cuts or relaxes a path between two registers
+of one clock, and there is no multicycle path, clock group or disabled arc.
+Each exception has its reason in a comment beside it in the constraints.
+
+The crossings are bounded rather than cut. A maximum delay of 1 ns, taken
+without clock latency, keeps every crossing well inside the two destination
+edges that a two-flop synchronizer gives before the data is used, and only
+hold is cut. The endpoints in the table are counted in each mode.
+
+====== ========================================== ================================================ ==================================================
+Mode   Exception                                  What it covers                                   Reason and what backs it
+====== ========================================== ================================================ ==================================================
+func   ``set_case_analysis 0`` on ``scan_en``     the scan enable of every flop and clock gate,    scan shift is off in func. Each flop takes its
+                                                  and the gating of the SRAM chip enables          functional input and the clock gates follow their
+                                                                                                   enables. The scan paths are timed in shift
+shift  ``set_case_analysis 1`` on ``scan_en``     the same pins                                    every flop takes its scan input, the clock gates
+                                                                                                   are open and the SRAMs are disabled
+both   ``set_max_delay 1000 -ignore_clock_latency 2 endpoints, the first stage of the              both pins are asynchronous. Backed by sign-off's
+       -from`` ``rst_core_n`` and ``rst_reg_n``   ``u_core_reset`` and ``u_reg_reset``             crossing check, which finds each pin entering its
+                                                  synchronizers                                    own two-flop synchronizer
+both   ``set_false_path -hold -from`` the two     the same 2 endpoints                             hold has no meaning for an asynchronous pin.
+       reset pins                                                                                  Backed by the same check
+both   ``set_max_delay 1000 -ignore_clock_latency 38 endpoints: the first stage of the request     the command is held while the request level
+       -from clk_reg -to clk_core``               synchronizer and the core's command registers    crosses, and the core loads it only after the
+                                                  (``u_regfile.addr[3:0]``, ``wdata[31:0]``,       synchronized request. Backed by sign-off's
+                                                  ``write``)                                       crossing check (the request synchronizer and 37
+                                                                                                   qualified crossings) and by the testbench, which
+                                                                                                   checks values read back after writes against its
+                                                                                                   model
+both   ``set_max_delay 1000 -ignore_clock_latency 18 endpoints: the first stage of the             the read data is held while the acknowledge level
+       -from clk_core -to clk_reg``               acknowledge synchronizer and the port's          crosses. Backed by sign-off's crossing check (the
+                                                  read-data registers                              acknowledge synchronizer and 17 qualified
+                                                  (``u_reg_port.read_data[16:0]``)                 crossings) and by the testbench assertion that
+                                                                                                   ``reg_rdata`` never changes while ``reg_ack`` is
+                                                                                                   high
+both   ``set_false_path -hold -from clk_reg -to   the same 38 endpoints                            hold has no meaning between asynchronous clocks
+       clk_core``
+both   ``set_false_path -hold -from clk_core -to  the same 18 endpoints                            as above
+       clk_reg``
+====== ========================================== ================================================ ==================================================
+
+Sign-off's ``exceptions`` check counts a case analysis as an exception too. In
+the fourth full sign-off run (commit ec2a3e1) it gave 14 exceptions, none
+without a reason and none that matches no path. It counts the endpoints of each
+exception separately, and an endpoint with both a maximum delay and a hold cut
+is counted twice. Its figure of 232 excepted endpoints is
+2 x (2 + 2 + 38 + 18 + 38 + 18). The endpoints that carry any exception are 58
+in each mode, the same 58 that its crossing check finds. The longest maximum
+delay is 1.0 ns, the limit of the specification.
+
+Note that ``scan_en`` is a constant in both modes. Its own net, from the pin to
+every scan enable, is therefore timed in neither, and the change between shift
+and capture is left to the chip's test constraints. The reset pins are likewise
+timed only up to the first synchronizer stage.
 
 Cell flavours
 -------------

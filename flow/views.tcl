@@ -26,8 +26,13 @@ foreach library [[ord::get_db] getLibs] {
 }
 write_verilog -remove_cells $physical_only $views/cactus_hcd.v
 
-# Integration constraints
+# Integration constraints, one file a mode
 # Read before the tree counts as built, so the port budgets are written against the clock
 # itself and not against a register inside the block.
-read_sdc $::env(SDC)
-write_sdc -no_timestamp $views/cactus_hcd.sdc
+set_mode func
+read_sdc $::env(FUNC_SDC)
+write_sdc -no_timestamp $views/cactus_hcd_func.sdc
+
+set_mode shift
+read_sdc $::env(SHIFT_SDC)
+write_sdc -no_timestamp $views/cactus_hcd_shift.sdc

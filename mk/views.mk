@@ -4,26 +4,28 @@
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_SOURCE ?= 6_final
 VIEW_CORNERS := SS TT FF
-VIEW_SDC := constraints/cactus_hcd_func.sdc
+VIEW_FUNC_SDC := constraints/cactus_hcd_func.sdc
+VIEW_SHIFT_SDC := constraints/cactus_hcd_shift.sdc
 VIEW_ENV = RESULTS=$(PNR_DIR) VIEWS=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS)
 
-VIEW_FILES := $(addprefix $(VIEWS_DIR)/cactus_hcd,.lef .v .sdc .gds) \
+VIEW_FILES := $(addprefix $(VIEWS_DIR)/cactus_hcd,.lef .v _func.sdc _shift.sdc .gds) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/cactus_hcd_$(corner).lib $(VIEWS_DIR)/cactus_hcd_$(corner).spef)
 
 .PHONY: views check-views
 views: $(VIEW_FILES)
 
-$(VIEWS_DIR)/cactus_hcd.lef $(VIEWS_DIR)/cactus_hcd.v $(VIEWS_DIR)/cactus_hcd.sdc &: \
-    $(PNR_DIR)/$(VIEW_SOURCE).odb flow/views.tcl flow/settings.tcl $(VIEW_SDC)
+$(VIEWS_DIR)/cactus_hcd.lef $(VIEWS_DIR)/cactus_hcd.v $(VIEWS_DIR)/cactus_hcd_func.sdc $(VIEWS_DIR)/cactus_hcd_shift.sdc &: \
+    $(PNR_DIR)/$(VIEW_SOURCE).odb flow/views.tcl flow/settings.tcl $(VIEW_FUNC_SDC) $(VIEW_SHIFT_SDC)
 	@mkdir -p $(VIEWS_DIR)
-	$(VIEW_ENV) SDC=$(VIEW_SDC) $(call pnr_stage,flow/views.tcl,$(VIEWS_DIR)/views.log)
+	$(VIEW_ENV) FUNC_SDC=$(VIEW_FUNC_SDC) SHIFT_SDC=$(VIEW_SHIFT_SDC) \
+	  $(call pnr_stage,flow/views.tcl,$(VIEWS_DIR)/views.log)
 
 $(VIEWS_DIR)/cactus_hcd.gds: $(PNR_DIR)/$(VIEW_SOURCE).gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
 # The timing models are written from the functional SDC without its driving cells
-$(VIEWS_DIR)/cactus_hcd_model.sdc: $(VIEW_SDC)
+$(VIEWS_DIR)/cactus_hcd_model.sdc: $(VIEW_FUNC_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	grep -v '^ *set_driving_cell' $< > $@
 
