@@ -121,6 +121,16 @@ was not kept.
      - 0
      - 8,316 (52,705 placed cells)
      - Sign-off, fourth run
+   * - Closure layout: lighter M5, spread placement, early bank clocks,
+       chains by clock leaf (9b17733)
+     - routed, sign-off of the layout checks (d)
+     - +73.4
+     - 0
+     - +5.7
+     - 14 (b)
+     - 0
+     - 8,106 (49,961 placed cells)
+     - Global-route overflow and hold buffers
 
 Notes on the table:
 
@@ -135,6 +145,10 @@ detailed routing started, against the team's rule; detailed routing still
 closed. Detailed routing ended with 0 violations. The
 DRC column counts the router's violations, since the deck was not run
 outside sign-off.
+
+(d) ``signoff run --only`` with every layout and timing check except drc;
+all passed. The overflow is in tracks, on 14 gcell edges, each one track
+over.
 
 (c) The layout was rebuilt part-way through this run, so its later checks
 did not all see one layout. Every check that it reached passed except the
