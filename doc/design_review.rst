@@ -93,11 +93,13 @@ the Cactus-HCD specification. Covering runs are testbench runs selected with
        combinational. The SRAM clock arrives early, sized at FF from the
        operand paths, with its setup cost checked at SS. The purity check of a
        written word is not chained behind the lane adder.
-     - The run record SRAM clocks one stage ahead. Each bank clock hangs one
-       leaf-buffer stage ahead of its flops, and hold and setup are met after
-       routing (+4.32 ps and +74.68 ps). Hold repair still drives 105 SRAM
-       inputs straight from a hold buffer, and the hold slack of the SRAM
-       inputs at FF is only bounded (at least 7.26 ps), not reported.
+     - The run records SRAM clocks one stage ahead and Global-route overflow
+       and hold buffers. Each bank clock pin has its own buffer from two
+       levels above its nearest leaf, and arrives 3.8 to 9.8 ps before the
+       mean of its launching flops at FF, less than the 30 to 45 ps planned.
+       Setup and hold are met on the closure layout (+73.4 ps at SS, +5.7 ps
+       at FF, sign-off of the layout checks), and hold repair still drives 32
+       SRAM inputs from a hold buffer.
    * - DR-8
      - One step of peel-queue depth costs 280 to 360 cells, not 250. Changing
        the depth from 16 to 32 after the outline is fixed at 61,740 um2 gives

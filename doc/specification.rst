@@ -468,7 +468,10 @@ the first stage of a synchronizer. Every clock gate is the wrapper around
 ``ICGx1_ASAP7_75t_L``, whose test enable is ``scan_en``. While ``scan_en`` is
 high the SRAM chip enables are forced off, so shifting never writes a bank. The
 chains are stitched by location after the first placement, so in the RTL
-``scan_in`` is unread and ``scan_out`` is tied low.
+``scan_in`` is unread and ``scan_out`` is tied low. Once the clock tree is
+built, each chain keeps its flops but is reordered leaf by leaf, so that
+neighbours on a chain mostly share a clock leaf and the shift links need no
+hold buffers (run record Global-route overflow and hold buffers).
 
 Floorplan
 =========
@@ -579,15 +582,18 @@ one centred on a track of its layer:
 Layer   Direction    Width    Pair pitch   Where
 ======= ============ ======== ============ ==================================================
 M1, M2  rails        0.018 um 0.54 um      cell rows
-M5      vertical     0.312 um 1.344 um     over the cells
+M5      vertical     0.312 um 2.688 um     over the cells
 M5      vertical     0.216 um 2.688 um     over each bank, across its M4 supply bars
 M6      horizontal   0.544 um 5.888 um     everywhere
 M7      vertical     0.544 um 8.0 um       everywhere, out to the north and south die edges
 ======= ============ ======== ============ ==================================================
 
-Every pitch is that of a VDD and VSS pair. The drop from single feed points
-spreads through M5 to M7 alike, so M5 is dense and wide over the cells and M6
-runs at its widest. The banks bring VDD and VSS out as M4 bars, which the M5
+Every pitch is that of a VDD and VSS pair. M6 runs at its widest, and M5 over
+the cells takes a quarter of its tracks. The M2 to M5 via stacks under each M5
+strap are at most two cuts wide, so that they leave the M3 tracks under the
+rest of the strap to signals. A denser M5 (1.344 um pitch, eight cuts across)
+took half of M3 in the logic and made global routing overflow, while it
+lowered the drop only from 1.13% to 1.09%. The banks bring VDD and VSS out as M4 bars, which the M5
 straps over each bank cross and the M6 straps tie to the rest. No shape is
 drawn on M8, M9, V7 or V8.
 
@@ -643,9 +649,9 @@ M7      8.0 um         125               22               17.6%      17.0%
 ======= ============== ================= ================ ========== ==================
 
 The strap-share script measures the share on the final layout track by track
-with the same rule. The last column is its result on the layout after the
-outline fix, where 18.9% of the M6 tracks and 13.9% of the M7 tracks lie under
-metal of a strap.
+with the same rule. The last column is its result on the closure layout
+(commit 9b17733), where 18.9% of the M6 tracks and 13.9% of the M7 tracks lie
+under metal of a strap.
 
 IR budget
 ---------
@@ -670,10 +676,10 @@ The layout tool's own drop estimate on a routed layout, with the timer's
 default activity of 0.1 at TT, gave 164 mW in all and a worst drop of 4.9% on
 VDD and 5.3% on VSS. The drop scales with the current, so 3% holds up to about
 92 mW in all, that is about 56 mW of logic and clock beside the 36 mW of the
-SRAMs. The first full sign-off run, with the workload's activity, gave 69.3 mW
-and a static drop of 1.58% on VDD. That run was disturbed by a rebuild of the
-layout (run record First full sign-off pass), so its figures are not yet
-final. Every figure here rests on the SRAM model at 4 mW and is an estimate.
+SRAMs. Sign-off of the closure layout (commit 9b17733), with the workload's
+activity, gave 69.4 mW and a static drop of 1.13% (7.9 mV), against 69.2 mW and
+1.09% on the denser M5 of the fourth full run. Every figure here rests on the
+SRAM model at 4 mW and is an estimate.
 
 Timing plan
 ===========
@@ -739,13 +745,16 @@ adder to ``wd_in`` still has about 1,000 - 30 - 50 - 80 - 300 = 540 ps to
 spare. Paths from ``rd_out`` into flops gain the 80 ps. Hold is met by the
 clock tree rather than by thousands of delay cells.
 
-The clock-tree script builds the early edge by hanging each bank clock pin on
-the input net of the nearest leaf buffer that drives flops, one buffer stage
-ahead of the flops around the bank. On the layout after the outline fix the
-bank clock arrived 64 ps before its operand flop at SS on the worst setup path
-into a bank, and hold repair still drives 105 of the 2,394 SRAM inputs
-straight from a hold buffer. The run record SRAM clocks one stage ahead gives
-these figures and what was not measured.
+The clock-tree script builds the early edge by giving each bank clock pin a
+buffer of its own beside the pin, driven from the net two buffers above the
+nearest leaf buffer that drives flops. The first layouts hung the bank pin
+straight on a leaf buffer's input net instead. The pin then loaded that net,
+and at FF it arrived from 6 ps after to 18 ps before the mean of the flops
+that launch into the bank, and hold repair drove 190 SRAM inputs from a hold
+buffer. With its own buffer the bank arrives 3.8 to 9.8 ps before that mean
+at FF, less than planned, because the private buffer takes back most of the
+stage that it skips. Hold repair still drives 32 of the 2,394 SRAM inputs from
+a hold buffer (run record Global-route overflow and hold buffers).
 
 Ports
 -----
@@ -889,25 +898,63 @@ workload        a descriptor every two cycles for whole 16,384-cycle epochs, the
                 sets, and the three figures below
 stalls          report sets under long stalls of ``rpt_ready``, with data and valid held
 core_reset      a core reset alone in mid-traffic, during register accesses and with the
-                FIFO partly full, and an access in the first cycle after it ends
-reg_reset       a register reset alone, in each cycle of an access, and an access in the
-                first cycle after it ends
+                FIFO partly full, an access in the first cycle after it ends, and
+                ``scan_en`` raised during a decode and followed by both resets
+reg_reset       a register reset alone, in each cycle of an access, an access in the
+                first cycle after it ends, and a host that holds ``reg_req`` after
+                ``reg_ack``
 reset_min       both resets at the minimum length, alone and together, from a random
                 start state, and a core reset in each core cycle of a register read and of
                 a write, and a register reset in each register cycle of both
-limits          THRESHOLD 0 and 0xFFFF, changes of 0x8000, contract breaks
+limits          THRESHOLD 0 and 0xFFFF, THRESHOLD lowered and raised during a decode
+                while keys that every scan reaches late are still unread, contract
+                breaks, a break in the cycle of the write that clears its STATUS bit,
+                and EPOCH_LEN written a few cycles before and after a boundary
 epoch_len       shortest and longest epochs and clamped EPOCH_LEN writes
 peel_end        a decode whose last key is found at bucket 255 or freed by a peel
 alias           a +1024 change beside a +3 change and the alias status bit, and three
                 +512 keys in one row 0 bucket whose mixture must not be reported
 budget          a decode stopped at its budget with ``rpt_ready`` held low, released
-                during the clear pass and after it, and what is reported after the stop
-saturate        back-to-back bursts through long epochs until CONTRACT_BREAKS holds at
-                0xFFFF
+                during the clear pass and after it, and what is reported after the stop.
+                Then the commit order while rows wait for report slots (round robin
+                over three waiting rows, and in each row a waiting candidate kept
+                through peels of buckets 0 and 255), and a pair in each row that only
+                that row can find, decoded in two decodes in a row
+saturate        one key in every slot of a longest epoch but one, then in none
+                (changes of +32,767 and -32,767), then in every slot (0x8000, never
+                reported and setting the alias bit even at THRESHOLD 0), with a break
+                behind every descriptor until CONTRACT_BREAKS holds at 0xFFFF
 hazard          two rows finding the same key 0 to 12 reads apart, so that every term of
-                the hazard rule acts, and for each row pairs of keys that share their
-                buckets in the other two rows, so that only that row can find them
+                the hazard rule acts, for each row pairs of keys that share their
+                buckets in the other two rows, so that only that row can find them,
+                and keys that only the row's own subtractions can free, in each of
+                its three copies
 =============== ===========================================================================
+
+Some checks need the exact epoch boundaries and the exact cycle in which a
+register access is carried out. The first slot of epoch 0 follows the 256
+cycles of the init pass, which start with the first slot taken after the core
+reset. ``clk_reg`` is exactly ten ``clk_core`` cycles, so an access requested
+at the same ``clk_reg`` phase is always carried out the same number of core
+cycles later. The limits run finds that number at the ports, from a single
+contract break placed in turn at each cycle of a read of CONTRACT_BREAKS. The
+same sweep with a clearing write of STATUS must keep the bit set from exactly
+the first break that the read no longer counts.
+
+The commit order is free at the ports in general. The budget run sets up
+decodes where it is not, because the FIFO and the output register are full
+when the decode starts and the testbench opens one report slot at a time.
+Every candidate that needs a report then waits in stage 2, and the keys are
+placed so that the testbench knows which row holds which key when a slot
+opens.
+
+EPOCH_COUNT wraps only after 65,536 epochs, about 10^9 cycles, which no run
+can reach. The epoch-wrap bench (``tb/epoch_wrap_tb.sv``) therefore runs the
+testbench with ``+test=epoch_wrap`` and moves the epoch counter forward by
+65,532 late in epoch 2, a multiple of three that keeps the copy rotation. The
+testbench renumbers its own epochs by the same step and checks EPOCH_COUNT
+through 0xFFFF and 0, and reports with the epoch fields 0xFE, 0xFF, 0x00 and
+0x01. It reaches into the design, so it is not one of the sign-off runs.
 
 The workload run prints three figures and fails if any decode reaches its
 budget:
