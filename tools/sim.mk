@@ -98,3 +98,23 @@ bench4: $(BENCH_SOURCES)
 	  $(bench_line); \
 	done; \
 	exit $$failed
+
+# EPOCH_COUNT wrap: the top-level testbench under a wrapper that moves the counter forward, since
+# 65,536 epochs take about 1e9 cycles
+WRAP_TOP := epoch_wrap_tb
+WRAP_BINARY := $(BENCH_DIR)/wrap/$(WRAP_TOP)
+
+$(WRAP_BINARY): $(BENCH_SOURCES) tb/epoch_wrap_tb.sv
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(WRAP_TOP) -o $(WRAP_TOP) -j $(THREADS) --build-jobs $(THREADS) \
+	  -Mdir $(BENCH_DIR)/wrap $(BENCH_SOURCES) tb/epoch_wrap_tb.sv
+
+.PHONY: epoch-wrap
+epoch-wrap: $(WRAP_BINARY)
+	@run=epoch_wrap; start=$$(date +%s.%N); \
+	$(WRAP_BINARY) +test=epoch_wrap +seed=13 +period_ns=1 > $(BENCH_DIR)/wrap/epoch_wrap.log 2>&1; \
+	code=$$?; failed=0; \
+	$(call bench_verdict,$(BENCH_DIR)/wrap/epoch_wrap.log); \
+	$(bench_line); \
+	exit $$failed
