@@ -41,7 +41,11 @@ Port                Dir   Width  Clock        Edge   Meaning
 ``scan_out``        out   9      (shift)      south  scan chain outputs
 =================== ===== ====== ============ ====== ================================================
 
-``scan_en`` must be held low in func. ``desc_out_data`` is defined only while
+``scan_en`` must be held low in func. If it rises while the clocks run at their
+functional periods, the state of the block is undefined from that edge on, and
+both resets must be applied for at least their minimum length after it has
+fallen again. The outputs are not defined until the resets act, and the block
+then starts as after power-up. ``desc_out_data`` is defined only while
 ``desc_out_valid`` is high.
 
 Descriptor stream
