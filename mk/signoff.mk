@@ -30,3 +30,17 @@ signoff:
 	$(MAKE) signoff-release || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# Further DRC draws: sign-off's deck judges a fifth of the die's windows a run, and --seed draws
+# others (make drc-seed-2, drc-seed-3, ...); drc-windows gives the share of the die that the
+# draws in DRC_RUNS covered together
+DRC_WINDOWS := 682
+DRC_RUNS ?= $(wildcard $(BUILD)/signoff/release/drc $(BUILD)/signoff/drc-seed*/drc)
+
+.PHONY: drc-windows
+drc-seed-%:
+	signoff run $(SIGNOFF_CONFIG) --only drc --seed $* -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/drc-seed$*
+
+drc-windows:
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --total $(DRC_WINDOWS) --def $(PNR_DIR)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef --macro fakeram7_256x256 $(DRC_RUNS)
