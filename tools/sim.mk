@@ -8,7 +8,7 @@ BENCH_RUNS ?= workload:1 stalls:2 core_reset:3 reg_reset:4 reset_min:5 limits:6 
 BENCH_SEED ?= 1
 BENCH_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_MODELS := tb/models/fakeram7_256x256.sv tb/models/ICGx1_ASAP7_75t_L.sv
-BENCH_FILES := tb/hcd_tb_pkg.sv tb/cactus_hcd_tb.sv
+BENCH_FILES := tb/hcd_tb_pkg.sv tb/hcd_tb_keys_pkg.sv tb/cactus_hcd_tb.sv
 BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_FILES)
 BENCH_BINARY := $(BENCH_DIR)/verilator/$(BENCH_TOP)
 
