@@ -51,6 +51,7 @@
     "top": "cactus_hcd_tb",
     "files": [
       "tb/hcd_tb_pkg.sv",
+      "tb/hcd_tb_keys_pkg.sv",
       "tb/cactus_hcd_tb.sv"
     ],
     "inc": [],

@@ -300,3 +300,22 @@ def test_init_pass_slots_are_not_counted():
     flags, breaks = reference.counted_slots([1, 0, 1, 1, 0, 1], init_busy=[1, 1, 1, 0, 0, 0])
     assert flags == [False, False, False, True, False, True]
     assert breaks == 0
+
+
+# Searched key sets of the testbench
+
+def test_key_sets_decode_and_match_the_package():
+    import find_key_sets
+
+    sets = find_key_sets.read_case(find_key_sets.CASE_FILE)
+    assert find_key_sets.check_sets(sets, random.Random(find_key_sets.SEED)) == []
+    assert find_key_sets.PACKAGE_FILE.read_text() == find_key_sets.package_text(sets)
+
+
+def test_key_set_check_fails_without_a_full_pair():
+    import find_key_sets
+
+    sets = find_key_sets.read_case(find_key_sets.CASE_FILE)
+    entries = sets["sticky1"]
+    entries.remove(next(entry for entry in entries if entry[0] == "pair"))
+    assert find_key_sets.check_sets(sets, random.Random(1)) != []

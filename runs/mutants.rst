@@ -108,80 +108,170 @@ seed 3      25 of 30, 19 of 20     27 of 30, 19 of 20     pass
 Each cell gives all logic, then control logic. The bars are 26 of 30 and 14
 of 20. Seed 3 failed before (25 of 30).
 
+Third round
+===========
+
+The two real gaps of the second round, 2:26 (one entry of row 0's peel queue
+always marked occupied) and 3:25 (bit 19 of row 2's peel operand in copy 2
+stuck at 1), hid for the same reason. A key that the faulty row drops or
+leaves impure is still found by another row, and the report set stays the
+same. We closed them with keys that only one row can ever find.
+
+Two keys with the same bucket in all three rows (a full pair) are never
+pure, so they stay in the sketch for the whole decode. A key that shares the
+pair's buckets in two rows can then only be found by the third row. Full
+pairs are too rare for the testbench to find by trial, so
+``model/find_key_sets.py`` searches all 2^24 keys with the row hash, builds
+the sets around them, and checks that every planned decode peels to exactly
+the expected keys in 200 random orders, with no bucket ever looking pure for
+a key that it does not hold alone. It writes ``tests/cases/row_only_keys.txt``,
+and with ``--package`` it turns that file into the bench package
+``tb/hcd_tb_keys_pkg.sv``. A reference model test keeps the two in step and
+checks the sets again. The checker of the script fails on a set that lost
+one key of a full pair, and on a change of 1024.
+
+The ``hazard`` run got ten more epochs, still one of the twelve runs:
+
+* three sticky sets, one per row, each added and removed again. A set has a
+  full pair and 32 keys that only its row can find, one for every peel-queue
+  entry. Both decodes commit the keys in the same order, so in the second one
+  every entry still holds the key that the row is about to find. An entry
+  that stays marked occupied drops that key.
+* the two-step set over three epochs and its removal. Each row has three keys
+  that only it can find, and each of them shares its bucket with two blockers
+  that the other rows find at once. The row frees its key only when it has
+  subtracted both blockers exactly. The six blockers of a row take every key
+  bit at both values, so a peel operand bit stuck at 0 or 1 in any copy
+  leaves a key impure.
+
+Every new check was seen to fail on a copy of the RTL with a fault. The hazard
+run went from 2.3 s to 3.6 s, and the twelve runs take 17.3 s one after the
+other. Sign-off's bench check, with five runs side by side on a machine at a
+load of about ten, added up 31.5 s of run time (20.7 s in the second round).
+Coverage stays at 100% of lines (505) and branches (223).
+
+=============================================== ===========================================
+Fault in a copy of the RTL                      Hazard run
+=============================================== ===========================================
+row 0 queue entry 7 always occupied (as 2:26)   missing report in the removal of sticky set 0
+row 1 queue entry 0 always occupied             missing report, sticky set 1
+row 2 queue entry 31 always occupied            missing report, sticky set 2
+row 2 copy 2 operand bit 19 stuck at 1 (3:25)   missing report, third two-step decode
+row 0 copy 1 operand bit 5 stuck at 0           missing reports, two-step decodes
+row 1 copy 0 operand bit 23 stuck at 1          ten errors, two-step decodes
+=============================================== ===========================================
+
+For the survivors that look harmless we wrote module-level proofs with SBY, in
+which the module is compared with a copy changed by a patch, from a start of
+zeros (``make mutant-proofs``, outside CI):
+
+* 2:17, the turnover flag of a bank read inverted. The SRAM is cut out and
+  both banks get the same read data. Proved with abc pdr in 40 s: the SRAM
+  enable agrees in every cycle, write enable and address agree whenever the
+  SRAM is enabled, and write data agree whenever it writes. The bank has no
+  other output, so the two banks are equal at their ports. The same miter
+  fails at once on a copy that stores the flag plainly and reads it inverted.
+* 0:91 and 2:103, the reset term of one peel-queue entry's clock gate stuck
+  at 0. With pops only while the queue holds an entry, as the row issues them,
+  ``empty``, ``ready`` and ``probe_hit`` must agree in every cycle and the
+  head while the queue is not empty. The miter also asserts helper
+  invariants: pointers, flags and the other entries agree, and the changed
+  entry differs only before its first push after a reset, while neither
+  pointer has passed it. For entry 9 the base case (yices) passed 8 solver
+  steps and the induction had no answer after 30 minutes, so it is undecided.
+  Two pdr runs, with and without the helper invariants, were stopped
+  without an answer after about nine minutes each. Entry 24 was not run. Without the pop
+  assumption the miter fails within two steps.
+* 2:105, the same fault in report FIFO entry 7. This one does change a port
+  of the FIFO. After a reset that loads the entry in the original only, and a
+  second reset while the FIFO is empty with its read pointer on entry 7, the
+  output register takes the entry and ``rpt_data`` differs while ``rpt_valid``
+  is low. The specification leaves ``rpt_data`` open while ``rpt_valid`` is
+  low, so no test may check it. With ``scan_en`` free it also shows in scan
+  mode, which sign-off holds off.
+
+=========== ====================== ====================== ======================
+Draw        Before                 After                  Survivors after
+=========== ====================== ====================== ======================
+default     29 of 30, 18 of 20     30 of 30, 18 of 20     91, 96
+seed 2      27 of 30, 17 of 20     28 of 30, 17 of 20     7, 17, 103, 105, 108
+seed 3      27 of 30, 19 of 20     29 of 30, 19 of 20     2, 90
+=========== ====================== ====================== ======================
+
+As before, each cell gives all logic, then control logic.
+
 Survivors
 =========
 
-The table lists every survivor of the three draws before this round, by draw
-and number, and what answers it now. "No effect" means that we found no input
-sequence allowed by the specification that shows the mutant at a port. None
-of these is proved.
+The table lists every survivor of the three draws before the second round,
+by draw and number, and what answers it now. "No effect" means that we found
+no input sequence allowed by the specification that shows the mutant at a
+port. Only 2:17 is proved.
 
-========= ================================================ ======================================================
-Mutant    Change                                           Answer
-========= ================================================ ======================================================
-0: 12     the commit's round-robin pointer never moves     caught (budget): three rows wait, row 0 was granted
-                                                           last, and the slots must go to rows 1, 2 and 0
-0: 107    stage 2 of row 1's purity check never loads its  caught (budget): the waiting candidate of row 1 is
-          bucket                                           dropped when a peel writes bucket 255
-0: 96     the epoch tag of the reports is loaded in every  no effect. Only the tag is touched, not THRESHOLD or
-          cycle but the decode start                       the reports-enabled flag as the first record said. The
-                                                           tag is read only by commits, which happen only while a
-                                                           decode runs, and EPOCH_COUNT cannot change then: the
-                                                           turnover, the decode budget and the clear pass end
-                                                           8,960 cycles after a boundary at the latest, and the
-                                                           next boundary is at least 16,384 cycles away. The
-                                                           THRESHOLD write during a decode was added to limits
-                                                           all the same
-0: 3,     a popped entry of row 1's peel queue stays       no effect. A popped key meets the probe again in the
-3: 27     marked occupied (all entries, or entry 12)       same decode only if it looks pure again after its own
-                                                           peel, which takes a multiple of 1024 or a false-pure
-                                                           mixture, whose outcome the specification leaves open.
-                                                           The queue is flushed between decodes
-0: 91,    the reset term of one clock gate stuck at 0      no effect. The entry words have no reset and are read
-2: 103,   (row 2 queue entry 9, row 1 queue entry 24,      only after a push, and the FIFO's fill count is reset.
-2: 105    report FIFO entry 7)                             Two equivalence runs of the mutated RTL of 91 against
-                                                           the original ended without an answer (676 s of
-                                                           search, then 900 s with both resets named)
-2: 23     the bucket compare of row 1's stage 2 stuck at 1 caught (budget), as 107
-2: 26     one entry of row 0's peel queue always marked    survives. A stale key in one entry delays a key that
-          occupied                                         another row can still find, and the report set stays
-                                                           the same. A version with every entry marked is caught
-                                                           by the pairs decoded twice (budget)
-2: 7      row 1 signals the end of its turnover one bucket no effect: row 2's turnover starts one cycle after row
-          early                                            1's, and the decode waits for row 2
-2: 17     the operand flag of row 0's copy 0 inverted      no effect: the hold path reloads the inverted value, so
-                                                           the flag is right in the write cycle, the only cycle
-                                                           that uses it
-2: 108    EPOCH_COUNT bit 8 stuck at 0                     needs 256 epochs. The epoch-wrap bench fails on it
-                                                           (shown on a copy of the RTL with the fault)
-3: 13     ``reg_ack`` falls while ``reg_req`` is still     caught (reg_reset): the slow host
-          high
-3: 17     row 0's init pass starts at bucket 64            caught (core_reset): after ``scan_en`` and both resets
-                                                           in mid-traffic, buckets 0 to 63 keep old words
-3: 2      DECODE_REPORTS bit 11 stuck at 0                 needs 2,048 reports in one decode, while a clean decode
-                                                           of 256 buckets a row holds about 200 keys
-3: 25     bit 19 of row 2's peel operand in copy 2 stuck   survives. The two-step keys (hazard) catch a fault in
-          at 1                                             a row's peel operand only when both keys that block
-                                                           the row's pair have the faulty bit at the other value.
-                                                           Here one of them has bit 19 set
-3: 90     row 2's candidate read stages are not cleared    no effect: the stages shift in zeros while no decode
-          when no decode runs                              runs, and the purity stages are flushed
-========= ================================================ ======================================================
+============= ================================================ ======================================================
+Mutant        Change                                           Answer
+============= ================================================ ======================================================
+0: 12         the commit's round-robin pointer never moves     caught (budget): three rows wait, row 0 was granted
+                                                               last, and the slots must go to rows 1, 2 and 0
+0: 107        stage 2 of row 1's purity check never loads its  caught (budget): the waiting candidate of row 1 is
+              bucket                                           dropped when a peel writes bucket 255
+0: 96         the epoch tag of the reports is loaded in every  no effect, unproved. The tag is read only by commits,
+              cycle but the decode start                       which happen only while a decode runs, and EPOCH_COUNT
+                                                               cannot change then: the turnover, the decode budget
+                                                               and the clear pass end 8,960 cycles after a boundary
+                                                               at the latest, and the next boundary is at least
+                                                               16,384 cycles away
+0: 3, 3: 27   the held occupancy of one entry of row 1's peel  caught (hazard): the entry toggles while idle, so it
+              queue inverted (entry 26, entry 12)              is marked occupied in the removal of sticky set 1 and
+                                                               drops the key of its commit number. The earlier record
+                                                               read these as a popped entry that stays marked
+0: 91, 2: 103 the reset term of one peel-queue entry's clock   undecided. The module proof under the row's pop rule
+              gate stuck at 0 (row 2 entry 9, row 1 entry 24)  had not finished (see third round). The entry words
+                                                               have no reset and are read only after a push
+2: 105        the same for report FIFO entry 7                 unproved. It changes ``rpt_data`` only while
+                                                               ``rpt_valid`` is low, after a second core reset, which
+                                                               the specification leaves open
+2: 23         the bucket compare of row 1's stage 2 stuck at 1 caught (budget), as 107
+2: 26         one entry of row 0's peel queue always marked    caught (hazard): sticky set 0, shown for entry 7 and
+              occupied                                         for entries 0 and 31 of the other rows
+2: 7          row 1 signals the end of its turnover one bucket no effect, unproved: row 2's turnover starts one cycle
+              early                                            after row 1's, and the decode waits for row 2. The
+                                                               row's own output changes, so only a proof over the
+                                                               sketch could settle it
+2: 17         the operand flag of row 0's copy 0 inverted      proved equal at the bank's SRAM pins (third round)
+2: 108        EPOCH_COUNT bit 8 stuck at 0                     needs 256 epochs. The epoch-wrap bench fails on it
+                                                               (shown on a copy of the RTL with the fault)
+3: 13         ``reg_ack`` falls while ``reg_req`` is still     caught (reg_reset): the slow host
+              high
+3: 17         row 0's init pass starts at bucket 64            caught (core_reset): after ``scan_en`` and both resets
+                                                               in mid-traffic, buckets 0 to 63 keep old words
+3: 2          DECODE_REPORTS bit 11 stuck at 0                 needs 2,048 reports in one decode, while a clean
+                                                               decode of 256 buckets a row holds about 200 keys
+3: 25         bit 19 of row 2's peel operand in copy 2 stuck   caught (hazard): the third two-step decode
+              at 1
+3: 90         row 2's candidate read stages are not cleared    no effect, unproved: the stages shift in zeros while
+              when no decode runs                              no decode runs, and the purity stages are flushed. The
+                                                               row's outputs can differ for two cycles after a reset,
+                                                               so a proof would have to cover the sketch
+============= ================================================ ======================================================
 
 What is left
 ============
 
-Thirteen survivors remain over the three draws, and none of them is proved.
-We judge nine of them (96, 3, 27, 91, 103, 105, 7, 17 and 90) to have no
-effect at the ports, two need far longer runs (2 and 108), and two are real
-gaps (26 and 25). Both gaps come from the same property of the
-sketch, a third row that finishes a decode alone. A test that closes them
-needs keys that only one row can ever find, which takes pairs of keys that
-share all three buckets. These exist but have to be searched for outside the
-testbench, and no case file of them has been written yet.
+Nine survivors remain over the three draws. One of them, 2:17, is proved
+equal at the module level but still counts, because sign-off's proof of the
+whole design stays undecided. Of the rest, 0:91 and 2:103 are undecided at
+the module level, 2:105 differs only while ``rpt_valid`` is low, 0:96, 2:7
+and 3:90 have no effect that we could find, and 3:2 and 2:108 need far longer
+runs. Every draw passes both bars.
 
-The epoch-wrap bench runs as ``make epoch-wrap``, in CI as well. Neither the gate-level runs nor the
-four-state runs were repeated with the new cases. The commit-order checks and
-the timed register accesses rest on the decode starting 516 cycles after the
-first slot of an epoch and on ``clk_reg`` being exactly ten core cycles, so a
-change in either makes those checks fail rather than pass unseen.
+The epoch-wrap bench runs as ``make epoch-wrap``, in CI as well. Neither the
+gate-level runs nor the four-state runs were repeated with the new cases, and
+the module proofs are not part of CI. The sticky sets rest on the decode
+committing a set in the same order when it is added and when it is removed.
+If a change breaks that, the sets no longer meet the entries they aim at and
+the hazard run still passes, so the faults in the table above should be
+planted again after such a change. The commit-order checks and the timed
+register accesses rest on the decode starting 516 cycles after the first slot
+of an epoch and on ``clk_reg`` being exactly ten core cycles, so a change in
+either makes those checks fail rather than pass unseen.

@@ -1,0 +1,56 @@
+// Report FIFO against its copy with one entry's clock gate blind to reset
+
+module report_fifo_gate_miter #(
+  parameter int GATE_ENTRY = 7
+) (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
+  input  logic        push,
+  input  logic [47:0] push_data,
+  input  logic        rpt_ready
+);
+
+  logic        space [2];
+  logic        rpt_valid [2];
+  logic [47:0] rpt_data [2];
+
+  hcd_report_fifo u_original (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .push      (push),
+    .push_data (push_data),
+    .space     (space[0]),
+    .rpt_valid (rpt_valid[0]),
+    .rpt_data  (rpt_data[0]),
+    .rpt_ready (rpt_ready)
+  );
+
+  hcd_report_fifo_gate #(
+    .GATE_ENTRY (GATE_ENTRY)
+  ) u_mutant (
+    .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
+    .push      (push),
+    .push_data (push_data),
+    .space     (space[1]),
+    .rpt_valid (rpt_valid[1]),
+    .rpt_data  (rpt_data[1]),
+    .rpt_ready (rpt_ready)
+  );
+
+  // Scan is held off, as the sign-off configuration holds scan_en for the RTL
+  always_comb begin
+    assume (!scan_en);
+  end
+
+  // Every output in every cycle
+  always_comb begin
+    assert (space[0] == space[1]);
+    assert (rpt_valid[0] == rpt_valid[1]);
+    assert (rpt_data[0] == rpt_data[1]);
+  end
+
+endmodule
