@@ -29,8 +29,10 @@ in ``tools/checks.mk``.
 Scan shift
 ==========
 
-The stitch step of the layout writes ``scan_chains.txt``, which lists each
-chain's clock and its flops in shift order. The check first traces every chain
+The clock-tree stage writes ``scan_chains_cts.txt``, which lists each chain's
+clock and its flops in shift order after the chains were reordered by clock
+leaf. (The stitch step after placement writes ``scan_chains.txt`` in the same
+form, which the floorplan check reads.) The check first traces every chain
 through the final netlist, from ``scan_in[i]`` through buffers and inverters
 to a scan input (SI), and from that flop's QN output on to the next one, until
 it reaches ``scan_out[i]``. The traced path must match the list, flop by flop.
@@ -39,7 +41,7 @@ It also checks that every flop and latch of the netlist sits on some chain.
 The trace gives the polarity. The ASAP7 scan flop (SDFH) has only a QN
 output, so each flop inverts what it shifts, and a chain of L flops with k
 inverters on its links delivers its input inverted when L + k is odd. In the
-current layout there are no inverters on the links, so chains 3 and 4
+current layout there are no inverters on the links, so chains 2 and 4
 (1,111 flops) invert and the others (1,110 and 60 flops) do not.
 
 The simulation then runs the final netlist in the four-state simulator with
@@ -116,25 +118,25 @@ them lies within one point of 52%, the band that the floorplan check also uses.
 Results on the current layout
 =============================
 
-These are the results on the layout and RTL in the build folder, with the
-time of each make target on the shared machine.
+These are the results on the closure layout (flow of commit 9b17733), as
+``make own-checks`` gave them, with the time of each make target on the shared
+machine.
 
 ================= ======= ====== ===============================================================
 Check             Result  Time   Figures
 ================= ======= ====== ===============================================================
-scan-shift        pass    7 s    9 chains, 8,942 flops, all on a chain, 1,175 shift cycles
-reset-x           pass    3 s    3 runs of 36,000 cycles, 0 unknown samples, 600 accesses each
-slvt-share        pass    2 s    0 SLVT of 52,793 logic cells (0.00%)
-utilization       FAIL    1 s    53.02% (7,549.7 um2 of cells, 25,137.0 um2 of banks, core 61,650.1 um2)
-strap-share       pass    3 s    M6 18.8% of tracks under straps, M7 13.9%
-removed-layers    pass    11 s   0 shapes on M8, M9, V7, V8 and V9
+scan-shift        pass    5 s    9 chains, 8,942 flops, all on a chain, 1,175 shift cycles
+reset-x           pass    2 s    3 runs of 36,000 cycles, 0 unknown samples, 600 to 603 accesses
+slvt-share        pass    2 s    0 SLVT of 49,961 logic cells (0.00%)
+utilization       pass    1 s    51.94% (7,549.7 um2 of cells, 25,137.0 um2 of banks, core 62,925.8 um2)
+strap-share       pass    2 s    M6 23.1% of tracks blocked (18.9% under straps), M7 17.0% (13.9%)
+removed-layers    pass    7 s    0 shapes on M8, M9, V7, V8 and V9
 ================= ======= ====== ===============================================================
 
-The floorplan sizes the core from the synthesized netlist (6,897.8 um2 of
-cells, 51.96%), before the scan flops replace the plain ones. The swap adds
-651.9 um2, so the floorplan itself holds 53.02%, just outside the band. The
-placed DEF holds 53.42% (53.72% with the taps), because placement adds
-buffers. The fix is to size the core from the cell area after the scan swap.
+The floorplan sizes the core from the synthesized netlist with every flop
+counted at the size of its scan twin, so the floorplan holds 51.94%. An
+earlier floorplan sized it from the plain flops and held 53.02%, which this
+check failed (run record Utilization and the outline).
 
 Seen to fail
 ============
