@@ -131,6 +131,15 @@ was not kept.
      - 0
      - 8,106 (49,961 placed cells)
      - Global-route overflow and hold buffers
+   * - Fifth full sign-off, closure layout and new testbench cases (5fbfd37)
+     - SIGNOFF PASS
+     - +73.4
+     - 0
+     - +5.7
+     - 14 (b)
+     - 0
+     - 8,106 (49,961 placed cells)
+     - Sign-off, fifth run
 
 Notes on the table:
 
@@ -138,23 +147,25 @@ Notes on the table:
 electrical checks only). The flow's own figures for a later layout on the
 same outline were +35.41 ps setup and +6.10 ps hold.
 
-(b) Tracks over the global router's adjusted capacity, on 1,925 gcell edges
-(1,687 in the fourth run, all in the centre of the middle band) that all had
+(b) Tracks over the global router's adjusted capacity after the repair on
+global routes, as the flow's route log gives them. The fourth run's layout had
+1,921 tracks over on 1,800 gcell edges (4,612 on 4,472 at the first route),
+mostly in the bank channels and the centre of the middle band, and all with
 free tracks left. Global routing was therefore not free of overflow when
-detailed routing started, against the team's rule; detailed routing still
-closed. Detailed routing ended with 0 violations. The
-DRC column counts the router's violations, since the deck was not run
-outside sign-off.
-
-(d) ``signoff run --only`` with every layout and timing check except drc;
-all passed. The overflow is in tracks, on 14 gcell edges, each one track
-over.
+detailed routing started, against the team's rule. The closure layout has 14
+tracks on 14 edges (run record Global-route overflow and hold buffers).
+Detailed routing ended with 0 violations in both. The DRC column counts the
+router's violations, since the deck was not run outside sign-off.
 
 (c) The layout was rebuilt part-way through this run, so its later checks
 did not all see one layout. Every check that it reached passed except the
 pending rows and the two open items in its record. It gave 69.3 mW of power
 and a static drop of 1.58% on VDD. Its log ends after the drop check, with
 no DRC line and no verdict.
+
+(d) ``signoff run --only`` with every layout and timing check except drc;
+all passed. The overflow is in tracks, on 14 gcell edges, each one track
+over.
 
 The hold-buffer counts that decided the bank orientation (9,560 unflipped,
 1,900 flipped) are given in that record. The area of the first three
