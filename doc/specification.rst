@@ -561,6 +561,14 @@ synchronizers, ``clk_reg`` and the scan pins are on the south edge between row
 1's lone bank and row 2's pair, and ``clk_core`` enters on the M5 track
 nearest the centre of the south edge.
 
+The logic takes about a fifth of the core that the banks leave free, so it is
+placed at a target density of 0.45, routability driven. Each row keeps two
+copies in one tier and the third in the other, so its 256-bit word buses
+cross the band where the row's channel meets it. Those crossings are the
+busiest places of the layout. On the release layout global routing ends 14
+gcell edges over its adjusted capacity there, one track each, and detailed
+routing is clean (run record Global-route overflow and hold buffers).
+
 ========================= ===========
 Interface                 Edge
 ========================= ===========
