@@ -140,6 +140,15 @@ was not kept.
      - 0
      - 8,106 (49,961 placed cells)
      - Sign-off, fifth run
+   * - Release 1.0: make signoff from a clean clone, release bars (a13c624)
+     - SIGNOFF PASS, own checks pass
+     - +73.4
+     - 0
+     - +5.7
+     - 14 (b)
+     - 0
+     - 8,106 (49,961 placed cells)
+     - Release 1.0
 
 Notes on the table:
 
