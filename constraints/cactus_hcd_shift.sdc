@@ -8,8 +8,9 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # Mode
-# Scan shift is on: every flop takes its scan input, the clock gates are open and the SRAMs are disabled.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so this mode times the shift paths, the scan enable's
+# own tree to every scan flop, clock gate and SRAM enable, and the functional
+# paths, all at the shift clocks.
 
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -41,6 +42,17 @@ set_input_delay {*}$reg_outside -max 4500 [get_ports {scan_in[8]}]
 set_input_delay {*}$reg_outside -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$reg_outside -max 4500 [get_ports {scan_out[8]}]
 set_output_delay {*}$reg_outside -min 0 [get_ports {scan_out[8]}]
+
+# Scan enable
+# The tester sets scan_en within the scan ports' budget of the shift edges.
+set scan_enable [get_ports scan_en]
+set_input_delay {*}$core_outside -max 4500 $scan_enable
+set_input_delay {*}$core_outside -min 0 $scan_enable
+# scan_en also reaches the clk_reg flops of chain 8. On clk_core its 4.5 ns budget would make
+# that a crossing, which has only 1 ns, and on clk_reg it would make crossings into every
+# clk_core flop. Their scan enable check is left out of this mode, and the scan enable script
+# times it against clk_reg with the same budget.
+set_disable_timing -from CLK -to SE [all_registers -clock clk_reg -edge_triggered]
 
 # Functional ports keep their budgets at the slower clock
 set descriptor_in [get_ports {desc_in_valid desc_in_data[*]}]

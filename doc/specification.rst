@@ -459,8 +459,18 @@ Scan and modes
 ==============
 
 The block has two modes. In ``func`` both clocks run at their functional
-periods. In ``shift`` the scan chains shift at 100 MHz on ``clk_core`` (10 ns)
-with ``scan_en`` high.
+periods and ``scan_en`` is low. In ``shift`` both clocks run at 100 MHz
+(10 ns) and the chains shift while ``scan_en`` is high.
+
+The ``shift`` constraints leave ``scan_en`` free rather than holding it high.
+One mode then times the shift paths, the functional paths and the scan
+enable's own buffer tree to every scan flop, clock gate and SRAM enable, all
+at the shift clocks. ``scan_en`` gets the scan ports' budget of 4.5 ns on
+each clock. We chose this because the block's timing models describe ``func``
+only, so a ``scan_en`` held constant in both modes would leave its tree timed
+neither in the block nor at the chip. The change between shift and capture
+is therefore covered here, as long as the tester keeps ``scan_en`` within that
+budget of the shift edges.
 
 Every flop is a scan flop. Chains 0 to 7 hold the ``clk_core`` flops and chain
 8 holds the ``clk_reg`` flops, so no chain crosses a clock. No chain ends on
@@ -785,12 +795,14 @@ to the pin must be buffered once or twice.
 Timing exceptions
 -----------------
 
-Each mode has its own constraints file, and both carry seven exceptions. The
-case analysis on ``scan_en`` sets the mode. Every other exception starts at a
-reset pin or crosses between ``clk_core`` and ``clk_reg``, and these six are the
-same in both files. None of them cuts or relaxes a path between two registers
-of one clock, and there is no multicycle path, clock group or disabled arc.
-Each exception has its reason in a comment beside it in the constraints.
+Each mode has its own constraints file, and both carry seven exceptions. In
+``func`` the case analysis on ``scan_en`` sets the mode. In ``shift``
+``scan_en`` is free, and the scan enable check of the 60 ``clk_reg`` flops is
+left out instead (see below). Every other exception starts at a reset pin or
+crosses between ``clk_core`` and ``clk_reg``, and these six are the same in
+both files. None of them cuts or relaxes a path between two registers of one
+clock, and there is no multicycle path or clock group. Each exception has its
+reason in a comment beside it in the constraints.
 
 The crossings are bounded rather than cut. A maximum delay of 1 ns, taken
 without clock latency, keeps every crossing well inside the two destination
@@ -803,8 +815,13 @@ Mode   Exception                                  What it covers                
 func   ``set_case_analysis 0`` on ``scan_en``     the scan enable of every flop and clock gate,    scan shift is off in func. Each flop takes its
                                                   and the gating of the SRAM chip enables          functional input and the clock gates follow their
                                                                                                    enables. The scan paths are timed in shift
-shift  ``set_case_analysis 1`` on ``scan_en``     the same pins                                    every flop takes its scan input, the clock gates
-                                                                                                   are open and the SRAMs are disabled
+shift  ``set_disable_timing -from CLK -to SE``   the scan enable check of the 60 ``clk_reg``      ``scan_en`` is timed on ``clk_core``. Into these
+       on the ``clk_reg`` flops                   flops (chain 8)                                  flops its 4.5 ns budget would be a crossing,
+                                                                                                   which has 1 ns, and a budget on ``clk_reg`` would
+                                                                                                   make crossings into every ``clk_core`` flop.
+                                                                                                   Backed by the scan enable check
+                                                                                                   (``make scan-enable``), which times these pins
+                                                                                                   against ``clk_reg`` with the same budget
 both   ``set_max_delay 1000 -ignore_clock_latency 2 endpoints, the first stage of the              both pins are asynchronous. Backed by sign-off's
        -from`` ``rst_core_n`` and ``rst_reg_n``   ``u_core_reset`` and ``u_reg_reset``             crossing check, which finds each pin entering its
                                                   synchronizers                                    own two-flop synchronizer
@@ -829,19 +846,17 @@ both   ``set_false_path -hold -from clk_core -to  the same 18 endpoints         
        clk_reg``
 ====== ========================================== ================================================ ==================================================
 
-Sign-off's ``exceptions`` check counts a case analysis as an exception too. In
-the fourth full sign-off run (commit ec2a3e1) it gave 14 exceptions, none
-without a reason and none that matches no path. It counts the endpoints of each
-exception separately, and an endpoint with both a maximum delay and a hold cut
-is counted twice. Its figure of 232 excepted endpoints is
-2 x (2 + 2 + 38 + 18 + 38 + 18). The endpoints that carry any exception are 58
-in each mode, the same 58 that its crossing check finds. The longest maximum
+Sign-off's ``exceptions`` check counts a case analysis and a disabled arc as
+exceptions too, and gives 14 (a timing run on the layout with ``scan_en`` free
+in ``shift``), none without a reason and none that matches no path. It counts
+the endpoints of each maximum delay and false path separately, and an endpoint
+with both a maximum delay and a hold cut is counted twice. Its figure of 232
+excepted endpoints is 2 x (2 + 2 + 38 + 18 + 38 + 18). The endpoints that
+carry any of these are 58 in each mode, the same 58 that its crossing check
+finds. The longest maximum
 delay is 1.0 ns, the limit of the specification.
 
-Note that ``scan_en`` is a constant in both modes. Its own net, from the pin to
-every scan enable, is therefore timed in neither, and the change between shift
-and capture is left to the chip's test constraints. The reset pins are likewise
-timed only up to the first synchronizer stage.
+The reset pins are timed only up to the first synchronizer stage.
 
 Cell flavours
 -------------

@@ -122,9 +122,8 @@ report_clock_skew
 source flow/port_skew.tcl
 
 # Repair
-# scan_en is left free while repairing, so that hold repair also mends the shift paths from
-# QN to SI. Reports and checks are in the functional mode again.
-unset_case_analysis [get_ports scan_en]
+# Reports and checks are in the functional mode again afterwards.
+source flow/scan_enable.tcl
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -79,10 +79,9 @@ foreach inst [$block getInsts] {
 set nets_before [net_signatures $block]
 
 # Repair
-# scan_en is left free as in the route stage, so that hold repair also sees the shift paths.
 # Cells are sized and buffered where they stand, and the pins and logic stay as they are.
 global_route -start_incremental
-unset_case_analysis [get_ports scan_en]
+source flow/scan_enable.tcl
 repair_design
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -skip_gate_cloning -skip_cell_moves
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves

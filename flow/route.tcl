@@ -25,9 +25,8 @@ foreach {layer adjustment} $routing_adjustments {
 global_route -congestion_report_file $results/5_congestion.rpt
 
 # Repair on the global routes
-# scan_en is left free while repairing, so that hold repair also mends the shift paths from
-# QN to SI. Reports and checks are in the functional mode again.
-unset_case_analysis [get_ports scan_en]
+# Reports and checks are in the functional mode again afterwards.
+source flow/scan_enable.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin

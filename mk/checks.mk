@@ -12,7 +12,7 @@ CHECK_LIBERTY := $(foreach flavour,LVT SLVT,\
 CHECK_LEF := $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(ASAP7_DIR)/lef/fakeram7_256x256.lef
 
-.PHONY: scan-shift reset-x slvt-share utilization own-checks
+.PHONY: scan-shift reset-x slvt-share utilization scan-enable own-checks
 
 SCAN_NETLIST ?= $(PNR_DIR)/6_final.v
 # The chain order after the clock tree
@@ -46,12 +46,27 @@ $(FLOORPLAN_DEF): $(PNR_DIR)/1_floorplan.odb scripts/write_def.tcl
 utilization: $(FLOORPLAN_DEF)
 	$(PYTHON) scripts/utilization.py $(FLOORPLAN_DEF) $(addprefix --lef ,$(CHECK_LEF))
 
+# Scan enable tree in the shift mode, on the hand-off parasitics of the slow and the fast corner.
+# It also times the clk_reg flops' scan enable, which the shift constraints leave out.
+VIEWS_DIR ?= $(BUILD)/views
+SCAN_ENABLE_CORNERS := SS FF
+SCAN_ENABLE_INPUTS := $(PNR_DIR)/6_final.odb $(foreach corner,$(SCAN_ENABLE_CORNERS),$(VIEWS_DIR)/cactus_hcd_$(corner).spef)
+
+scan-enable: $(SCAN_ENABLE_INPUTS) constraints/cactus_hcd_shift.sdc scripts/scan_enable.tcl scripts/scan_enable_tree.tcl
+	@mkdir -p $(CHECKS_DIR)
+	for corner in $(SCAN_ENABLE_CORNERS); do \
+	  CORNER=$$corner LAYOUT=$(PNR_DIR)/6_final.odb SPEF=$(VIEWS_DIR)/cactus_hcd_$$corner.spef \
+	    SHIFT_SDC=constraints/cactus_hcd_shift.sdc KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
+	    $(call pnr_stage,scripts/scan_enable.tcl,$(CHECKS_DIR)/scan_enable_$$corner.log); \
+	  grep '^scan enable' $(CHECKS_DIR)/scan_enable_$$corner.log | sed "s/^/$$corner: /"; \
+	done
+
 # Every check runs, and the target fails when one of them did. The layout files are brought up to
 # date here once, and each check then takes them as they are, so that a file marked old with -o on
 # the command line is not rebuilt by the checks' own make calls.
-OWN_CHECKS := scan-shift reset-x slvt-share utilization strap-share removed-layers
+OWN_CHECKS := scan-shift reset-x slvt-share utilization strap-share removed-layers scan-enable
 OWN_CHECK_INPUTS := $(SCAN_NETLIST) $(SCAN_CHAINS) $(SLVT_LAYOUT) $(FLOORPLAN_DEF) \
-  $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
+  $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds $(SCAN_ENABLE_INPUTS)
 
 own-checks: $(OWN_CHECK_INPUTS)
 	@mkdir -p $(CHECKS_DIR); failed=0; \

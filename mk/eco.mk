@@ -10,7 +10,7 @@ ECO_SETUP_MARGIN ?= 0
 # A hold margin just under zero (ps) keeps the repair from padding ends that already meet hold
 # narrowly, so a clean layout comes through unchanged.
 ECO_HOLD_MARGIN ?= -0.01
-INPUTS_7_eco = flow/eco.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/6_final.odb \
+INPUTS_7_eco = flow/eco.tcl flow/scan_enable.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/6_final.odb \
   $(if $(ECO_PARASITICS),$(foreach corner,$(ECO_CORNERS),$(ECO_PARASITICS)/$(corner).spef))
 ECO_ENV = $(STAGE_ENV) ECO_CORNERS="$(ECO_CORNERS)" ECO_PARASITICS=$(ECO_PARASITICS) \
   ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)

@@ -16,9 +16,9 @@ FLOW_COMMON := flow/settings.tcl flow/timing_checks.tcl tools/pnr_hooks.tcl $(KI
 INPUTS_1_floorplan := flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(NETLIST) $(PNR_SDC)
 INPUTS_2_pdn := flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
 INPUTS_3_place := flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/2_pdn.odb
-INPUTS_4_cts := flow/cts.tcl flow/port_skew.tcl flow/scan_reorder.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/3_place.odb \
+INPUTS_4_cts := flow/cts.tcl flow/port_skew.tcl flow/scan_reorder.tcl flow/scan_enable.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/3_place.odb \
   $(PNR_DIR)/scan_chains.txt
-INPUTS_5_route := flow/route.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/4_cts.odb
+INPUTS_5_route := flow/route.tcl flow/scan_enable.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/4_cts.odb
 INPUTS_6_final := flow/finish.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/5_route.odb
 
 STAGE_ENV = RESULTS=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(PNR_SDC) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS)
