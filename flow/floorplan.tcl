@@ -133,7 +133,9 @@ set_io_pin_constraint -pin_names {rpt_valid rpt_ready rpt_data*} -region top:$mo
 set_io_pin_constraint -pin_names {reg_* rst_* clk_reg scan_*} -region bottom:$south_low-$south_high
 
 # The core clock enters on the M5 track nearest the middle of the south edge
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [expr {[snap [expr {$centre_x - 0.012}] 0.048] + 0.012}] 0]
+# place_pin centres the 84 nm pin on the location, so it stands half a pin above the edge to end
+# on the die edge as the other pins do.
+place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [expr {[snap [expr {$centre_x - 0.012}] 0.048] + 0.012}] 0.042]
 
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
   -min_distance $pin_spacing -corner_avoidance $pin_edge_margin
