@@ -34,6 +34,10 @@ south  M5     register port, resets, ``clk_reg``, scan   between row 1's lone ba
 south  M5     ``clk_core``                               on the M5 track nearest the centre
 ====== ====== ========================================== ============================================
 
+In release 1.0 the ``clk_core`` pin was centred on the die edge, so its M5
+shape and the abstract's obstructions reached 42 nm below the die. From
+release 1.1 it ends on the edge like every other pin.
+
 VDD and VSS are pins on every M7 strap of the block's grid. The straps run the
 full height of the die, and the feed points below land on them.
 
@@ -85,6 +89,38 @@ scan              south    tester                                 4.5 ns of the 
                                                                   clock
 ================= ======== ====================================== ==========================
 
+The external delays count from the clock edge at the block's registers, not
+at its clock pin. Sign-off takes the mean clock arrival over the registers of
+each clock, corner by corner. The hand-off constraints name one register clock
+pin of each clock as the reference of every port delay on that clock
+(``-reference_pin``), with ``set_propagated_clock``, so any timer reads them
+without a helper and gets the same budgets at every corner. One file serves
+all three corners of a mode. The pin is the one nearest the mean at every
+corner, chosen by the same rule as sign-off's with the hand-off parasitics of
+all three corners loaded. For the layout of release 1.0 these are:
+
+======== ============================================================ ===================== =========================
+Clock    Reference pin                                                Mean arrival (ps)     Pin against the mean (ps)
+                                                                      SS / TT / FF          SS / TT / FF
+======== ============================================================ ===================== =========================
+clk_core ``u_sketch.u_row2.u_queue.g_entry[16].word[27]$_DFF_P_/CLK`` 226.4 / 168.3 / 135.9 -0.03 / -0.02 / +0.08
+clk_reg  ``u_reg_port.command_wdata[0]$_DFFE_PP_/CLK``                57.6 / 42.6 / 34.0    +0.07 / 0.00 / -0.01
+======== ============================================================ ===================== =========================
+
+The figures are midway between the early and late arrival, as sign-off takes
+them, and ``views.log`` in the views folder lists them again for each build. A
+new layout gets new pins. Sign-off picks its pin at each corner on its own, so
+a timer that uses the late arrival at the pin, as OpenSTA does for a maximum
+delay, can differ by the spread between the two pins (0.7 ps of setup at TT
+below).
+
+For example, ``rpt_data`` must reach the export block 550 ps before the next
+edge arrives at the block's registers, which at SS is 226 ps after it arrives
+at the block pin. Release 1.0 handed off constraints that counted from the pin.
+Timed with them, propagated clocks and the signed-off parasitics at SS,
+``rpt_data[31]`` is 110 ps late and ``desc_in_data[40]`` misses hold by
+144 ps, although the layout met both budgets at sign-off.
+
 The descriptor pins of both edges keep bit order, so bit i enters and leaves at
 the same height and instances in a row can be joined by straight wires. The
 block forwards every descriptor in exactly three cycles, so the neighbour
@@ -109,11 +145,12 @@ clk_core     1.0 ns (func)   enters at the centre of the south edge, shared
 clk_reg      10 ns           asynchronous to clk_core
 ============ =============== ==================================================
 
-The descriptor and report budgets assume that the chip's ``clk_core`` reaches
-the block pin and the neighbouring stages with the insertion delay that the
-block's timing model gives, so the chip's tree must balance to that pin. In
-shift mode the tester drives ``clk_core`` at 100 MHz. ``clk_reg`` runs in both
-modes. The crossings between the two clocks are inside the block, bounded to
+The descriptor and report budgets count from the clock at the block's
+registers, which lie the block's insertion delay behind its ``clk_core`` pin
+(226 ps at SS, 168 ps at TT and 136 ps at FF, as the table above and the timing
+model give). The chip's tree must therefore reach the block pin that much
+earlier than the registers of the neighbouring stages. In shift mode the
+tester drives ``clk_core`` at 100 MHz. ``clk_reg`` runs in both modes. The crossings between the two clocks are inside the block, bounded to
 1 ns in both modes (Cactus-HCD specification, section Timing exceptions).
 
 Resets
@@ -142,19 +179,27 @@ func. The ASAP7 scan flop has only an inverting output, so a chain can invert
 its data between flops. The tester takes the order and polarity of each chain
 from the delivered netlist.
 
-The constraints of each mode hold ``scan_en`` constant, so the net from the
-pin to the scan enables is not timed in the block. The chip's test
-constraints must cover the change between shift and capture.
+``scan_en`` is low in ``func``. The ``shift`` constraints leave it free with
+the scan ports' budget of 4.5 ns on ``clk_core``, so its buffer tree to every
+scan flop, clock gate and SRAM enable is timed in the block at 100 MHz. The
+scan enable check of the 60 ``clk_reg`` flops of chain 8 is left out of that
+mode, because a ``clk_core`` budget into them would be a crossing, and
+``make scan-enable`` times those pins against ``clk_reg`` with the same
+budget. The chip's test constraints must keep ``scan_en`` within 4.5 ns of the
+shift edges of both clocks. The timing models describe ``func`` only, so the
+chip has no arc for ``scan_en``.
 
 Hand-off views
 ==============
 
 ``make views`` writes the views from the routed database into ``build/views``,
 and ``make check-views`` reads the abstract and the timing models back. Both
-run in ``make signoff`` between the layout and the sign-off command. The
-seven-layer kit and the two acceptance reports come from scripts of the
-project. The table says what each view was checked against, and nothing more
-was checked.
+run in ``make signoff`` between the layout and the sign-off command.
+``make check-handoff-timing`` times the views as the chip would and compares
+them with a sign-off report of the same layout, so it runs after the sign-off
+command (below). The seven-layer kit and the two acceptance reports come from
+scripts of the project. The table says what each view was checked against, and
+nothing more was checked.
 
 ============== ======================== ================================================================================
 View           Files                    Checked against
@@ -166,26 +211,30 @@ GDS            ``cactus_hcd.gds``       a copy of the merged final layout. Sign-
                                         saw a bank's own shapes
 abstract       ``cactus_hcd.lef``       read back with the kit's technology LEF. It must name none of M8, M9, V7, V8
                                         and Pad, have the die size of the final DEF within 1 nm and the same pin names,
-                                        carry shapes on every pin and hold obstructions. Pin positions and the extent
-                                        of the obstructions are not compared
-Liberty        ``cactus_hcd_SS.lib``,   written from the routed database with one corner loaded at a time, its own
-               ``cactus_hcd_TT.lib``,   extraction and the functional constraints less the driving cells. They
-               ``cactus_hcd_FF.lib``    describe func only. Read back for clock-to-output: every corner has arcs for
-                                        the same outputs, and the first entry of each output's earliest and latest
-                                        clock-to-output falls from SS to TT to FF. Setup and hold arcs of the inputs
-                                        are not checked, and no arc is compared with sign-off's timing
+                                        carry shapes on every pin and hold obstructions, and every pin and obstruction
+                                        shape must lie inside the die (this part failed on the 1.0 abstract). Pin
+                                        positions are not compared with the layout
+Liberty        ``cactus_hcd_SS.lib``,   written from the routed database with one corner loaded at a time, the
+               ``cactus_hcd_TT.lib``,   hand-off parasitics and the functional constraints less the driving cells.
+               ``cactus_hcd_FF.lib``    They describe func only. Read back for clock-to-output: every corner has arcs
+                                        for the same outputs, and the first entry of each output's earliest and latest
+                                        clock-to-output falls from SS to TT to FF. The arcs of six ports are compared
+                                        with flat timing below. The other ports' arcs are not checked
 netlist        ``cactus_hcd.v``         written from the routed database without fill, decap and tap cells. The
                                         equivalence proof against the RTL and the scan shift check run on the netlist
                                         that the last layout stage writes from the same database, not on this file
-SPEF           ``cactus_hcd_SS.spef``,  extracted from the routed database with the kit's extraction rules. ASAP7 has
-               ``cactus_hcd_TT.spef``,  one set of rules for every corner, and the three files differ only in
-               ``cactus_hcd_FF.spef``   rounding. Not compared with sign-off's own extraction
-SDC            ``cactus_hcd_func.sdc``, the constraints of each mode as the timer holds them, written before the clock
-               ``cactus_hcd_shift.sdc`` tree counts as built. The port budgets therefore refer to the clock itself
-                                        rather than to the mean arrival at the registers as in sign-off. They need
-                                        none of the helpers that the source files use. The source files passed
-                                        sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks, and the written
-                                        files are not read back
+SPEF           ``cactus_hcd_SS.spef``,  extracted from the final DEF by OpenROAD with the platform's extraction rules
+               ``cactus_hcd_TT.spef``,  and the kit's via resistances, the extraction that sign-off times. ASAP7 has
+               ``cactus_hcd_FF.spef``   one set of rules for every corner, so the three files are the same but for
+                                        their date. Apart from its header, each equals the parasitics of sign-off's
+                                        run on the same layout, and the plain timing below reads them
+SDC            ``cactus_hcd_func.sdc``, the constraints of each mode as the timer holds them once the clock tree counts
+               ``cactus_hcd_shift.sdc`` as built, with the hand-off parasitics of all three corners loaded. Each port
+                                        budget refers to the reference pin of its clock (section Ports and budgets),
+                                        and the clocks are propagated. They need none of the helpers that the source
+                                        files use. The source files passed sign-off's ``sdc``, ``constrained`` and
+                                        ``exceptions`` checks, and the written files are read back by the plain timing
+                                        below, in which no line may draw a warning
 kit script     ``scripts/make_kit.py``  its own output, read back from disk: the technology LEF names no removed layer
                (``make kit``)           or via and keeps every other layer, via and rule as in the installed kit, with
                                         routing layers M1 to M7 only. The extraction rules hold the installed
@@ -209,6 +258,136 @@ strap-share    ``make strap-share``     the final DEF and the kit's technology L
 (``removed-layers.log``, ``strap-share.log``). Both read the last layout stage,
 also after an ECO, when the views come from the ECO checkpoint instead. After
 an ECO they therefore do not describe the delivered GDS.
+
+Plain timing of the views
+-------------------------
+
+``make check-handoff-timing`` times the views as a chip team would, in
+OpenSTA's ``sta`` with nothing of sign-off's. A session reads the netlist, the
+SPEF of one corner, the SDC of one mode, the kit's Liberty of that corner (the
+RVT and LVT cells, as sign-off reads them) and the SRAM's model. Each mode and
+corner is a session of its own, three at a time at two threads each, and the
+six take about two minutes. The worst setup and hold slack of each session are
+held to the figures ``setup_slack_MODE_CORNER_ns`` and
+``hold_slack_MODE_CORNER_ns`` of the sign-off report that ``HANDOFF_REPORT``
+names, by default the release run's (``build/signoff/release/report.json``).
+A difference of more than 5 ps fails, as does a session that cannot run, a
+missing figure, a line that cannot be read, a warning on an SDC line or a
+loaded net without parasitics.
+
+The views carry the signed-off parasitics and the same constraints, and
+sign-off times with the same engine, so the only difference that we expect
+comes from the reference pins. Sign-off takes the pin nearest the mean at each
+corner, while the hand-off takes one pin for all three, which costs at most
+0.74 ps on this layout. The 5 ps tolerance leaves room for the pins of another
+layout and still catches each fault that release 1.0's views had: budgets
+counted from the clock pin (over 100 ps), the layout tool's own extraction as
+the hand-off parasitics (8.5 ps of setup at SS), and untimed gated registers
+in shift with the kit's clock-gate models (up to 14 ps of hold).
+
+The sessions read a copy of the kit's register Liberty in which the clock arcs
+of the ``ICG`` cells have no ``when`` condition. OpenSTA passes no clock edge
+through such a gate while its ``ENA`` or ``SE`` is held at 1, as ``scan_en``
+is in the shift mode of release 1.0, so the registers behind every clock gate
+go untimed there. Sign-off reads a copy with the same change. With the kit's
+own register Liberty, shift hold came out 13.7, 6.3 and 5.7 ps above sign-off's at SS, TT
+and FF, and func did not change. A chip team that times the block in OpenSTA
+needs the same copy, which the make target writes into the views folder.
+
+On the layout of release 1.0 the views that ``make views`` now writes passed,
+against the figures of sign-off's record run on the same layout
+(``build/signoff/record/report.json``). The release run's report holds the
+same twelve figures.
+
+====== ====== ====== ============== ============== ==========
+Mode   Corner Check  Sign-off (ps)  Hand-off (ps)  Difference
+====== ====== ====== ============== ============== ==========
+func   SS     setup  73.43          73.43          0.00
+func   SS     hold   21.02          21.02          0.00
+func   TT     setup  187.24         186.51         -0.74
+func   TT     hold   12.99          12.99          0.00
+func   FF     setup  235.51         235.03         -0.48
+func   FF     hold   5.71           5.71           0.00
+shift  SS     setup  812.22         812.22         0.00
+shift  SS     hold   21.02          21.02          0.00
+shift  TT     setup  871.58         871.58         0.00
+shift  TT     hold   12.99          12.99          0.00
+shift  FF     setup  904.71         904.71         0.00
+shift  FF     hold   5.71           5.71           0.00
+====== ====== ====== ============== ============== ==========
+
+The worst setup paths at TT and FF start at ``rpt_ready``, so their 0.74 and
+0.48 ps are the later arrival at the hand-off's reference pin against the pin
+that sign-off chose at that corner. Release 1.0's own views failed the same
+check in nine of the twelve figures, by up to 20 ps. Their constraints set no
+propagated clocks and counted the budgets from the clock pin, and their
+parasitics came from the layout tool's own extraction, which gave about 18%
+more capacitance than sign-off's.
+
+Models against flat timing
+--------------------------
+
+In the func sessions the check also takes the worst paths from or to two ports
+of each interface and sets them against the Liberty model of the same corner.
+The model's table is read at the slews that the flat session has at the data
+port and the clock port and at the 4 fF load. For an input, setup is how long
+the data must reach the port before the clock edge reaches the clock port, and
+hold how long it must stay after it. For an output, the value is the time from
+the clock edge at the clock port to the data at the output. The flat values
+come from the same paths, for example setup as the capture clock's arrival at
+its port, less the data's arrival at its port, less the slack. The table below
+is written by ``make check-handoff-timing`` (``scripts/check_handoff_timing.py``)
+into ``handoff_timing/model_arcs.rst`` of the views folder, here from the run
+above.
+
+================= ========================= ====== ========== ========= ===============
+Port              Arc                       Corner Model (ps) Flat (ps) Difference (ps)
+================= ========================= ====== ========== ========= ===============
+desc_in_data[40]  setup                     SS     -58.8      -28.7     -30.1
+desc_in_data[40]  hold                      SS     130.5      138.2     -7.7
+desc_out_data[40] clock to output, latest   SS     390.3      409.5     -19.2
+desc_out_data[40] clock to output, earliest SS     360.7      342.8     +17.9
+rpt_ready         setup                     SS     78.6       107.8     -29.2
+rpt_ready         hold                      SS     159.0      166.6     -7.6
+rpt_data[31]      clock to output, latest   SS     498.2      522.5     -24.3
+rpt_data[31]      clock to output, earliest SS     473.4      450.4     +22.9
+reg_wdata[0]      setup                     SS     52.8       83.2      -30.4
+reg_wdata[0]      hold                      SS     1.2        8.3       -7.1
+reg_rdata[0]      clock to output, latest   SS     205.4      215.4     -10.0
+reg_rdata[0]      clock to output, earliest SS     187.9      178.5     +9.4
+desc_in_data[40]  setup                     TT     -53.6      -23.4     -30.3
+desc_in_data[40]  hold                      TT     102.7      110.3     -7.6
+desc_out_data[40] clock to output, latest   TT     281.4      295.1     -13.8
+desc_out_data[40] clock to output, earliest TT     266.2      252.8     +13.4
+rpt_ready         setup                     TT     51.5       81.7      -30.2
+rpt_ready         hold                      TT     118.8      126.5     -7.6
+rpt_data[31]      clock to output, latest   TT     351.3      368.2     -16.9
+rpt_data[31]      clock to output, earliest TT     335.9      319.1     +16.8
+reg_wdata[0]      setup                     TT     32.4       62.8      -30.4
+reg_wdata[0]      hold                      TT     3.3        10.4      -7.1
+reg_rdata[0]      clock to output, latest   TT     142.8      149.5     -6.7
+reg_rdata[0]      clock to output, earliest TT     135.2      128.2     +7.0
+desc_in_data[40]  setup                     FF     -44.6      -14.3     -30.3
+desc_in_data[40]  hold                      FF     88.6       96.2      -7.6
+desc_out_data[40] clock to output, latest   FF     220.6      231.3     -10.6
+desc_out_data[40] clock to output, earliest FF     211.5      200.8     +10.7
+rpt_ready         setup                     FF     38.6       68.7      -30.1
+rpt_ready         hold                      FF     95.7       103.4     -7.7
+rpt_data[31]      clock to output, latest   FF     268.4      281.3     -12.8
+rpt_data[31]      clock to output, earliest FF     256.8      243.8     +13.0
+reg_wdata[0]      setup                     FF     24.0       54.5      -30.5
+reg_wdata[0]      hold                      FF     7.2        14.4      -7.2
+reg_rdata[0]      clock to output, latest   FF     108.4      113.2     -4.9
+reg_rdata[0]      clock to output, earliest FF     103.1      97.6      +5.5
+================= ========================= ====== ========== ========= ===============
+
+The setup arcs are 29 to 31 ps below flat timing and the hold arcs 7 to 8 ps,
+which is the clock uncertainty (30 and 8 ps) that the model leaves to the
+chip's own clocks. The clock-to-output arcs carry no derate: the latest is the
+flat value divided by 1.05 and the earliest the flat value divided by 0.95. The
+chip must therefore derate the block's delay arcs by 5% late and early, as it
+derates its own cells (``set_timing_derate -cell_delay`` on the instance), but
+not its check arcs, which already carry the derates.
 
 The chip must use the same seven-layer kit that the layout was made with.
 

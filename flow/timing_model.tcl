@@ -1,4 +1,4 @@
-# Parasitics and Liberty model of the routed block at one corner
+# Liberty model of the routed block at one corner
 source flow/settings.tcl
 set results $::env(RESULTS)
 set views $::env(VIEWS)
@@ -12,10 +12,8 @@ set_thread_count $::env(THREADS)
 foreach lib [corner_libs $corner {L SL}] { read_liberty $lib }
 read_db $results/$source.odb
 
-# Parasitics
+# Parasitics of the hand-off, from the open extractor
 set spef $views/cactus_hcd_$corner.spef
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $spef
 read_spef $spef
 
 # Constraints without driving cells

@@ -70,6 +70,28 @@ if {[llength $empty_pins]} { lappend failures "pins without shapes: [lrange $emp
 set obstructions [llength [$master getObstructions]]
 if {$obstructions == 0} { lappend failures "no obstructions" }
 
+# Every shape inside the outline
+set boundary_shapes {}
+foreach mterm [$master getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] { lappend boundary_shapes "pin [$mterm getName]" $box }
+  }
+}
+foreach box [$master getObstructions] { lappend boundary_shapes obstruction $box }
+set outside 0
+foreach {owner box} $boundary_shapes {
+  if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [$master getWidth] || [$box yMax] > [$master getHeight]} {
+    incr outside
+    if {$outside <= 10} {
+      set layer [expr {[$box getTechLayer] eq "NULL" ? "via" : [[$box getTechLayer] getName]}]
+      lappend failures [format "%s on %s reaches outside the die: %.3f %.3f %.3f %.3f" $owner $layer \
+        [expr {double([$box xMin]) / $lef_units}] [expr {double([$box yMin]) / $lef_units}] \
+        [expr {double([$box xMax]) / $lef_units}] [expr {double([$box yMax]) / $lef_units}]]
+    }
+  }
+}
+if {$outside > 10} { lappend failures "[expr {$outside - 10}] more shapes reach outside the die" }
+
 puts [format "check_abstract: %s %.3f x %.3f um, %d pins, %d obstructions" \
   [$master getName] $width $height [llength $abstract_pins] $obstructions]
 if {[llength $failures]} {
