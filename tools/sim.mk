@@ -118,3 +118,22 @@ epoch-wrap: $(WRAP_BINARY)
 	$(call bench_verdict,$(BENCH_DIR)/wrap/epoch_wrap.log); \
 	$(bench_line); \
 	exit $$failed
+
+# DECODE_REPORTS beyond 2,048: a decode that reports the same keys until its budget
+COUNT_TOP := report_count_tb
+COUNT_BINARY := $(BENCH_DIR)/count/$(COUNT_TOP)
+
+$(COUNT_BINARY): $(BENCH_RTL) $(BENCH_MODELS) tb/hcd_tb_pkg.sv tb/report_count_tb.sv
+	@mkdir -p $(BENCH_DIR)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module $(COUNT_TOP) -o $(COUNT_TOP) -j $(THREADS) --build-jobs $(THREADS) \
+	  -Mdir $(BENCH_DIR)/count $(BENCH_RTL) $(BENCH_MODELS) tb/hcd_tb_pkg.sv tb/report_count_tb.sv
+
+.PHONY: report-count
+report-count: $(COUNT_BINARY)
+	@run=report_count; start=$$(date +%s.%N); \
+	$(COUNT_BINARY) +period_ns=1 > $(BENCH_DIR)/count/report_count.log 2>&1; \
+	code=$$?; failed=0; \
+	$(call bench_verdict,$(BENCH_DIR)/count/report_count.log); \
+	$(bench_line); \
+	exit $$failed
