@@ -82,6 +82,8 @@ Reports
 Reports use a valid and ready handshake on ``clk_core``. A report is taken at an
 edge where ``rpt_valid`` and ``rpt_ready`` are both high. Once ``rpt_valid`` is
 high, it and ``rpt_data`` hold their values until the report is taken.
+While ``rpt_valid`` is low, ``rpt_data`` is undefined, may change in any cycle
+and must not be sampled.
 ``rpt_ready`` may be raised or dropped in any cycle, whether or not a report is
 present, and it reaches no output in the same cycle. With ``rpt_ready`` held
 high the block can deliver one report per cycle.
@@ -244,9 +246,12 @@ Two reports in one decode
 -------------------------
 
 A decode reports a key at most once. Two different keys are reported in a free
-order, at most one report per cycle. The only exception is a change that is a
-multiple of 1024, which can make the same key appear twice or with a wrong
-change.
+order, at most one report per cycle. There are two exceptions. A change that is
+a multiple of 1024 can make the same key appear twice or with a wrong change.
+A bucket that the row hash takes as pure although it holds several keys can
+yield a mixed key that is reported again and again, with alternating sign,
+until the decode budget stops the decode (Cactus-HCD specification, section
+Limits of the decoder).
 
 THRESHOLD written during an epoch or a decode
 ---------------------------------------------

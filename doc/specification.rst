@@ -364,6 +364,13 @@ not hold it. The real keys of those buckets may then stay undecoded. Random
 traffic almost never builds such a bucket, because the counts must line up
 modulo 1024 across every bit.
 
+Such a D can also keep the decode busy until its budget ends. Its peel leaves
+-c pure for D in the buckets of the other rows, and peeling that restores the
+first bucket, so D is reported again and again with +c and -c until the
+decode budget stops the decode. The alias bit stays clear. The reference model
+stops on the same case at its peel limit, and the report-count bench (``make
+report-count``) builds it on purpose and sees 2,659 reports in one decode.
+
 Reports
 =======
 
@@ -379,7 +386,8 @@ Bits    Field
 ======= ===============================================================
 
 The epoch field of a decode that starts in epoch e is e - 1. A key appears at
-most once per decode, except where a multiple-of-1024 change aliases. The order
+most once per decode, except where a multiple-of-1024 change aliases or a
+false-pure bucket repeats a mixed key (see Limits of the decoder). The order
 of the reports of one decode is free. The handshake is in the Cactus-HCD
 interface specification, section Reports.
 

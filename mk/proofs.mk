@@ -1,32 +1,61 @@
 # Module-level proofs of mutants that the testbench cannot show
 #
-# Each proof compares one module with a copy changed by a patch from
-# tests/cases/proofs, from a start of zeros. A run that is expected to find
-# a difference says so in its own file (expect fail).
+# Each proof compares a module with a copy changed by a patch from
+# tests/cases/proofs, from a start of zeros. The copy is made from one or
+# more RTL files, joined in the order given. A run that is expected to find a
+# difference says so in its own file (expect fail). report_fifo_word has no
+# patch and compares the report FIFO with itself.
 
 PROOF_DIR := $(BUILD)/proofs
 PROOF_CASES := tests/cases/proofs
-PROOFS := peel_queue_gate report_fifo_gate bank_turnover_flag
+PROOFS := peel_queue_gate report_fifo_gate bank_turnover_flag row_turnover_end \
+  row_candidate_clear epoch_tag_load report_fifo_word
 
 proof_gate_model := tb/models/ICGx1_ASAP7_75t_L.sv rtl/hcd_clock_gate.sv
+proof_row := rtl/hcd_pkg.sv rtl/hcd_hash_pkg.sv $(proof_gate_model) rtl/hcd_hash.sv \
+  rtl/hcd_lowest_set.sv rtl/hcd_purity.sv rtl/hcd_peel_queue.sv rtl/hcd_bank.sv rtl/hcd_row.sv
 
 proof_sources_peel_queue_gate := $(proof_gate_model) rtl/hcd_peel_queue.sv $(PROOF_CASES)/clock_toggle.v
-proof_changed_peel_queue_gate := rtl/hcd_peel_queue.sv hcd_peel_queue_gate.sv
+proof_originals_peel_queue_gate := rtl/hcd_peel_queue.sv
+proof_changed_peel_queue_gate := hcd_peel_queue_gate.sv
+
 proof_sources_report_fifo_gate := $(proof_gate_model) rtl/hcd_pkg.sv rtl/hcd_report_fifo.sv
-proof_changed_report_fifo_gate := rtl/hcd_report_fifo.sv hcd_report_fifo_gate.sv
+proof_originals_report_fifo_gate := rtl/hcd_report_fifo.sv
+proof_changed_report_fifo_gate := hcd_report_fifo_gate.sv
+
 proof_sources_bank_turnover_flag := rtl/hcd_bank.sv
-proof_changed_bank_turnover_flag := rtl/hcd_bank.sv hcd_bank_flag.sv
+proof_originals_bank_turnover_flag := rtl/hcd_bank.sv
+proof_changed_bank_turnover_flag := hcd_bank_flag.sv
+
+proof_sources_row_turnover_end := $(proof_row) rtl/hcd_commit.sv rtl/hcd_sketch.sv
+proof_originals_row_turnover_end := rtl/hcd_sketch.sv rtl/hcd_row.sv
+proof_changed_row_turnover_end := hcd_sketch_turnover.sv
+
+proof_sources_row_candidate_clear := $(proof_row)
+proof_originals_row_candidate_clear := rtl/hcd_row.sv
+proof_changed_row_candidate_clear := hcd_row_candidate.sv
+
+proof_sources_epoch_tag_load := rtl/hcd_pkg.sv rtl/hcd_commit.sv rtl/hcd_sketch.sv
+proof_originals_epoch_tag_load := rtl/hcd_sketch.sv
+proof_changed_epoch_tag_load := hcd_sketch_tag.sv
+
+proof_sources_report_fifo_word := $(proof_gate_model) rtl/hcd_pkg.sv rtl/hcd_report_fifo.sv
 
 .PHONY: mutant-proofs
 mutant-proofs: $(PROOFS:%=$(PROOF_DIR)/%/passed)
 
+# One proof by name, for example make proof-row_turnover_end
+.PHONY: $(PROOFS:%=proof-%)
+$(PROOFS:%=proof-%): proof-%: $(PROOF_DIR)/%/passed
+
 .SECONDEXPANSION:
-$(PROOF_DIR)/%/passed: $(PROOF_CASES)/%.sby $(PROOF_CASES)/%.patch $(PROOF_CASES)/%_miter.sv $$(proof_sources_$$*)
+$(PROOF_DIR)/%/passed: $(PROOF_CASES)/%.sby $(PROOF_CASES)/%_miter.sv $$(wildcard $(PROOF_CASES)/$$*.patch) \
+  $$(proof_sources_$$*) $$(proof_originals_$$*)
 	rm -rf $(PROOF_DIR)/$*
 	mkdir -p $(PROOF_DIR)/$*
 	cp $(proof_sources_$*) $(PROOF_CASES)/$*_miter.sv $(PROOF_CASES)/$*.sby $(PROOF_DIR)/$*/
-	cp $(word 1,$(proof_changed_$*)) $(PROOF_DIR)/$*/$(word 2,$(proof_changed_$*))
-	patch -s "$$(realpath $(PROOF_DIR)/$*)/$(word 2,$(proof_changed_$*))" $(PROOF_CASES)/$*.patch
+	$(if $(proof_changed_$*),cat $(proof_originals_$*) > $(PROOF_DIR)/$*/$(proof_changed_$*))
+	$(if $(proof_changed_$*),patch -s "$$(realpath $(PROOF_DIR)/$*)/$(proof_changed_$*)" $(PROOF_CASES)/$*.patch)
 	cd $(PROOF_DIR)/$* && sby -f $*.sby > sby.log 2>&1 || { grep -h "DONE\|summary" sby.log; exit 1; }
-	@grep -h "DONE" $(PROOF_DIR)/$*/sby.log
+	@grep -h "DONE\|Elapsed clock" $(PROOF_DIR)/$*/sby.log
 	touch $@

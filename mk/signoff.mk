@@ -23,14 +23,15 @@ signoff-release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release
 
 # Everything from the checkout to the GDS and views, then the sign-off command at the release
-# bars, the hand-off views against its figures and the own checks; all three always run, and the
-# target fails when any fails.
+# bars, the hand-off views against its figures, the own checks and the module-level mutant proofs;
+# all of them always run, and the target fails when any fails.
 signoff:
 	$(MAKE) kit synth finish gds views check-views equiv-final
 	status=0; \
 	$(MAKE) signoff-release || status=1; \
 	$(MAKE) check-handoff-timing || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) mutant-proofs || status=1; \
 	exit $$status
 
 # Further DRC draws: sign-off's deck judges a fifth of the die's windows a run, and --seed draws

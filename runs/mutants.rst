@@ -275,3 +275,197 @@ planted again after such a change. The commit-order checks and the timed
 register accesses rest on the decode starting 516 cycles after the first slot
 of an epoch and on ``clk_reg`` being exactly ten core cycles, so a change in
 either makes those checks fail rather than pass unseen.
+
+Fourth round
+============
+
+This round answers the nine survivors of the list above. Seven of them are
+now proved at the module level, two of them only at the interface, and the
+two long counters are caught by long benches of their own. No RTL was
+changed. Every proof runs from a start of zeros, as sign-off's own proofs do,
+and every bench was seen to fail on a copy of the RTL with the mutant.
+
+Proofs
+------
+
+The peel-queue proofs of the third round were undecided because the solvers
+had to find, bit by bit, that the two copies of every untouched entry hold
+the same word. We now run ABC's signal correspondence (``scorr``) before
+``pdr``. It merges the registers that are equal in both copies by induction,
+and the rest is small enough for ``pdr``. The same miter and helper
+invariants as before then close in 12 s for entry 9 and 13 s for entry 24.
+Plain ``pdr`` on the same miter was stopped again after 15 minutes without
+an answer.
+
+For the mutants that sit in a larger module we cut the miter down to the
+logic that the changed register can reach. The environment of the cut is
+stated as a rule in the miter, taken from the specification, and the miter
+builds the free inputs under that rule rather than assuming it, so that
+``scorr`` can use it. Each rule is listed with its mutant below. Where the
+cone stops inside a module, the miter's comment gives the closing argument:
+the changed register has no reader outside the cone.
+
+* 2:7, row 1's turnover flag one bucket early. The miter holds both sketches
+  and checks that the decode start agrees in every cycle. The flag is read
+  only into ``turnover_seen`` and that only into the decode start, so equal
+  starts leave the sketches equal. Rules: rows 1 and 2 see the epoch marker
+  one and two cycles after row 0 (specification, Data flow: row r taps stage
+  r + 1), and no marker arrives while a turnover runs (Epochs and passes:
+  512 cycles of turnover in an epoch of at least 16,384). The banks are left
+  free, since they are outside the cone.
+* 3:90, row 2's candidate read stages not cleared. The stages are read only
+  by purity stage 1, so the miter checks ``stage1_valid`` and
+  ``alias_found`` of both rows. ``candidate_present`` is cut in both rows and
+  driven from one signal, because its other terms are row state that both
+  rows share while stage 1 agrees. Rules: ``decode_active`` is low in the
+  cycle after a core reset, since it is a flop of the sketch with a
+  synchronous reset, and never rises in the cycle after it fell, since the
+  clear pass and the next boundary's turnover lie between two decodes. The
+  banks return the same free data in both rows.
+* 0:96, the epoch tag loaded in every cycle but the decode start. The rows
+  are cut out and return the same free outputs in both sketches, and the
+  miter checks that their inputs agree. The sketches then agree at every
+  output, and ``rpt_word`` agrees whenever ``rpt_push`` is high. Rules:
+  EPOCH_COUNT holds from the cycle before a decode start to the end of the
+  decode (Epoch budget: the decode starts at least 512 cycles after a
+  boundary and every pass ends 8,960 cycles after it at the latest, within
+  16,384), and ``scan_en`` is low. A second proof, ``report_fifo_word``,
+  shows that a report FIFO whose push data differs only in cycles without a
+  push is equal at ``space``, at ``rpt_valid``, and at ``rpt_data`` while
+  ``rpt_valid`` is high.
+* 2:105, report FIFO entry 7 blind to reset. The old run, now the ``ports``
+  task, still finds the difference at ``rpt_data`` (step 41). The new
+  ``interface`` task compares ``rpt_data`` only while ``rpt_valid`` is high
+  and passes.
+
+0:96 and 2:105 are therefore equal only at the interface. Both do change
+``rpt_data`` while ``rpt_valid`` is low after a core reset, because every FIFO
+entry and the output register load during the reset. A bounded run of the
+sketch and FIFO together finds this for 0:96 at step 6. The interface
+specification now says, in its section Reports, that ``rpt_data`` is
+undefined while ``rpt_valid`` is low and must not be sampled, so no test may
+tell these mutants apart. The two FIFO proofs and the peel-queue proofs
+carry their helper invariants in the assertion, so they are proved with it.
+
+============================== ====== ============================ ======= =====================================
+Make target                    Draw   Engine                       Time    Result
+============================== ====== ============================ ======= =====================================
+``proof-peel_queue_gate``      0:91   abc scorr, pdr (two tasks)   14 s    PASS, entry 9 and entry 24
+                               2:103
+``proof-report_fifo_gate``     2:105  abc pdr; smtbmc z3, depth 6  54 s    ``ports`` FAIL as expected (step 41),
+                                                                           ``interface`` PASS
+``proof-bank_turnover_flag``   2:17   abc pdr                      48 s    PASS
+``proof-row_turnover_end``     2:7    abc scorr, pdr               25 s    PASS, frame 317
+``proof-row_candidate_clear``  3:90   abc scorr, pdr               3.5 s   PASS
+``proof-epoch_tag_load``       0:96   abc scorr, pdr               1.9 s   PASS
+``proof-report_fifo_word``     0:96   smtbmc z3, depth 6           2.9 s   PASS
+============================== ====== ============================ ======= =====================================
+
+``make mutant-proofs`` runs all seven, about 2.5 minutes one after the other
+on two cores. The times are those of the make targets with
+``BUILD=build/verif11/mk``, each with the copy, the patch and the model build.
+
+Every miter was also run on a case that must fail, to show that its rules
+leave the difference reachable:
+
+======================================================== ==================================
+Case                                                     Result
+======================================================== ==================================
+peel queue, entry 9 or 24 never loads on a push          FAIL at step 20 (entry 9), 50 (24)
+peel queue, pops while empty allowed                     FAIL at step 2
+sketch, row 1's turnover flag never set                  FAIL at step 517
+row 2, ``decode_active`` may rise right after it fell    FAIL at step 5
+sketch, EPOCH_COUNT free during a decode                 FAIL at step 2
+FIFO ``interface`` task, entry 7 never loads on a push   FAIL at step 15 (bounded run)
+======================================================== ==================================
+
+Long benches
+------------
+
+3:2 needs 2,048 reports in one decode. A decode that finds every key once
+cannot get there: each commit empties the bucket it was found in, and an
+empty bucket stays empty while the peels only remove keys that it holds, so
+three rows of 256 buckets allow at most 768 commits. The false-pure case of
+the specification (Limits of the decoder) does get there. Three keys that
+share their bucket in all three rows, each changed by +512, read as pure for
+their xor wherever the xor hashes back to that bucket. Peeling the xor
+empties the bucket and leaves its negation, pure at -1536, in the xor's empty
+buckets of the other two rows, and peeling that restores the first bucket.
+The decode then reports the xor at +1536 and -1536 until its budget stops it,
+about once in 17 cycles for each such loop. The reference model gives the same,
+4,096 peels of one xor key before its peel limit.
+
+``tb/report_count_tb.sv`` (``make report-count``) drives six such loops, found
+by a search of all 2^24 keys with the row hash, into epoch 1 and checks the
+decode of epoch 2. It checks the shape of its key set against the hash at
+time 0, every report (one of the six xor keys, +1536 or -1536, epoch field
+1), at least 2,048 reports, DECODE_REPORTS and DECODE_PEELS equal to the
+reports seen, DECODE_CYCLES of a budget stop and the budget bit alone in
+STATUS::
+
+   note cycle 58905: 2659 reports
+   note DECODE_REPORTS 2659
+   note DECODE_CYCLES 8195
+   BENCH PASS
+
+On a copy of the RTL whose ``decode_reports[11]`` reads 0 at every reader::
+
+   note DECODE_REPORTS 611
+   BENCH FAIL cycle 58962: DECODE_REPORTS reads 611, 2659 reports seen
+
+The run takes 0.36 s (59,000 cycles) after a build of 40 to 100 s on one
+thread. It also passes in the four-state simulator, in 1.0 s.
+
+Note that these repeated reports go further than the interface
+specification allows. Its section Two reports in one decode, and the
+specification's section Reports, say that a key is reported at most once per
+decode unless a change is a multiple of 1024. The loops above repeat a key
+about 480 times with changes of 512, and STATUS bit 2 stays clear. The RTL
+and the reference model agree, so the documents need the false-pure case
+added. That is left to the owners of those documents.
+
+2:108, EPOCH_COUNT bit 8 stuck at 0, is caught by ``make epoch-wrap``. On a
+copy whose ``epoch_count[8]`` reads 0 in the counter and at the sketch and
+register file, it fails with four errors, the first one::
+
+   BENCH FAIL cycle 60525 (60525000): EPOCH_COUNT reads feff, expected ffff
+
+The real RTL passes in 0.99 s after a build of about 97 s on one thread.
+
+Both mutant copies are run by pointing the bench at them, for example::
+
+   make report-count BUILD=build/verif11/count_m3_2 BENCH_RTL="build/verif11/rtl_m3_2/hcd_pkg.sv ..."
+
+with the twenty RTL files of ``design.json`` copied into that folder and the
+one register changed there.
+
+Four-state runs
+---------------
+
+The twelve testbench runs, with every case added in the second and third
+rounds, were run again in the four-state simulator (``make bench4``, from
+unknowns, two cores). All twelve pass, in 19.1 s:
+
+============ ======= ======== ============ ======= ========
+Run          Result  Time     Run          Result  Time
+============ ======= ======== ============ ======= ========
+workload     pass    1.02 s   epoch_len    pass    1.15 s
+stalls       pass    1.03 s   peel_end     pass    2.22 s
+core_reset   pass    0.92 s   alias        pass    0.90 s
+reg_reset    pass    0.53 s   budget       pass    2.49 s
+reset_min    pass    0.52 s   saturate     pass    1.59 s
+limits       pass    1.15 s   hazard       pass    5.09 s
+============ ======= ======== ============ ======= ========
+
+What is left now
+----------------
+
+Of the nine survivors, 0:91, 2:103, 2:7, 2:17 and 3:90 are proved equal at
+the module level, 0:96 and 2:105 are proved equal at the interface, and 3:2
+and 2:108 are caught by ``make report-count`` and ``make epoch-wrap``. They
+all still count as survivors in sign-off's draws, whose bench is the twelve
+runs and whose proof of the whole design stays undecided. Sign-off's mutants
+check and the gate-level runs were not repeated, since no RTL and no
+testbench run changed. The proofs rest on the rules stated in their miters,
+which are read from the specification and not proved here, and the narrow
+miters of 2:7 and 3:90 rest on the closing argument in their comments.
