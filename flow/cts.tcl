@@ -124,6 +124,8 @@ source flow/port_skew.tcl
 # Repair
 # Reports and checks are in the functional mode again afterwards.
 source flow/scan_enable.tcl
+# The scan enable tree was constant during the placement repair, so its slews are repaired here.
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -29,6 +29,7 @@ global_route -congestion_report_file $results/5_congestion.rpt
 source flow/scan_enable.tcl
 estimate_parasitics -global_routing
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -79,6 +79,9 @@ set reg_enables [get_pins -of_objects $reg_flops -filter "lib_pin_name == SE"]
 unset_disable_timing -from CLK -to SE $reg_flops
 set_input_delay {*}[at_mean_arrival clk_reg] -max $budget -add_delay [get_ports scan_en]
 set_input_delay {*}[at_mean_arrival clk_reg] -min 0 -add_delay [get_ports scan_en]
+# Each flop is judged on its own clock here, so the pairings across the clocks are left out
+set_false_path -from [get_clocks clk_core] -through [get_ports scan_en] -to [get_clocks clk_reg]
+set_false_path -from [get_clocks clk_reg] -through [get_ports scan_en] -to [get_clocks clk_core]
 set failed 0
 foreach side {max min} {
   set worst ""
