@@ -56,8 +56,8 @@ output_ns = [0.0, 4.5]
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_reg_n"]
-modes = ["func"]
-reason = "each reset pin is asynchronous and enters its own domain's two-flop synchronizer"
+modes = ["func", "shift"]
+reason = "each reset pin is asynchronous and enters its own domain's two-flop synchronizer, in shift too, where scan_en is free"
 
 # Register port handshake between clk_reg and clk_core
 [[crossing]]
