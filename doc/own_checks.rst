@@ -4,7 +4,7 @@ Cactus-HCD own checks
 
 The sign-off command measures timing, layout, power, DRC, LVS and the
 testbench, but a few targets of the specification lie outside it. Short
-scripts of our own cover them, and ``make own-checks`` runs all six of them
+scripts of our own cover them, and ``make own-checks`` runs all seven of them
 one after the other, writes each one's output to ``build/checks/NAME.log``
 and fails when any of them fails.
 
@@ -17,9 +17,11 @@ Make target            Script                            Reads                  
 ``utilization``        ``scripts/utilization.py``        floorplan DEF           52%, within one point
 ``strap-share``        ``scripts/strap_share.py``        final DEF               at most 25% of the M6 and M7 tracks
 ``removed-layers``     ``scripts/removed_layers.py``     final GDS               no shape on M8, M9, V7, V8 or V9
+``scan-enable``        ``scripts/scan_enable.tcl``       final database, SPEF    ``scan_en`` within 4.5 ns of the
+                                                         at SS and FF            ``clk_reg`` shift edge at chain 8
 ====================== ================================= ======================= ======================================
 
-The last two belong to the layout flow and are described with it. Every script
+Strap share and removed layers belong to the layout flow and are described with it. Every script
 prints one line for each item it judges and ends with a line that says pass or
 FAIL. A missing input, a line it cannot parse, a simulation that exits with an
 error or runs out of time, or a report that lacks a section is a failure, and
@@ -138,6 +140,21 @@ counted at the size of its scan twin, so the floorplan holds 51.94%. An
 earlier floorplan sized it from the plain flops and held 53.02%, which this
 check failed (run record Utilization and the outline).
 
+Scan enable
+===========
+
+The ``shift`` constraints time ``scan_en`` on ``clk_core`` and leave out the
+scan enable check of the 60 ``clk_reg`` flops of chain 8, because sign-off
+would count a ``clk_core`` budget into them as a crossing, which has 1 ns.
+The script stands in for that part. It loads the routed database with the
+hand-off parasitics of one corner and the ``shift`` constraints, then walks
+the buffer tree of ``scan_en`` and prints its cells, stages, loads and worst
+slew, and the worst setup and hold slack of the timed part. For chain 8 it
+adds the scan budget of 4.5 ns on ``clk_reg`` (``SCAN_ENABLE_BUDGET``
+overrides it), restores the 60 checks, leaves out the pairings across the two
+clocks and fails when a setup or hold slack into those pins is negative or no
+such path is found. ``make scan-enable`` runs it at SS and at FF.
+
 Seen to fail
 ============
 
@@ -155,6 +172,8 @@ slvt-share        ``tests/cases/slvt_over_limit.def``, 3 SLVT cells FAIL: 30.00%
                   of 10
 utilization       the current floorplan, and the same DEF without   FAIL: 53.02% is not within 1.0% of 52%, and
                   the bank's LEF                                    no LEF gives the size of fakeram7_256x256
+scan-enable       the release 1.0 layout with a scan budget of      FAIL: clk_reg setup slack -611.7 ps at
+                  9.99 ns (``SCAN_ENABLE_BUDGET=9990``)             ``u_reg_port.command_wdata[7]/SE``
 ================= ================================================= ==========================================================
 
 The broken netlist was made with::

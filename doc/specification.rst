@@ -823,8 +823,8 @@ Mode   Exception                                  What it covers                
 func   ``set_case_analysis 0`` on ``scan_en``     the scan enable of every flop and clock gate,    scan shift is off in func. Each flop takes its
                                                   and the gating of the SRAM chip enables          functional input and the clock gates follow their
                                                                                                    enables. The scan paths are timed in shift
-shift  ``set_disable_timing -from CLK -to SE``   the scan enable check of the 60 ``clk_reg``      ``scan_en`` is timed on ``clk_core``. Into these
-       on the ``clk_reg`` flops                   flops (chain 8)                                  flops its 4.5 ns budget would be a crossing,
+shift  ``set_disable_timing -from CLK -to SE``    the scan enable check of the 60                  ``scan_en`` is timed on ``clk_core``. Into these
+       on the ``clk_reg`` flops                   ``clk_reg`` flops (chain 8)                      flops its 4.5 ns budget would be a crossing,
                                                                                                    which has 1 ns, and a budget on ``clk_reg`` would
                                                                                                    make crossings into every ``clk_core`` flop.
                                                                                                    Backed by the scan enable check
