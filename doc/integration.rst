@@ -97,21 +97,21 @@ pin of each clock as the reference of every port delay on that clock
 without a helper and gets the same budgets at every corner. One file serves
 all three corners of a mode. The pin is the one nearest the mean at every
 corner, chosen by the same rule as sign-off's with the hand-off parasitics of
-all three corners loaded. For the layout of release 1.0 these are:
+all three corners loaded. For the layout of release 1.1 these are:
 
 ======== ============================================================ ===================== =========================
 Clock    Reference pin                                                Mean arrival (ps)     Pin against the mean (ps)
                                                                       SS / TT / FF          SS / TT / FF
 ======== ============================================================ ===================== =========================
-clk_core ``u_sketch.u_row2.u_queue.g_entry[16].word[27]$_DFF_P_/CLK`` 226.4 / 168.3 / 135.9 -0.03 / -0.02 / +0.08
-clk_reg  ``u_reg_port.command_wdata[0]$_DFFE_PP_/CLK``                57.6 / 42.6 / 34.0    +0.07 / 0.00 / -0.01
+clk_core ``u_sketch.u_row2.recheck[86]$_SDFF_PP0_/CLK``               222.3 / 165.7 / 134.1 +0.05 / +0.12 / -0.12
+clk_reg  ``u_reg_port.command_wdata[28]$_DFFE_PP_/CLK``               58.6 / 43.4 / 34.6    +0.10 / +0.01 / -0.02
 ======== ============================================================ ===================== =========================
 
 The figures are midway between the early and late arrival, as sign-off takes
 them, and ``views.log`` in the views folder lists them again for each build. A
 new layout gets new pins. Sign-off picks its pin at each corner on its own, so
 a timer that uses the late arrival at the pin, as OpenSTA does for a maximum
-delay, can differ by the spread between the two pins (0.7 ps of setup at TT
+delay, can differ by the spread between the two pins (0.4 ps of setup at TT
 below).
 
 For example, ``rpt_data`` must reach the export block 550 ps before the next
@@ -279,7 +279,7 @@ The views carry the signed-off parasitics and the same constraints, and
 sign-off times with the same engine, so the only difference that we expect
 comes from the reference pins. Sign-off takes the pin nearest the mean at each
 corner, while the hand-off takes one pin for all three, which costs at most
-0.74 ps on this layout. The 5 ps tolerance leaves room for the pins of another
+0.43 ps on the layout of release 1.1. The 5 ps tolerance leaves room for the pins of another
 layout and still catches each fault that release 1.0's views had: budgets
 counted from the clock pin (over 100 ps), the layout tool's own extraction as
 the hand-off parasitics (8.5 ps of setup at SS), and untimed gated registers
@@ -294,32 +294,32 @@ own register Liberty, shift hold came out 13.7, 6.3 and 5.7 ps above sign-off's 
 and FF, and func did not change. A chip team that times the block in OpenSTA
 needs the same copy, which the make target writes into the views folder.
 
-On the layout of release 1.0 the views that ``make views`` now writes passed,
-against the figures of sign-off's record run on the same layout
-(``build/signoff/record/report.json``). The release run's report holds the
-same twelve figures.
+On the layout of release 1.1 the views passed against the figures of
+sign-off's record run on the same layout (commit f66f4b4,
+``build/signoff/record/report.json``).
 
 ====== ====== ====== ============== ============== ==========
 Mode   Corner Check  Sign-off (ps)  Hand-off (ps)  Difference
 ====== ====== ====== ============== ============== ==========
-func   SS     setup  73.43          73.43          0.00
-func   SS     hold   21.02          21.02          0.00
-func   TT     setup  187.24         186.51         -0.74
-func   TT     hold   12.99          12.99          0.00
-func   FF     setup  235.51         235.03         -0.48
-func   FF     hold   5.71           5.71           0.00
-shift  SS     setup  812.22         812.22         0.00
-shift  SS     hold   21.02          21.02          0.00
-shift  TT     setup  871.58         871.58         0.00
-shift  TT     hold   12.99          12.99          0.00
-shift  FF     setup  904.71         904.71         0.00
-shift  FF     hold   5.71           5.71           0.00
+func   SS     setup  88.10          88.10          0.00
+func   SS     hold   27.28          27.28          0.00
+func   TT     setup  205.29         205.72         +0.43
+func   TT     hold   15.55          15.55          0.00
+func   FF     setup  250.18         250.30         +0.12
+func   FF     hold   9.03           9.03           0.00
+shift  SS     setup  809.94         809.94         0.00
+shift  SS     hold   27.28          27.28          0.00
+shift  TT     setup  869.64         869.64         0.00
+shift  TT     hold   15.55          15.55          0.00
+shift  FF     setup  903.10         903.10         0.00
+shift  FF     hold   9.03           9.03           0.00
 ====== ====== ====== ============== ============== ==========
 
-The worst setup paths at TT and FF start at ``rpt_ready``, so their 0.74 and
-0.48 ps are the later arrival at the hand-off's reference pin against the pin
-that sign-off chose at that corner. Release 1.0's own views failed the same
-check in nine of the twelve figures, by up to 20 ps. Their constraints set no
+The differences at TT and FF come from the reference pin, whose late arrival
+differs a little from that of the pin that sign-off chose at that corner. On the
+layout of release 1.0 they were 0.74 and 0.48 ps, and all other figures were
+equal. Release 1.0's own views failed the same check in nine of the twelve
+figures, by up to 20 ps. Their constraints set no
 propagated clocks and counted the budgets from the clock pin, and their
 parasitics came from the layout tool's own extraction, which gave about 18%
 more capacitance than sign-off's.
@@ -338,47 +338,47 @@ come from the same paths, for example setup as the capture clock's arrival at
 its port, less the data's arrival at its port, less the slack. The table below
 is written by ``make check-handoff-timing`` (``scripts/check_handoff_timing.py``)
 into ``handoff_timing/model_arcs.rst`` of the views folder, here from the run
-above.
+above on the layout of release 1.1.
 
 ================= ========================= ====== ========== ========= ===============
 Port              Arc                       Corner Model (ps) Flat (ps) Difference (ps)
 ================= ========================= ====== ========== ========= ===============
-desc_in_data[40]  setup                     SS     -58.8      -28.7     -30.1
-desc_in_data[40]  hold                      SS     130.5      138.2     -7.7
-desc_out_data[40] clock to output, latest   SS     390.3      409.5     -19.2
-desc_out_data[40] clock to output, earliest SS     360.7      342.8     +17.9
-rpt_ready         setup                     SS     78.6       107.8     -29.2
-rpt_ready         hold                      SS     159.0      166.6     -7.6
-rpt_data[31]      clock to output, latest   SS     498.2      522.5     -24.3
-rpt_data[31]      clock to output, earliest SS     473.4      450.4     +22.9
-reg_wdata[0]      setup                     SS     52.8       83.2      -30.4
-reg_wdata[0]      hold                      SS     1.2        8.3       -7.1
-reg_rdata[0]      clock to output, latest   SS     205.4      215.4     -10.0
-reg_rdata[0]      clock to output, earliest SS     187.9      178.5     +9.4
-desc_in_data[40]  setup                     TT     -53.6      -23.4     -30.3
+desc_in_data[40]  setup                     SS     -58.9      -28.7     -30.2
+desc_in_data[40]  hold                      SS     130.8      138.4     -7.6
+desc_out_data[40] clock to output, latest   SS     388.7      407.9     -19.1
+desc_out_data[40] clock to output, earliest SS     363.1      345.1     +18.0
+rpt_ready         setup                     SS     63.8       93.5      -29.7
+rpt_ready         hold                      SS     160.8      168.5     -7.7
+rpt_data[31]      clock to output, latest   SS     468.0      490.7     -22.7
+rpt_data[31]      clock to output, earliest SS     440.8      419.2     +21.6
+reg_wdata[0]      setup                     SS     52.5       83.0      -30.5
+reg_wdata[0]      hold                      SS     1.6        8.6       -7.0
+reg_rdata[0]      clock to output, latest   SS     199.7      209.2     -9.5
+reg_rdata[0]      clock to output, earliest SS     182.9      173.6     +9.3
+desc_in_data[40]  setup                     TT     -52.5      -22.2     -30.3
 desc_in_data[40]  hold                      TT     102.7      110.3     -7.6
-desc_out_data[40] clock to output, latest   TT     281.4      295.1     -13.8
-desc_out_data[40] clock to output, earliest TT     266.2      252.8     +13.4
-rpt_ready         setup                     TT     51.5       81.7      -30.2
-rpt_ready         hold                      TT     118.8      126.5     -7.6
-rpt_data[31]      clock to output, latest   TT     351.3      368.2     -16.9
-rpt_data[31]      clock to output, earliest TT     335.9      319.1     +16.8
-reg_wdata[0]      setup                     TT     32.4       62.8      -30.4
-reg_wdata[0]      hold                      TT     3.3        10.4      -7.1
-reg_rdata[0]      clock to output, latest   TT     142.8      149.5     -6.7
-reg_rdata[0]      clock to output, earliest TT     135.2      128.2     +7.0
-desc_in_data[40]  setup                     FF     -44.6      -14.3     -30.3
-desc_in_data[40]  hold                      FF     88.6       96.2      -7.6
-desc_out_data[40] clock to output, latest   FF     220.6      231.3     -10.6
-desc_out_data[40] clock to output, earliest FF     211.5      200.8     +10.7
-rpt_ready         setup                     FF     38.6       68.7      -30.1
-rpt_ready         hold                      FF     95.7       103.4     -7.7
-rpt_data[31]      clock to output, latest   FF     268.4      281.3     -12.8
-rpt_data[31]      clock to output, earliest FF     256.8      243.8     +13.0
-reg_wdata[0]      setup                     FF     24.0       54.5      -30.5
-reg_wdata[0]      hold                      FF     7.2        14.4      -7.2
-reg_rdata[0]      clock to output, latest   FF     108.4      113.2     -4.9
-reg_rdata[0]      clock to output, earliest FF     103.1      97.6      +5.5
+desc_out_data[40] clock to output, latest   TT     279.8      293.5     -13.7
+desc_out_data[40] clock to output, earliest TT     265.3      252.0     +13.4
+rpt_ready         setup                     TT     37.3       67.0      -29.7
+rpt_ready         hold                      TT     120.8      128.5     -7.7
+rpt_data[31]      clock to output, latest   TT     340.5      357.0     -16.6
+rpt_data[31]      clock to output, earliest TT     322.2      306.2     +16.0
+reg_wdata[0]      setup                     TT     32.1       62.6      -30.5
+reg_wdata[0]      hold                      TT     3.6        10.7      -7.0
+reg_rdata[0]      clock to output, latest   TT     138.9      145.2     -6.3
+reg_rdata[0]      clock to output, earliest TT     131.7      124.8     +6.9
+desc_in_data[40]  setup                     FF     -43.4      -13.2     -30.2
+desc_in_data[40]  hold                      FF     88.0       95.6      -7.6
+desc_out_data[40] clock to output, latest   FF     217.6      228.2     -10.6
+desc_out_data[40] clock to output, earliest FF     209.2      198.6     +10.5
+rpt_ready         setup                     FF     27.1       57.0      -29.9
+rpt_ready         hold                      FF     99.3       107.1     -7.8
+rpt_data[31]      clock to output, latest   FF     268.4      281.3     -12.9
+rpt_data[31]      clock to output, earliest FF     253.9      241.2     +12.7
+reg_wdata[0]      setup                     FF     23.8       54.3      -30.6
+reg_wdata[0]      hold                      FF     7.5        14.6      -7.1
+reg_rdata[0]      clock to output, latest   FF     105.5      110.1     -4.5
+reg_rdata[0]      clock to output, earliest FF     100.4      94.9      +5.4
 ================= ========================= ====== ========== ========= ===============
 
 The setup arcs are 29 to 31 ps below flat timing and the hold arcs 7 to 8 ps,

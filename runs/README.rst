@@ -149,6 +149,33 @@ was not kept.
      - 0
      - 8,106 (49,961 placed cells)
      - Release 1.0
+   * - Scan enable free in shift, false paths across the clocks (trial layout)
+     - sign-off timing checks, FAIL on crossing bounds
+     - +70.6
+     - 0
+     - +7.6
+     - \-
+     - \-
+     - \-
+     - Scan enable timed in the shift mode
+   * - Layout from the floorplan, clk_core pin on the edge, scan enable hold repair
+     - full sign-off stopped after FAIL on slew (e)
+     - \-
+     - \-
+     - \-
+     - 15 (b)
+     - 0
+     - \-
+     - Scan enable timed in the shift mode
+   * - Sixth full sign-off, scan enable tree repaired for slew (f66f4b4)
+     - SIGNOFF PASS
+     - +88.1
+     - 0
+     - +9.0
+     - 12 (b)
+     - 0
+     - 8,066 (49,467 placed cells)
+     - Scan enable timed in the shift mode
 
 Notes on the table:
 
@@ -179,3 +206,7 @@ over.
 The hold-buffer counts that decided the bank orientation (9,560 unflipped,
 1,900 flipped) are given in that record. The area of the first three
 synthesis rows is cell area without the SRAMs.
+
+(e) The scan enable tree had 22 pins over the 320 ps slew limit at SS. The run
+was stopped at that result, before DRC and the mutants, and the layout was
+rebuilt from the clock tree.

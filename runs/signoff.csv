@@ -2,16 +2,16 @@ name,figure,value
 cactus_hcd,bench_decode_cycles,459
 cactus_hcd,bench_descriptors_per_kcycle,500
 cactus_hcd,bench_passthrough_latency_cycles,3
-cactus_hcd,cell_area_um2,8105.68
+cactus_hcd,cell_area_um2,8065.93
 cactus_hcd,core_area_um2,62925.8
 cactus_hcd,die_area_um2,65143.6
 cactus_hcd,excepted_endpoints,232
 cactus_hcd,exceptions,14
-cactus_hcd,hold_slack_ns,0.00571
+cactus_hcd,hold_slack_ns,0.009031
 cactus_hcd,max_delays_ns,1
 cactus_hcd,period_ns,1
-cactus_hcd,power_mw,69.4393
-cactus_hcd,setup_slack_ns,0.07343
+cactus_hcd,power_mw,69.4195
+cactus_hcd,setup_slack_ns,0.088096
 cactus_hcd,synth_cells,44641
-cactus_hcd,timed_endpoints,41133
-cactus_hcd,wire_length_um,671328
+cactus_hcd,timed_endpoints,50144
+cactus_hcd,wire_length_um,680086
