@@ -95,10 +95,10 @@ the Cactus-HCD specification. Covering runs are testbench runs selected with
        written word is not chained behind the lane adder.
      - The run records SRAM clocks one stage ahead and Global-route overflow
        and hold buffers. Each bank clock pin has its own buffer from two
-       levels above its nearest leaf, and arrives 3.8 to 9.8 ps before the
+       levels above its nearest leaf, and arrives 3.1 to 17.6 ps before the
        mean of its launching flops at FF, less than the 30 to 45 ps planned.
-       Setup and hold are met on the closure layout (+73.4 ps at SS, +5.7 ps
-       at FF, sign-off of the layout checks), and hold repair still drives 32
+       Setup and hold are met on the layout of release 1.1 (+88.1 ps at SS,
+       +9.0 ps at FF, sixth full sign-off), and hold repair still drives 25
        SRAM inputs from a hold buffer.
    * - DR-8
      - One step of peel-queue depth costs 280 to 360 cells, not 250. Changing

@@ -120,19 +120,21 @@ them lies within one point of 52%, the band that the floorplan check also uses.
 Results on the current layout
 =============================
 
-These are the results on the closure layout (flow of commit 9b17733), as
-``make own-checks`` gave them, with the time of each make target on the shared
-machine.
+These are the results on the layout of release 1.1 (sixth full sign-off,
+commit f66f4b4), as ``make own-checks`` gave them, with the time of each make
+target on the shared machine.
 
 ================= ======= ====== ===============================================================
 Check             Result  Time   Figures
 ================= ======= ====== ===============================================================
-scan-shift        pass    5 s    9 chains, 8,942 flops, all on a chain, 1,175 shift cycles
+scan-shift        pass    6 s    9 chains, 8,942 flops, all on a chain, 1,175 shift cycles
 reset-x           pass    2 s    3 runs of 36,000 cycles, 0 unknown samples, 600 to 603 accesses
-slvt-share        pass    2 s    0 SLVT of 49,961 logic cells (0.00%)
+slvt-share        pass    3 s    0 SLVT of 49,467 logic cells (0.00%)
 utilization       pass    1 s    51.94% (7,549.7 um2 of cells, 25,137.0 um2 of banks, core 62,925.8 um2)
-strap-share       pass    2 s    M6 23.1% of tracks blocked (18.9% under straps), M7 17.0% (13.9%)
-removed-layers    pass    7 s    0 shapes on M8, M9, V7, V8 and V9
+strap-share       pass    3 s    M6 23.1% of tracks blocked (18.9% under straps), M7 17.0% (13.9%)
+removed-layers    pass    10 s   0 shapes on M8, M9, V7, V8 and V9
+scan-enable       pass    9 s    358 cells, 11 stages, slew 238.9 ps at SS, chain 8 setup +4,834.9 ps
+                                 (SS) and hold +172.1 ps (FF)
 ================= ======= ====== ===============================================================
 
 The floorplan sizes the core from the synthesized netlist with every flop

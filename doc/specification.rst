@@ -777,10 +777,12 @@ nearest leaf buffer that drives flops. The first layouts hung the bank pin
 straight on a leaf buffer's input net instead. The pin then loaded that net,
 and at FF it arrived from 6 ps after to 18 ps before the mean of the flops
 that launch into the bank, and hold repair drove 190 SRAM inputs from a hold
-buffer. With its own buffer the bank arrives 3.8 to 9.8 ps before that mean
-at FF, less than planned, because the private buffer takes back most of the
-stage that it skips. Hold repair still drives 32 of the 2,394 SRAM inputs from
-a hold buffer (run record Global-route overflow and hold buffers).
+buffer. With its own buffer the bank arrives 3.1 to 17.6 ps before that mean
+at FF on the layout of release 1.1 (3.8 to 9.8 ps on release 1.0's), less
+than planned, because the private buffer takes back most of the stage that it
+skips. Hold repair still drives 25 of the 2,394 SRAM inputs from a hold buffer
+(run records Global-route overflow and hold buffers, and Scan enable timed in
+the shift mode).
 
 Ports
 -----
