@@ -176,6 +176,15 @@ was not kept.
      - 0
      - 8,066 (49,467 placed cells)
      - Scan enable timed in the shift mode
+   * - Release 1.1: make signoff from a clean clone, release bars (c491a8f)
+     - SIGNOFF PASS, hand-off check, own checks and proofs pass
+     - +88.1
+     - 0
+     - +9.0
+     - 12 (b)
+     - 0
+     - 8,066 (49,467 placed cells)
+     - Release 1.1
 
 Notes on the table:
 
