@@ -185,7 +185,8 @@ scan flop, clock gate and SRAM enable is timed in the block at 100 MHz. The
 scan enable check of the 60 ``clk_reg`` flops of chain 8 is left out of that
 mode, because a ``clk_core`` budget into them would be a crossing, and
 ``make scan-enable`` times those pins against ``clk_reg`` with the same
-budget. The chip's test constraints must keep ``scan_en`` within 4.5 ns of the
+budget. The tree has 358 buffers and inverters in 11 stages, with a worst
+slew of 238.9 ps at SS. The chip's test constraints must keep ``scan_en`` within 4.5 ns of the
 shift edges of both clocks. The timing models describe ``func`` only, so the
 chip has no arc for ``scan_en``.
 

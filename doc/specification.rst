@@ -478,7 +478,11 @@ each clock. We chose this because the block's timing models describe ``func``
 only, so a ``scan_en`` held constant in both modes would leave its tree timed
 neither in the block nor at the chip. The change between shift and capture
 is therefore covered here, as long as the tester keeps ``scan_en`` within that
-budget of the shift edges.
+budget of the shift edges. The scan enable check of the 60 ``clk_reg`` flops is
+left out of the mode and timed by ``make scan-enable`` instead (see Timing
+exceptions). On the layout of release 1.1 the tree has 358 buffers and
+inverters in 11 stages, and its worst slew at SS is 238.9 ps against the
+library's limit of 320 ps (run record Scan enable timed in the shift mode).
 
 Every flop is a scan flop. Chains 0 to 7 hold the ``clk_core`` flops and chain
 8 holds the ``clk_reg`` flops, so no chain crosses a clock. No chain ends on
@@ -795,7 +799,7 @@ descriptors out   400 ps         570 ps from stage 3 to the east pin
 reports           550 ps         420 ps from the output register to the north pin,
                                  and from ``rpt_ready`` to the FIFO state
 register port     4.5 ns         5.47 ns of the 10 ns ``clk_reg`` period
-scan              4.5 ns         5.47 ns of the 10 ns shift clock
+scan              4.5 ns         5.47 ns of the 10 ns shift clock, ``scan_en`` included
 ================= ============== ====================================================
 
 Every port is taken as driven by ``BUFx2_ASAP7_75t_L`` and loaded with 4 fF.
