@@ -153,3 +153,95 @@ the Cactus-HCD specification. Covering runs are testbench runs selected with
        counts before the clear pass.
      - ``budget`` (decodes stopped with ``rpt_ready`` held low, released during
        the clear pass and after it).
+
+Functional ECO 1
+================
+
+The change of release 1.2 (Cactus-HCD specification, section Empty buckets and
+the finder's bucket) was reviewed in the same way before its RTL patch was
+taken into the layout. The review started from the requirements, the
+specification, the interface specification and the change plan with its RTL
+difference, and worked each case by hand. The rules themselves held: no hazard hole, no second
+commit from one bucket and no decode that fails to end by its end rule was
+found, and the 768, 3 and 2 bounds followed. The findings concern what the
+host is told, the verification and one false premise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO1-1
+     - The interface specification still described release 1.1. STATUS bit 2
+       was "a change that is a multiple of 1024", although an empty peel target
+       now sets it. "Two reports in one decode" still let a mixed key repeat
+       until the budget. "Two peels on one bank" said the order of two peels
+       never changes the word, which fails when bucket b holds key X alone and a
+       mixed key D also hashes to b: X then D leaves b empty and D is reported
+       once, D then X leaves -D and D is reported twice.
+     - medium
+     - The three sections were rewritten: the alias bit means a word that the
+       decode could not resolve, the report bounds are given, and the order
+       case is described.
+     - Interface specification, sections Alias, Two reports in one decode and
+       Two peels on one bank.
+   * - ECO1-2
+     - Keys 0x819d7c and 0x1b5c56 at +5 and 0x0bdc5e and 0x911d74 at -5 all
+       fall into row 1 bucket 119 and cancel to an all-zero word, although none
+       of them is a multiple of 1024. Their peels there write nothing and set
+       the alias bit, and a key of the set that can only be freed through that
+       bucket is never reported. The specification's reason for the empty rule
+       ("an empty bucket means the key is not in it") was therefore false.
+     - low
+     - The reason now names both cases, and the loss is recorded as a limit of
+       release 1.2. No RTL change.
+     - Specification, sections Empty buckets and the finder's bucket and
+       Limits of the decoder.
+   * - ECO1-3
+     - A mixed key whose buckets in the other rows hold keys that are never
+       peeled is reported once, and no empty target or aliased read occurs, so
+       STATUS reads 0.
+     - low
+     - Stated in the specification and in the interface section Alias: the bit
+       does not mark every wrong report. Release 1.1 behaves the same.
+     - Specification, section Empty buckets and the finder's bucket.
+   * - ECO1-4
+     - The testbench, the reference model and the Murphi models had not
+       followed the change, the report-count bench still expected the flood,
+       no bench printed the ECO's figure, and the patch lived only in the build
+       folder.
+     - medium
+     - Patches in ``eco/`` for the RTL, the testbench and the models. The
+       workload run builds the false-pure case and prints
+       ``false_key_reports``, and the report-count bench asserts the bound.
+     - ``workload``, ``make eco1-report-count``, ``make eco1-model-test``, and
+       the ECO's sign-off configuration.
+   * - ECO1-5
+     - The specification still said that the finder's subtraction zeroes the
+       bucket, the queue entry had no finder flag, the operation table had only
+       the subtraction, and a port-work figure of 2,560 cycles read as a bound
+       on the whole decode.
+     - low
+     - Text corrected.
+     - Specification, sections Bucket format and Decoder.
+   * - ECO1-6
+     - The plan added 105 flops to a frozen layout whose chains were stitched
+       by location, without saying how they join the chains.
+     - low
+     - The ECO stage turns every new register into a scan flop and stitches it
+       into the chain just ahead of a register of its own group, on that
+       register's clock leaf and scan enable.
+     - ``make scan-shift`` on the ECO's layout.
+   * - ECO1-7
+     - Risk, not shown failing: the new path from the SRAM read data through a
+       256-input zero test to the same SRAM's write enable, on a layout whose
+       read-data paths had 114 to 122 ps of slack at SS, and one more load on
+       every read-data net.
+     - risk
+     - The path is budgeted in the Timing plan, and the ECO record gives its
+       worst slack.
+     - Sign-off timing of the ECO's layout, func SS.

@@ -114,7 +114,8 @@ Addr    Name              Access  Reset value   Fields
 0x0     THRESHOLD         RW      0x0000_0100   [15:0] report threshold, unsigned
 0x1     EPOCH_LEN         RW      0x0000_4000   [16:0] epoch length in cycles, 16,384 to 65,536
 0x2     STATUS            RW1C    0x0000_0000   [0] contract break, [1] decode budget reached,
-                                                [2] alias (change that is a multiple of 1024)
+                                                [2] alias (a word that the decode could not
+                                                resolve, see Alias)
 0x3     EPOCH_COUNT       RO      0x0000_0000   [15:0] number of the current epoch
 0x4     DESC_COUNTED      RO      0x0000_0000   [15:0] descriptors counted in the last complete epoch
 0x5     DECODE_CYCLES     RO      0x0000_0000   [15:0] cycles of the last decode, from start to end
@@ -225,8 +226,17 @@ reach one bank in the same cycle. Peels that reach one bucket one after the
 other give the same word in either order, because subtraction commutes. A
 candidate read whose bucket a peel writes before the candidate commits is
 dropped and read again later. The set of reports of a decode is independent of
-this order, except where a change is a multiple of 1024 (see Alias below). It
-is not visible at the ports apart from the report order, which is free.
+this order, except where a change is a multiple of 1024 or a bucket reads pure
+for a mixed key (see Alias below). It is not visible at the ports apart from
+the report order, which is free.
+
+From release 1.2 a peel that finds its bucket empty writes nothing, so with a
+mixed key the order can matter. Suppose bucket b of row s holds the real key
+X alone, and the mixed key D, found in another row, also hashes to b in row s.
+If X is peeled first, b becomes empty, D's peel there writes nothing and D is
+reported once. If D is peeled first, b holds X - D, and X's peel then leaves
+-D, which reads pure for D, so D is reported a second time. STATUS bit 2 is
+set in both orders.
 
 Reports stalled during a decode
 -------------------------------
@@ -249,9 +259,14 @@ A decode reports a key at most once. Two different keys are reported in a free
 order, at most one report per cycle. There are two exceptions. A change that is
 a multiple of 1024 can make the same key appear twice or with a wrong change.
 A bucket that the row hash takes as pure although it holds several keys can
-yield a mixed key that is reported again and again, with alternating sign,
-until the decode budget stops the decode (Cactus-HCD specification, section
-Limits of the decoder).
+yield a mixed key, which is not in the traffic. From release 1.2 no key is
+reported more than three times in one decode, once from each row, and a mixed
+key that comes from one such bucket at most twice (once with the bucket's
+change and once with its negation). When the mixed key's buckets in the other
+rows are empty, it is reported once. The decode then ends by its end rule. In
+release 1.1 such a key could be reported again and again, with alternating
+sign, until the decode budget stopped the decode (Cactus-HCD specification,
+sections Empty buckets and the finder's bucket, and Limits of the decoder).
 
 THRESHOLD written during an epoch or a decode
 ---------------------------------------------
@@ -305,11 +320,22 @@ sketch and the report sets then miss that descriptor.
 Alias
 -----
 
-When the decoder reads a bucket whose count is not zero while its low ten bits
-and every bit sum are zero, STATUS bit 2 is set. That happens when a key
-changed by a nonzero multiple of 1024. Reports of that decode may then be
-missing, repeated or carry a wrong change. The Cactus-HCD specification,
-section Limits of the decoder, describes the cases.
+STATUS bit 2 is set when the decode meets a word that it cannot resolve. That
+happens in two ways.
+
+* A candidate read returns a word whose count is not zero while its low ten
+  bits and every bit sum are zero. A key changed by a nonzero multiple of 1024
+  leaves such a word.
+* From release 1.2, a peel finds its bucket in some row empty (all 256 bits
+  zero) and writes nothing there. Either the key being peeled is a mixed key
+  that is not in that bucket, or the keys of that bucket cancel exactly (for
+  example two keys at +5 and two at -5 whose bits balance).
+
+Reports of that decode may then be missing, repeated or carry a wrong change.
+The bit does not mark every wrong report. A mixed key whose buckets in the
+other rows hold keys that are never peeled is reported once, with the bit
+clear. The Cactus-HCD specification, section Limits of the decoder, describes
+the cases.
 
 A status event and a clearing write
 -----------------------------------

@@ -59,7 +59,9 @@ Operation               Effect on the word
 ======================= =====================================================
 update, key k           count += 1, and sum i += 1 for every set bit i of k
 turnover                decode word = forecast word - decode word, field by field
-peel, key k, count c    count -= c, and sum i -= c[9:0] for every set bit i of k
+peel, key k, count c    count -= c, and sum i -= c[9:0] for every set bit i of k,
+                        except that an all-zero word stays as it is and the row
+                        that found k writes zero (release 1.2)
 clear, init             word = 0
 ======================= =====================================================
 
@@ -219,9 +221,10 @@ The decoder runs in all three rows at once. Each row has:
   decoded key and the count. Stage 2 holds one candidate that has also passed
   the hash check, until it is committed or dropped,
 * a peel queue of ``PEEL_DEPTH`` entries (32 in this block), each a key, a
-  count and the key's bucket in this row,
+  count, the key's bucket in this row and, from release 1.2, a flag that this
+  row found the key,
 * a subtraction path that reads the bucket h_r(key), subtracts the key and
-  writes it back.
+  writes it back, or clears the bucket for a key that the row found itself.
 
 A row gives its bank port to the peel queue whenever the queue holds an entry
 (two port cycles per peel), and to candidate reads otherwise (one port cycle
@@ -232,7 +235,7 @@ pure word that reaches stage 1 meanwhile sets its recheck bit again.
 The commit picks at most one stage 2 candidate per cycle, round robin over the
 rows, and loads it into the broadcast register. In the next cycle the
 broadcast pushes the same key and count into all three peel queues, the
-finder's own row included, whose subtraction zeroes the bucket. Each row hashes
+finder's own row included, whose peel zeroes the bucket. Each row hashes
 the broadcast key itself to find its bucket. A commit needs room in all three
 queues for itself and for a key still in the broadcast register. If reports are
 enabled and the magnitude passes the threshold, the commit also pushes one
@@ -262,7 +265,93 @@ in stage 2, because every committed key passes the broadcast register. A
 dropped candidate whose bucket is still pure is found again through the
 recheck mask. Subtractions commute, so with this rule the set of reports of a
 decode does not depend on timing, except where a change is a multiple of 1024
-(see Limits of the decoder).
+or a bucket reads pure for a mixed key (see Limits of the decoder).
+
+Empty buckets and the finder's bucket
+-------------------------------------
+
+Two rules, added by functional ECO 1 in release 1.2, keep a key that cannot be
+real from being peeled back and forth.
+
+* A peel whose read returns an all-zero word writes nothing, and it sets the
+  alias status bit. A real key has left its change in each of its three
+  buckets, so an empty bucket means that the key being peeled is not in it, or
+  that the keys of that bucket cancel exactly. The decode cannot resolve either
+  case, and the bucket stays empty.
+* The row that found the key clears the bucket instead of subtracting from
+  it. The bucket read as exactly the key times its count, so for a real key
+  the clear leaves the same zero word as the subtraction. The clear differs
+  only when a peel of another key wrote the bucket between the candidate read
+  and the clear, and it then removes that word as well. Only a mixed key, or a second peel of
+a key, can write a bucket in that window, so what the clear removes is never
+the change of a real key that is still to be reported.
+
+The commit tells each row, with the broadcast, whether the key is its own, and
+the peel queue keeps that flag with the entry. The finder's clear is a write
+command of one port cycle, and the row keeps the port for a second cycle as
+for any peel, so the loop timing below holds for every row.
+
+Together the rules bound the decode by content alone. A bucket that is empty
+stays empty, because candidate reads never write and a peel never writes into
+an empty word. Every commit empties its finder's bucket with its own peel. A
+second candidate from that bucket cannot commit before the clear. It reads
+either the same word, and its key is then the committed one, which the hazard
+rule drops, or a word that a peel wrote after the first read. In that case the
+first candidate was read before that peel and committed, so it was read before
+the peel's write, which is only possible when the write came after the commit.
+The row reads candidates only while its queue is empty, so the clear follows
+at once, and it is a peel write of the candidate's own row after its read,
+which the hazard rule drops too. Each bucket of each row therefore gives at most one commit per
+decode, which gives:
+
+=============================================== =============================
+Bound, one decode                               Value
+=============================================== =============================
+commits (DECODE_PEELS)                          768 (3 rows x 256 buckets)
+reports of one key                              3 (one bucket in each row)
+reports of a mixed key from one false-pure      2 (1 if its buckets in the
+bucket                                          other two rows are empty)
+=============================================== =============================
+
+Take the false-pure bucket of the Limits of the decoder, found in row r for the
+mixed key D with count c. The clear empties it, D is reported once with c, and
+the peels of D in the other rows find D's buckets there empty in the usual
+case, write nothing and set the alias bit. D cannot be found again, because
+none of its three buckets can hold anything pure for it. If one of those
+buckets held real keys, it keeps -c for D. Once its real keys have been peeled,
+it reads pure for D with -c and D is reported a second time. That peel finds
+D's first bucket empty and sets the alias bit. A third report needs D's last
+bucket to read pure for D, or hold a multiple of 1024 for it, by its own
+content, which is a second false-pure bucket for the same mixed key.
+
+The longest decode follows from the commit bound. The scan takes 256 port
+cycles in each row, each commit takes two port cycles in every row and gives
+one recheck read, so the scan, peel and recheck work of a row is at most
+256 + 3 x 768 = 2,560 port cycles. When the pure buckets appear one after the
+other, so that every commit waits for the peel of the one before, the peel
+loop below sets the pace at 9 cycles from one candidate read to the next, and
+such a decode ends after at most 256 + 9 x 768 + 12 = 7,180 cycles, with
+``rpt_ready`` held high. Bounced and dropped candidates add reads to these
+figures, and we have not bounded them when the work overlaps. The decode
+budget of 8,192 cycles therefore stays the limit that holds for any content,
+and a decode that reaches it sets STATUS bit 1 as before. The false-pure case
+of the Limits of the decoder reached the budget in release 1.1 and ends by the
+end rule in release 1.2.
+
+Release 1.2 keeps the cost small. The zero test reads the SRAM output that the
+read-modify-write already uses and gates only the write enable, and the clear
+reuses the bank's zero-write command. Nothing was added to the purity stages,
+whose stage 2 is within 12 ps of the worst setup path. The new path runs from
+the SRAM read data through a 256-input zero test to the write enable of the
+same SRAM, inside the read-modify-write budget of the Timing plan.
+
+Two limits remain. Four or more real keys whose changes cancel exactly in one
+bucket leave it empty, so their peels there write nothing and set the alias
+bit. A key of that set that could only be freed through that bucket is then
+not reported, where release 1.1 could report it when the other peels landed
+before the recheck read. And a mixed key whose buckets in the other rows hold
+keys that are never peeled is reported once with the alias bit clear, as in
+release 1.1, so the bit does not mark every wrong report.
 
 Peel loop
 ---------
@@ -280,8 +369,9 @@ Edge   Step
 3      commit, broadcast register loaded
 4      entry written into every row's peel queue, with h_r(key)
 5      peel command registered beside the bank (address, chip enable)
-6      SRAM read of bucket h_r(key) in every row
-7      SRAM write of the subtracted word in every row
+6      SRAM read of bucket h_r(key) in the other rows, and the finder's row
+       writes zero into its bucket
+7      SRAM write of the subtracted word in the other rows
 ====== ======================================================================
 
 The read command of the candidate is itself registered one edge before edge 0,
@@ -364,12 +454,14 @@ not hold it. The real keys of those buckets may then stay undecoded. Random
 traffic almost never builds such a bucket, because the counts must line up
 modulo 1024 across every bit.
 
-Such a D can also keep the decode busy until its budget ends. Its peel leaves
--c pure for D in the buckets of the other rows, and peeling that restores the
-first bucket, so D is reported again and again with +c and -c until the
-decode budget stops the decode. The alias bit stays clear. The reference model
-stops on the same case at its peel limit, and the report-count bench (``make
-report-count``) builds it on purpose and sees 2,659 reports in one decode.
+In release 1.1 such a D could also keep the decode busy until its budget
+ended. Its peel left -c pure for D in the empty buckets of the other rows, and
+peeling that restored the first bucket, so D was reported again and again with
++c and -c until the decode budget stopped the decode, with the alias bit
+clear. The report-count bench (``make report-count``) builds that case and saw
+2,659 reports in one decode. Release 1.2 ends it by the rules of the section
+Empty buckets and the finder's bucket: D is reported at most twice, the alias
+bit is set, and the decode ends by the end rule.
 
 Reports
 =======
@@ -387,7 +479,8 @@ Bits    Field
 
 The epoch field of a decode that starts in epoch e is e - 1. A key appears at
 most once per decode, except where a multiple-of-1024 change aliases or a
-false-pure bucket repeats a mixed key (see Limits of the decoder). The order
+false-pure bucket repeats a mixed key (see Limits of the decoder). No key
+appears more than three times in one decode. The order
 of the reports of one decode is free. The handshake is in the Cactus-HCD
 interface specification, section Reports.
 
@@ -1004,12 +1097,22 @@ descriptors_per_kcycle        1000 x descriptors counted in a whole epoch (from 
 decode_cycles                 longest decode of the run, from its start to its end by   at most 8,192
                               the end rule
 passthrough_latency_cycles    edges from ``desc_in`` to ``desc_out``                    at most 3
+false_key_reports             most reports of one mixed key in one decode (release      at most 2
+                              1.2)
 ============================= ========================================================= ==============
 
 Random traffic excludes changes that are multiples of 1024, and the alias run
-covers them. The rare false-pure outcome of the hash is not excluded. It is
-too rare to appear in a run, and the testbench would report it as a failing
-set.
+covers them. From release 1.2 it also excludes a subset of one bucket's keys
+whose changes cancel exactly, since peels there write nothing. The rare
+false-pure outcome of the hash is not excluded by the random plans. It is too
+rare to appear in a run by chance, so in release 1.2 the workload run builds it
+on purpose. Two epochs after the random ones add and then remove three key
+loops of the report-count bench, each three keys that share a bucket in every
+row, and one real key shares a bucket with a mixed key. The run checks that
+each mixed key is reported at most as often as the section Empty buckets and
+the finder's bucket allows, that the alias bit is set, that no decode reaches
+its budget and that every real key is still reported, and it prints
+``false_key_reports``.
 
 Sign-off is the installed ``signoff`` command with the block's configuration,
 which includes the locked limits. The corners are SS, TT and FF and the modes
@@ -1025,3 +1128,24 @@ RTL freeze
 The RTL is frozen at the commit named in the README. After the freeze an RTL
 change needs a reason from a report, a review or a failing test, and the change
 names that reason.
+
+Functional ECO 1
+----------------
+
+Release 1.2 changes the frozen design by a functional ECO on the routed layout
+of release 1.1. The RTL, testbench and model of release 1.1 stay as they are,
+so that ``make`` still rebuilds release 1.1's layout. The changes are patches
+in ``eco/`` that the build applies to a copy of those files. The patched RTL is
+synthesized with the release's script and settings. The ECO stage then takes
+from that netlist the fan-in cones of every register, SRAM pin and output
+whose function changed, by random simulation of both netlists with the
+registers, SRAM outputs and input ports as shared inputs. It reuses every net
+of a cone that the routed layout already computes, with the same value and the
+same registers and ports in its fan-in, and removes the gates left without
+loads. New cells are placed beside their logic with every other cell locked,
+and only the touched nets are routed again. Each new register becomes a scan
+flop, stitched into the chain just ahead of a register of its own group, on
+that register's clock leaf and scan enable. The ECO keeps the floorplan, grid,
+pins and clock tree of release 1.1. The patched layout is proved equal to the
+patched netlist and to the patched RTL by sign-off's ``equiv`` and ``rtl``
+checks, and its own sign-off configuration holds it to the same limits.
