@@ -25,6 +25,10 @@ $(SYN_DIR)/synth.sum: FORCE | $(BUILD)/kit/lef/asap7_tech_7m.lef
 	   sha256sum tools/synth.tcl $(SYN_SDC) $(RTL_FILES) $(BUILD)/kit/lef/asap7_tech_7m.lef; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synthesis: inputs changed"; fi
 
+# $(call synth_run,OUT_DIR,RTL_FILES): a synthesis with the release's script and settings
+synth_run = mkdir -p $(1) && $(SYNTH) tools/synth.tcl $(1) $(PEEL_DEPTH) $(SYN_SDC) $(BUILD)/kit $(THREADS) $(2) \
+  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+
 $(SYN_NETLIST): $(SYN_DIR)/synth.sum
 	mkdir -p $(SYN_DIR)
 	$(SYNTH) tools/synth.tcl $(SYN_DIR) $(PEEL_DEPTH) $(SYN_SDC) $(BUILD)/kit $(THREADS) $(RTL_FILES) \
