@@ -2,6 +2,8 @@
 
 CHECKS_DIR := $(BUILD)/checks
 PNR_DIR ?= $(BUILD)/pnr
+# The routed checkpoint that the checks read (7_eco for the layout of an ECO)
+LAYOUT_NAME ?= 6_final
 PYTHON ?= python3
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 
@@ -14,7 +16,7 @@ CHECK_LEF := $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_DIR)/lef/a
 
 .PHONY: scan-shift reset-x slvt-share utilization scan-enable own-checks
 
-SCAN_NETLIST ?= $(PNR_DIR)/6_final.v
+SCAN_NETLIST ?= $(PNR_DIR)/$(LAYOUT_NAME).v
 # The chain order after the clock tree
 SCAN_CHAINS ?= $(PNR_DIR)/scan_chains_cts.txt
 
@@ -25,13 +27,14 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # RESET_X_FLAGS can put a changed file in place of a design file (--replace FILE=OTHER)
 RESET_X_FLAGS ?=
+RESET_X_DESIGN ?= design.json
 
 reset-x:
-	$(PYTHON) scripts/reset_x_check.py --design design.json \
+	$(PYTHON) scripts/reset_x_check.py --design $(RESET_X_DESIGN) \
 	  --model tb/models/fakeram7_256x256.sv --model tb/models/ICGx1_ASAP7_75t_L.sv \
 	  --harness tb/reset_x_tb.sv --work $(CHECKS_DIR)/reset_x --simulator '$(RESET_X_SIM)' $(RESET_X_FLAGS)
 
-SLVT_LAYOUT ?= $(PNR_DIR)/6_final.def
+SLVT_LAYOUT ?= $(PNR_DIR)/$(LAYOUT_NAME).def
 
 slvt-share: $(SLVT_LAYOUT)
 	$(PYTHON) scripts/slvt_share.py $(SLVT_LAYOUT)
@@ -50,12 +53,12 @@ utilization: $(FLOORPLAN_DEF)
 # It also times the clk_reg flops' scan enable, which the shift constraints leave out.
 VIEWS_DIR ?= $(BUILD)/views
 SCAN_ENABLE_CORNERS := SS FF
-SCAN_ENABLE_INPUTS := $(PNR_DIR)/6_final.odb $(foreach corner,$(SCAN_ENABLE_CORNERS),$(VIEWS_DIR)/cactus_hcd_$(corner).spef)
+SCAN_ENABLE_INPUTS := $(PNR_DIR)/$(LAYOUT_NAME).odb $(foreach corner,$(SCAN_ENABLE_CORNERS),$(VIEWS_DIR)/cactus_hcd_$(corner).spef)
 
 scan-enable: $(SCAN_ENABLE_INPUTS) constraints/cactus_hcd_shift.sdc scripts/scan_enable.tcl scripts/scan_enable_tree.tcl
 	@mkdir -p $(CHECKS_DIR)
 	for corner in $(SCAN_ENABLE_CORNERS); do \
-	  CORNER=$$corner LAYOUT=$(PNR_DIR)/6_final.odb SPEF=$(VIEWS_DIR)/cactus_hcd_$$corner.spef \
+	  CORNER=$$corner LAYOUT=$(PNR_DIR)/$(LAYOUT_NAME).odb SPEF=$(VIEWS_DIR)/cactus_hcd_$$corner.spef \
 	    SHIFT_SDC=constraints/cactus_hcd_shift.sdc KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
 	    $(call pnr_stage,scripts/scan_enable.tcl,$(CHECKS_DIR)/scan_enable_$$corner.log); \
 	  grep '^scan enable' $(CHECKS_DIR)/scan_enable_$$corner.log | sed "s/^/$$corner: /"; \
@@ -66,7 +69,7 @@ scan-enable: $(SCAN_ENABLE_INPUTS) constraints/cactus_hcd_shift.sdc scripts/scan
 # the command line is not rebuilt by the checks' own make calls.
 OWN_CHECKS := scan-shift reset-x slvt-share utilization strap-share removed-layers scan-enable
 OWN_CHECK_INPUTS := $(SCAN_NETLIST) $(SCAN_CHAINS) $(SLVT_LAYOUT) $(FLOORPLAN_DEF) \
-  $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds $(SCAN_ENABLE_INPUTS)
+  $(PNR_DIR)/$(LAYOUT_NAME).def $(PNR_DIR)/$(LAYOUT_NAME).gds $(SCAN_ENABLE_INPUTS)
 
 own-checks: $(OWN_CHECK_INPUTS)
 	@mkdir -p $(CHECKS_DIR); failed=0; \

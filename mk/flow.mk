@@ -75,10 +75,10 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def scripts/merge_gds.py $(KIT_TECH_L
 check-floorplan: $(PNR_DIR)/3_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $< --netlist $(NETLIST) --settings flow/settings.tcl --kit $(KIT_DIR)
 
-strap-share: $(PNR_DIR)/6_final.def
+strap-share: $(PNR_DIR)/$(LAYOUT_NAME).def
 	$(PYTHON) scripts/strap_share.py --tech-lef $(KIT_TECH_LEF) $<
 
-removed-layers: $(PNR_DIR)/6_final.gds
+removed-layers: $(PNR_DIR)/$(LAYOUT_NAME).gds
 	$(KLAYOUT_PYTHON) scripts/removed_layers.py $<
 
 place-picture: $(PNR_DIR)/3_place.png

@@ -286,6 +286,15 @@ foreach bank $banks {
 }
 table "Worst $check path of each bank" $rows
 
+# The write enable of each bank, behind the zero test of its read word from release 1.2
+set rows {}
+foreach bank $banks {
+  regsub {^u_sketch\.(.*)\.u_sram\.u_ram$} [get_full_name $bank] {\1} name
+  set end [worst $side -to [get_pins -of_objects $bank -filter "name == we_in"]]
+  if {$end ne ""} { lappend rows [row $end "$name we_in"] }
+}
+table "Worst $check path into each bank's write enable" $rows
+
 # Ports by interface
 set interfaces {}
 foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
