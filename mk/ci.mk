@@ -1,7 +1,8 @@
 # Checks run on every landing: the README's test command is `make ci`
 
 CI_DIR := $(BUILD)/ci
-CI_STEPS := signoff-function epoch-wrap report-count place equiv-placed signoff-early check-floorplan model-test
+CI_STEPS := signoff-function epoch-wrap report-count place equiv-placed signoff-early check-floorplan model-test \
+  eco1-signoff-function eco1-report-count eco1-model-test
 
 .PHONY: ci model-test
 ci:

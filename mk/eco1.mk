@@ -7,7 +7,7 @@ ECO1_DIR := $(BUILD)/eco1
 ECO1_SYN := $(ECO1_DIR)/syn
 ECO1_PNR := $(ECO1_DIR)/pnr
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_BASE := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py model/*.m))
+ECO1_BASE := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py model/*.m tests/cases/proofs/*))
 ECO1_DESIGN := $(ECO1_DIR)/design.json
 ECO1_NETLIST := $(ECO1_SYN)/cactus_hcd.synth.v
 ECO1_START := $(PNR_DIR)/6_final
@@ -34,8 +34,9 @@ $(ECO1_DIR)/src.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: sources changed"; fi
 
 $(ECO1_DESIGN): $(ECO1_DIR)/src.sum
-	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO1_DIR)/model $(ECO1_DESIGN)
+	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO1_DIR)/model $(ECO1_DIR)/proofs $(ECO1_DESIGN)
 	cp -r rtl tb model design.json $(ECO1_DIR)/
+	cp -r tests/cases/proofs $(ECO1_DIR)/proofs
 	for patch in $(ECO1_PATCHES); do \
 	  patch -p1 -s -d $(ECO1_DIR) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
@@ -113,6 +114,14 @@ eco1-report-count: $(ECO1_COUNT_BINARY)
 	$(bench_line); \
 	exit $$failed
 
+# Module-level proofs of the mutants that sign-off's draws leave on the patched RTL
+ECO1_PROOFS ?= peel_queue_gate epoch_tag_load
+
+.PHONY: eco1-mutant-proofs
+eco1-mutant-proofs: $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory PROOF_RTL=$(ECO1_DIR)/rtl PROOF_CASES=$(ECO1_DIR)/proofs \
+	  PROOF_DIR=$(ECO1_DIR)/proof_runs PROOFS="$(ECO1_PROOFS)" mutant-proofs
+
 # Views, own checks and sign-off of the ECO's layout
 # The checks of release 1.1 run again on the ECO's checkpoint. The layout files are marked old, so
 # that the sub-make never tries to build them from release 1.1's stages.
@@ -126,7 +135,15 @@ ECO1_MAKE = $(MAKE) --no-print-directory ECO1_CHECKS_ONLY=1 PNR_DIR=$(ECO1_PNR) 
 .PHONY: eco1-views eco1-check-views eco1-own-checks eco1-check-handoff-timing eco1-check-abstract \
   eco1-signoff-release eco1-signoff-record eco1-drc-windows
 
-eco1-views: $(ECO1_LAYOUT_FILES)
+# The sub-make takes the layout files as old, so it cannot see them change. The views are
+# removed here whenever the layout's content differs from the one they were written from.
+$(ECO1_VIEWS)/layout.sum: $(ECO1_LAYOUT_FILES)
+	@mkdir -p $(@D)
+	@sha256sum $(ECO1_LAYOUT_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else rm -rf $(ECO1_VIEWS); mkdir -p $(ECO1_VIEWS); \
+	  sha256sum $(ECO1_LAYOUT_FILES) > $@; rm -f $@.new; echo "eco1: layout changed, views written again"; fi
+
+eco1-views: $(ECO1_VIEWS)/layout.sum
 	$(ECO1_MAKE) views
 
 eco1-check-views: eco1-views
@@ -160,3 +177,9 @@ eco1-drc-windows: $(ECO1_LAYOUT_FILES)
 	$(KLAYOUT_PYTHON) scripts/drc_windows.py --total $(DRC_WINDOWS) --def $(ECO1_PNR)/7_eco.def \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef --macro fakeram7_256x256 \
 	  --changed-from $(ECO1_START).def $(ECO1_DRC_RUNS)
+
+# Picture of the ECO's layout, with the cells of release 1.1 in grey
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_PNR)/7_eco.png
+$(ECO1_PNR)/7_eco.png: $(ECO1_PNR)/7_eco.def $(ECO1_START).def scripts/layout_picture.py
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@ --new-from $(ECO1_START).def

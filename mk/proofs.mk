@@ -6,40 +6,42 @@
 # difference says so in its own file (expect fail). report_fifo_word has no
 # patch and compares the report FIFO with itself.
 
-PROOF_DIR := $(BUILD)/proofs
-PROOF_CASES := tests/cases/proofs
+PROOF_DIR ?= $(BUILD)/proofs
+PROOF_CASES ?= tests/cases/proofs
+# The RTL that the proofs read (a patched copy for an ECO)
+PROOF_RTL ?= rtl
 PROOFS := peel_queue_gate report_fifo_gate bank_turnover_flag row_turnover_end \
   row_candidate_clear epoch_tag_load report_fifo_word
 
-proof_gate_model := tb/models/ICGx1_ASAP7_75t_L.sv rtl/hcd_clock_gate.sv
-proof_row := rtl/hcd_pkg.sv rtl/hcd_hash_pkg.sv $(proof_gate_model) rtl/hcd_hash.sv \
-  rtl/hcd_lowest_set.sv rtl/hcd_purity.sv rtl/hcd_peel_queue.sv rtl/hcd_bank.sv rtl/hcd_row.sv
+proof_gate_model := tb/models/ICGx1_ASAP7_75t_L.sv $(PROOF_RTL)/hcd_clock_gate.sv
+proof_row := $(PROOF_RTL)/hcd_pkg.sv $(PROOF_RTL)/hcd_hash_pkg.sv $(proof_gate_model) $(PROOF_RTL)/hcd_hash.sv \
+  $(PROOF_RTL)/hcd_lowest_set.sv $(PROOF_RTL)/hcd_purity.sv $(PROOF_RTL)/hcd_peel_queue.sv $(PROOF_RTL)/hcd_bank.sv $(PROOF_RTL)/hcd_row.sv
 
-proof_sources_peel_queue_gate := $(proof_gate_model) rtl/hcd_peel_queue.sv $(PROOF_CASES)/clock_toggle.v
-proof_originals_peel_queue_gate := rtl/hcd_peel_queue.sv
+proof_sources_peel_queue_gate := $(proof_gate_model) $(PROOF_RTL)/hcd_peel_queue.sv $(PROOF_CASES)/clock_toggle.v
+proof_originals_peel_queue_gate := $(PROOF_RTL)/hcd_peel_queue.sv
 proof_changed_peel_queue_gate := hcd_peel_queue_gate.sv
 
-proof_sources_report_fifo_gate := $(proof_gate_model) rtl/hcd_pkg.sv rtl/hcd_report_fifo.sv
-proof_originals_report_fifo_gate := rtl/hcd_report_fifo.sv
+proof_sources_report_fifo_gate := $(proof_gate_model) $(PROOF_RTL)/hcd_pkg.sv $(PROOF_RTL)/hcd_report_fifo.sv
+proof_originals_report_fifo_gate := $(PROOF_RTL)/hcd_report_fifo.sv
 proof_changed_report_fifo_gate := hcd_report_fifo_gate.sv
 
-proof_sources_bank_turnover_flag := rtl/hcd_bank.sv
-proof_originals_bank_turnover_flag := rtl/hcd_bank.sv
+proof_sources_bank_turnover_flag := $(PROOF_RTL)/hcd_bank.sv
+proof_originals_bank_turnover_flag := $(PROOF_RTL)/hcd_bank.sv
 proof_changed_bank_turnover_flag := hcd_bank_flag.sv
 
-proof_sources_row_turnover_end := $(proof_row) rtl/hcd_commit.sv rtl/hcd_sketch.sv
-proof_originals_row_turnover_end := rtl/hcd_sketch.sv rtl/hcd_row.sv
+proof_sources_row_turnover_end := $(proof_row) $(PROOF_RTL)/hcd_commit.sv $(PROOF_RTL)/hcd_sketch.sv
+proof_originals_row_turnover_end := $(PROOF_RTL)/hcd_sketch.sv $(PROOF_RTL)/hcd_row.sv
 proof_changed_row_turnover_end := hcd_sketch_turnover.sv
 
 proof_sources_row_candidate_clear := $(proof_row)
-proof_originals_row_candidate_clear := rtl/hcd_row.sv
+proof_originals_row_candidate_clear := $(PROOF_RTL)/hcd_row.sv
 proof_changed_row_candidate_clear := hcd_row_candidate.sv
 
-proof_sources_epoch_tag_load := rtl/hcd_pkg.sv rtl/hcd_commit.sv rtl/hcd_sketch.sv
-proof_originals_epoch_tag_load := rtl/hcd_sketch.sv
+proof_sources_epoch_tag_load := $(PROOF_RTL)/hcd_pkg.sv $(PROOF_RTL)/hcd_commit.sv $(PROOF_RTL)/hcd_sketch.sv
+proof_originals_epoch_tag_load := $(PROOF_RTL)/hcd_sketch.sv
 proof_changed_epoch_tag_load := hcd_sketch_tag.sv
 
-proof_sources_report_fifo_word := $(proof_gate_model) rtl/hcd_pkg.sv rtl/hcd_report_fifo.sv
+proof_sources_report_fifo_word := $(proof_gate_model) $(PROOF_RTL)/hcd_pkg.sv $(PROOF_RTL)/hcd_report_fifo.sv
 
 .PHONY: mutant-proofs
 mutant-proofs: $(PROOFS:%=$(PROOF_DIR)/%/passed)

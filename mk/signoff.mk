@@ -22,16 +22,22 @@ signoff-record:
 signoff-release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release
 
-# Everything from the checkout to the GDS and views, then the sign-off command at the release
-# bars, the hand-off views against its figures, the own checks and the module-level mutant proofs;
-# all of them always run, and the target fails when any fails.
+# Everything from the checkout to the GDS and views of release 1.1 and of its ECO, then for each
+# layout the sign-off command at the release bars, the hand-off views against its figures and the
+# own checks, and the module-level mutant proofs; all of them always run, and the target fails
+# when any fails.
 signoff:
 	$(MAKE) kit synth finish gds views check-views equiv-final
+	$(MAKE) eco1 eco1-check-views
 	status=0; \
 	$(MAKE) signoff-release || status=1; \
 	$(MAKE) check-handoff-timing || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) mutant-proofs || status=1; \
+	$(MAKE) eco1-signoff-release || status=1; \
+	$(MAKE) eco1-check-handoff-timing || status=1; \
+	$(MAKE) eco1-own-checks || status=1; \
+	$(MAKE) eco1-check-abstract || status=1; \
 	exit $$status
 
 # Further DRC draws: sign-off's deck judges a fifth of the die's windows a run, and --seed draws

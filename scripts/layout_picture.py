@@ -24,6 +24,8 @@ UNITS = [
     ("epoch", r"^u_epoch\.", 0xff9020),
     ("other", r"", 0x606060),
 ]
+# With --new-from, the cells that the earlier layout already had are drawn in this grey
+EARLIER = ("earlier", 0x3a3a3a)
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -46,6 +48,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--new-from", help="earlier DEF; only cells that it lacks keep their unit's colour")
     args = parser.parse_args()
 
     lefs = [os.path.join(PLATFORM, "lef", name) for name in CELL_LEFS]
@@ -62,7 +65,15 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / scale
     top = layout.create_cell("layout")
+    earlier = None
+    if args.new_from:
+        with open(args.new_from) as handle:
+            before = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", handle.read(), re.S | re.M)
+        if not before:
+            sys.exit(f"layout_picture: no components in {args.new_from}")
+        earlier = set(re.findall(r"^\s*- (\S+) ", before.group(1), re.M))
     layers = {unit: layout.layer(index, 0) for index, (unit, pattern, colour) in enumerate(UNITS)}
+    layers[EARLIER[0]] = layout.layer(len(UNITS), 0)
     outline = layout.layer(100, 0)
     top.shapes(outline).insert(db.Box(*die))
     placed = 0
@@ -74,6 +85,8 @@ def main():
         if orient in ("W", "E", "FW", "FE"):
             width, height = height, width
         unit = next(unit for unit, pattern, colour in UNITS if re.search(pattern, name.replace("\\", "")))
+        if earlier is not None and name in earlier and unit != "banks":
+            unit = EARLIER[0]
         top.shapes(layers[unit]).insert(db.Box(int(x), int(y), int(x) + width, int(y) + height))
         placed += 1
     if placed == 0:
@@ -89,9 +102,10 @@ def main():
     props.fill_color = 0x101010
     props.dither_pattern = 0
     view.insert_layer(view.end_layers(), props)
-    for unit, pattern, colour in reversed(UNITS):
+    drawn = [(unit, colour) for unit, pattern, colour in UNITS] + [EARLIER]
+    for unit, colour in reversed(drawn):
         props = lay.LayerPropertiesNode()
-        props.source = f"{UNITS.index((unit, pattern, colour))}/0@{index + 1}"
+        props.source = f"{drawn.index((unit, colour))}/0@{index + 1}"
         props.fill_color = colour
         props.frame_color = colour
         props.dither_pattern = 0
