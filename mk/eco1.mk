@@ -114,8 +114,27 @@ eco1-report-count: $(ECO1_COUNT_BINARY)
 	$(bench_line); \
 	exit $$failed
 
+# The EPOCH_COUNT wrap bench on the patched RTL and testbench
+ECO1_WRAP_BINARY := $(ECO1_BENCH_DIR)/wrap/epoch_wrap_tb
+
+$(ECO1_WRAP_BINARY): $(ECO1_DESIGN)
+	@mkdir -p $(@D)
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module epoch_wrap_tb -o epoch_wrap_tb -j $(THREADS) --build-jobs $(THREADS) \
+	  -Mdir $(@D) $(ECO1_RTL) $(addprefix $(ECO1_DIR)/,$(BENCH_MODELS) $(BENCH_FILES) tb/epoch_wrap_tb.sv)
+
+.PHONY: eco1-epoch-wrap
+eco1-epoch-wrap: $(ECO1_WRAP_BINARY)
+	@run=epoch_wrap; start=$$(date +%s.%N); \
+	$(ECO1_WRAP_BINARY) +test=epoch_wrap +seed=13 +period_ns=1 > $(ECO1_BENCH_DIR)/wrap/epoch_wrap.log 2>&1; \
+	code=$$?; failed=0; \
+	$(call bench_verdict,$(ECO1_BENCH_DIR)/wrap/epoch_wrap.log); \
+	$(bench_line); \
+	exit $$failed
+
 # Module-level proofs of the mutants that sign-off's draws leave on the patched RTL
-ECO1_PROOFS ?= peel_queue_gate epoch_tag_load
+ECO1_PROOFS ?= peel_queue_gate report_fifo_gate bank_turnover_flag row_turnover_end \
+  row_candidate_clear epoch_tag_load report_fifo_word
 
 .PHONY: eco1-mutant-proofs
 eco1-mutant-proofs: $(ECO1_DESIGN)
@@ -127,9 +146,11 @@ eco1-mutant-proofs: $(ECO1_DESIGN)
 # that the sub-make never tries to build them from release 1.1's stages.
 ECO1_LAYOUT_FILES := $(addprefix $(ECO1_PNR)/,7_eco.odb 7_eco.def 7_eco.v 7_eco.gds scan_chains_cts.txt)
 ECO1_VIEWS := $(ECO1_DIR)/views
+# The sign-off run that the ECO's hand-off views are timed against
+ECO1_HANDOFF_REPORT ?= $(BUILD)/signoff/eco1-release/report.json
 ECO1_MAKE = $(MAKE) --no-print-directory ECO1_CHECKS_ONLY=1 PNR_DIR=$(ECO1_PNR) LAYOUT_NAME=7_eco VIEW_SOURCE=7_eco \
   VIEWS_DIR=$(ECO1_VIEWS) CHECKS_DIR=$(ECO1_DIR)/checks RESET_X_DESIGN=$(ECO1_DESIGN) \
-  FLOORPLAN_DEF=$(FLOORPLAN_DEF) HANDOFF_REPORT=$(BUILD)/signoff/eco1-release/report.json \
+  FLOORPLAN_DEF=$(FLOORPLAN_DEF) HANDOFF_REPORT=$(ECO1_HANDOFF_REPORT) \
   $(addprefix -o ,$(ECO1_LAYOUT_FILES) $(FLOORPLAN_DEF))
 
 .PHONY: eco1-views eco1-check-views eco1-own-checks eco1-check-handoff-timing eco1-check-abstract \

@@ -24,8 +24,8 @@ signoff-release:
 
 # Everything from the checkout to the GDS and views of release 1.1 and of its ECO, then for each
 # layout the sign-off command at the release bars, the hand-off views against its figures and the
-# own checks, and the module-level mutant proofs; all of them always run, and the target fails
-# when any fails.
+# own checks, and the module-level mutant proofs and the long benches that answer the mutants'
+# survivors; all of them always run, and the target fails when any fails.
 signoff:
 	$(MAKE) kit synth finish gds views check-views equiv-final
 	$(MAKE) eco1 eco1-check-views
@@ -38,6 +38,8 @@ signoff:
 	$(MAKE) eco1-check-handoff-timing || status=1; \
 	$(MAKE) eco1-own-checks || status=1; \
 	$(MAKE) eco1-check-abstract || status=1; \
+	$(MAKE) eco1-mutant-proofs || status=1; \
+	$(MAKE) eco1-epoch-wrap || status=1; \
 	exit $$status
 
 # Further DRC draws: sign-off's deck judges a fifth of the die's windows a run, and --seed draws
