@@ -15,3 +15,20 @@ cactus_hcd,setup_slack_ns,0.088096
 cactus_hcd,synth_cells,44641
 cactus_hcd,timed_endpoints,50144
 cactus_hcd,wire_length_um,680086
+cactus_hcd_eco1,bench_decode_cycles,459
+cactus_hcd_eco1,bench_descriptors_per_kcycle,500
+cactus_hcd_eco1,bench_false_key_reports,2
+cactus_hcd_eco1,bench_passthrough_latency_cycles,3
+cactus_hcd_eco1,cell_area_um2,8202.12
+cactus_hcd_eco1,core_area_um2,62925.8
+cactus_hcd_eco1,die_area_um2,65143.6
+cactus_hcd_eco1,excepted_endpoints,232
+cactus_hcd_eco1,exceptions,14
+cactus_hcd_eco1,hold_slack_ns,0.009033
+cactus_hcd_eco1,max_delays_ns,1
+cactus_hcd_eco1,period_ns,1
+cactus_hcd_eco1,power_mw,69.6656
+cactus_hcd_eco1,setup_slack_ns,0.086746
+cactus_hcd_eco1,synth_cells,45527
+cactus_hcd_eco1,timed_endpoints,50669
+cactus_hcd_eco1,wire_length_um,703145
