@@ -256,9 +256,21 @@ strap-share    ``make strap-share``     the final DEF and the kit's technology L
 ============== ======================== ================================================================================
 
 ``make own-checks`` keeps both acceptance reports in ``build/checks``
-(``removed-layers.log``, ``strap-share.log``). Both read the last layout stage,
-also after an ECO, when the views come from the ECO checkpoint instead. After
-an ECO they therefore do not describe the delivered GDS.
+(``removed-layers.log``, ``strap-share.log``). Both read release 1.1's final
+layout.
+
+Release 1.2 hands off the views of the ECO's layout. ``make eco1-views``
+writes them into ``build/eco1/views`` with the same scripts from the ECO's
+checkpoint (``build/eco1/pnr/7_eco``), ``make eco1-check-views`` reads them
+back as above, and ``make eco1-own-checks`` keeps the ECO's acceptance
+reports in ``build/eco1/checks``. The block's boundary is release 1.1's:
+``make eco1-check-abstract`` compares the two abstracts and finds the same
+outline and the same 340 pins with the same shapes. The timing models and the
+netlist change, since the ECO adds logic inside the block, and the hand-off
+timing check of the ECO compares its views with the ECO's own sign-off run.
+For the chip, STATUS bit 2 now also marks a peel that found its bucket empty,
+and no key is reported more than three times in one decode (interface
+specification, sections Alias and Two reports in one decode).
 
 Plain timing of the views
 -------------------------

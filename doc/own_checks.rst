@@ -137,6 +137,31 @@ scan-enable       pass    9 s    358 cells, 11 stages, slew 238.9 ps at SS, chai
                                  (SS) and hold +172.1 ps (FF)
 ================= ======= ====== ===============================================================
 
+Release 1.2 runs the same checks on the ECO's layout with ``make
+eco1-own-checks``, which points them at ``build/eco1/pnr/7_eco`` and the ECO's
+views. Utilization is a figure of the floorplan, which the ECO keeps, so it
+reads release 1.1's. On the ECO's layout in the working build folder they
+gave:
+
+================= ======= ====== ===============================================================
+Check             Result  Time   Figures
+================= ======= ====== ===============================================================
+scan-shift        pass    11 s   9 chains, 9,047 flops, all on a chain
+reset-x           pass    5 s    3 runs, 0 unknown samples, 600 to 603 accesses
+slvt-share        pass    3 s    0 SLVT of 50,492 logic cells (0.00%)
+utilization       pass    2 s    51.94%, release 1.1's floorplan
+strap-share       pass    5 s    M6 23.1% of tracks blocked, M7 17.0%, as before
+removed-layers    pass    14 s   0 shapes on M8, M9, V7, V8 and V9
+scan-enable       pass    16 s   358 cells, 11 stages, slew 239.0 ps at SS, setup +4,265.3 ps at
+                                 SS, hold +17.8 ps at FF, chain 8 setup +4,834.9 ps (SS) and hold
+                                 +172.1 ps (FF)
+================= ======= ====== ===============================================================
+
+``make eco1-check-abstract`` holds the ECO's abstract to release 1.1's with
+``scripts/compare_abstract.py``: the same outline and the same pins, each with
+the same direction, use and shapes. It compared 340 pins with 557 shapes and
+found no difference.
+
 The floorplan sizes the core from the synthesized netlist with every flop
 counted at the size of its scan twin, so the floorplan holds 51.94%. An
 earlier floorplan sized it from the plain flops and held 53.02%, which this
@@ -176,6 +201,8 @@ utilization       the current floorplan, and the same DEF without   FAIL: 53.02%
                   the bank's LEF                                    no LEF gives the size of fakeram7_256x256
 scan-enable       the release 1.0 layout with a scan budget of      FAIL: clk_reg setup slack -611.7 ps at
                   9.99 ns (``SCAN_ENABLE_BUDGET=9990``)             ``u_reg_port.command_wdata[7]/SE``
+compare-abstract  the ECO's abstract with the first rectangle of    FAIL: ``pin rpt_data[3]: shapes differ``, 1 difference
+                  ``rpt_data[3]`` moved by 72 nm
 ================= ================================================= ==========================================================
 
 The broken netlist was made with::

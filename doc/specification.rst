@@ -837,6 +837,19 @@ Chaining the purity check of the written word behind the adder would bring the
 path to about 950 ps and leave almost nothing, so a written word is read again
 instead (see Decoder).
 
+From release 1.2 the write enable of a peel also waits for the zero test of
+the read word (section Empty buckets and the finder's bucket). The test is an
+OR of 256 bits, about five levels of gates, and gates only ``we_in``, so it
+runs beside the lane adder and shares its 645 ps. With about 150 ps for the
+test and 100 ps of wire to and from the channel, the enable has about 400 ps
+to spare. Sign-off timing of the ECO's layout gives 96.6 to 266.4 ps of setup
+slack at SS on the nine ``we_in`` pins, which is less than the plan because
+the test's cells sit among the logic of the row and not beside the bank. The
+worst of them is still 10 ps above the block's worst path. Each read-data net
+also drives one more gate. The worst read-modify-write path lost 4.8 ps to it
+(98.7 to 93.9 ps), and the read path into purity stage 1 nothing (114.4 to
+114.7 ps).
+
 SRAM hold
 ---------
 

@@ -469,3 +469,193 @@ check and the gate-level runs were not repeated, since no RTL and no
 testbench run changed. The proofs rest on the rules stated in their miters,
 which are read from the specification and not proved here, and the narrow
 miters of 2:7 and 3:90 rest on the closing argument in their comments.
+
+Release 1.2
+===========
+
+Functional ECO 1 adds two rules to the decoder (specification, Empty buckets
+and the finder's bucket). A peel that reads an all-zero word writes nothing
+and sets the bank's ``empty_peel`` flag, and the row that found a key clears
+its bucket instead of subtracting from it. The commit tells each row whether
+the key is its own (``broadcast_row``), and the peel queue keeps that flag
+with the entry (``push_own``, ``head_own``, entry word of 49 bits). The RTL,
+testbench and proof cases of release 1.1 stay frozen, and ``make eco1-src``
+applies the patches in ``eco/`` to a copy under ``build/eco1``.
+
+Draws
+-----
+
+We ran sign-off's mutant check on the patched RTL with the patched
+testbench (``signoff/cactus_hcd_eco1.toml``) for the default draw and for
+seeds 2 and 3, with four jobs each, for example::
+
+   signoff run signoff/cactus_hcd_eco1.toml --only mutants --seed 2 -j 4 --out build/signoff/eco1-mutants-seed2
+
+All three draws pass both bars. The counts are the same as those of release
+1.1 after its third round, and so are the survivors. Seed 2 gave::
+
+   pass all: 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent)
+   pass control: 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+=========== ============ ============ ======================== ============
+Draw        All          Control      Survivors                Check time
+=========== ============ ============ ======================== ============
+default     30 of 30     18 of 20     91, 97                   317 s
+seed 2      28 of 30     17 of 20     7, 17, 104, 106, 109     399 s
+seed 3      29 of 30     19 of 20     2, 90                    367 s
+=========== ============ ============ ======================== ============
+
+The default draw set aside one mutant in each part by rule, and seed 3 had
+one proved equivalent (the reset value of row 1's ``turnover_second``). Some
+control mutants are numbered one higher than in release 1.1, so 0:96 is now
+0:97, and 2:103, 2:105 and 2:108 are now 2:104, 2:106 and 2:109.
+
+Four of the drawn mutants sit in lines that the ECO added or changed, and
+the testbench caught all of them:
+
+========= ============================================================ ===========
+Mutant    Change                                                       Caught by
+========= ============================================================ ===========
+0: 93     write enable of row 0's copy 2 at the SRAM stuck at 1        workload
+0: 100    ``read_empty`` of row 2's copy 2 inverted                    alias
+2: 92     ``bank_subtract`` of row 0's copy 0 inverted                 reset_min
+3: 27     ``peel_present`` inverted in row 1's ``bank_subtract``       reset_min
+========= ============================================================ ===========
+
+No survivor touches ``empty_peel``, ``skip_write``, ``head_own`` or
+``broadcast_row``, so the testbench needs no new case for them.
+
+Survivors
+---------
+
+Every survivor is the same change in the same logic as one of release 1.1,
+and keeps that answer. Only 3:2 has a new one.
+
+========= ============ ============================================ ==========================================
+Mutant    Release 1.1  Change                                       Answer on the patched RTL
+========= ============ ============================================ ==========================================
+0: 91     0: 91        reset term of row 2's peel-queue entry 9     proved, ``peel_queue_gate`` (entry 9)
+                       clock gate stuck at 0
+2: 104    2: 103       the same for row 1's entry 24                proved, ``peel_queue_gate`` (entry 24)
+0: 97     0: 96        epoch tag loaded in every cycle but the      proved at the interface,
+                       decode start                                 ``epoch_tag_load`` and ``report_fifo_word``
+2: 106    2: 105       the same gate fault in report FIFO entry 7   proved at the interface,
+                                                                    ``report_fifo_gate`` (``interface``)
+2: 7      2: 7         row 1 ends its turnover one bucket early     proved, ``row_turnover_end``
+2: 17     2: 17        turnover flag of row 0's copy 0 inverted     proved, ``bank_turnover_flag``
+3: 90     3: 90        row 2's candidate read stages not cleared    proved, ``row_candidate_clear``
+2: 109    2: 108       EPOCH_COUNT bit 8 stuck at 0                 caught by ``make epoch-wrap``
+3: 2      3: 2         DECODE_REPORTS bit 11 stuck at 0             no effect under the ECO's commit bound,
+                                                                    unproved
+========= ============ ============================================ ==========================================
+
+Proof cases
+-----------
+
+``eco/proofs.patch`` brings the cases in ``build/eco1/proofs`` to the
+patched RTL. Each proof means the same as in release 1.1.
+
+====================== ==========================================================================
+Case                   Change
+====================== ==========================================================================
+peel_queue_gate        ``push_own`` is a free input of the miter, the same for both queues. The
+                       head compare takes 49 bits with ``head_own``, and the helper invariant
+                       compares ``entry_own`` with the other fields. The mutant patch is made
+                       against the patched ``hcd_peel_queue.sv``.
+epoch_tag_load         The stub rows take ``broadcast_own``, which joins the row inputs that the
+                       miter compares. The mutant patch is moved to line 101.
+bank_turnover_flag     The miter also compares ``empty_peel``, so the two banks are still
+                       compared at every output. The mutant patch is moved by one line.
+row_turnover_end       The mutant patch is made against the patched sketch and row.
+row_candidate_clear    ``broadcast_own`` is a free input, the same for both rows. The mutant
+                       patch is made against the patched row.
+====================== ==========================================================================
+
+The report FIFO is not changed by the ECO, so ``report_fifo_gate`` and
+``report_fifo_word`` run unchanged.
+
+We ran the two cases of the default draw first and then the other five with
+``ECO1_PROOFS`` given on the command line, one name at a time. ``make
+eco1-mutant-proofs`` now runs all seven, and ``make signoff`` runs it. The times are those of the make targets with the copy, the patch and
+the model build, on four cores of a machine at a load of about 13. Where a
+target ran twice, both times are given.
+
+============================== ========= ============================ =========== =====================================
+Make target                    Draw      Engine                       Time        Result
+============================== ========= ============================ =========== =====================================
+``eco1-mutant-proofs``         0:91      abc scorr, pdr               15.5 s,     PASS, entry 9 and entry 24,
+(default list)                 2:104                                  17.0 s      and ``epoch_tag_load``
+                               0:97
+``peel_queue_gate``            0:91      abc scorr, pdr (two tasks)   16.7 s      PASS, entry 9 and entry 24
+                               2:104
+``epoch_tag_load``             0:97      abc scorr, pdr               2.7 s       PASS
+``report_fifo_word``           0:97      smtbmc z3, depth 6           3.7 s,      PASS
+                                                                      3.8 s
+``report_fifo_gate``           2:106     abc pdr; smtbmc z3, depth 6  47 s,       ``ports`` FAIL as expected (step 35,
+                                                                      55 s        then 21), ``interface`` PASS
+``bank_turnover_flag``         2:17      abc pdr                      52 s,       PASS
+                                                                      59 s
+``row_turnover_end``           2:7       abc scorr, pdr               31 s,       PASS
+                                                                      89 s
+``row_candidate_clear``        3:90      abc scorr, pdr               4.5 s,      PASS
+                                                                      4.9 s
+============================== ========= ============================ =========== =====================================
+
+Every changed miter was run on a copy that must fail, as in release 1.1.
+Three of the cases aim at the new ports.
+
+=========================================================== ==================================
+Case                                                        Result
+=========================================================== ==================================
+peel queue, entry 9 or 24 never loads on a push             FAIL at step 24 (entry 9), 50 (24)
+peel queue, pops while empty allowed                        FAIL at step 2
+peel queue, own flag of entry 9 or 24 never stored          FAIL at step 20 (entry 9), 50 (24)
+the same, with ``entry_own`` left out of the invariant      FAIL at step 22 (entry 9), 106 (24)
+sketch, EPOCH_COUNT free during a decode                    FAIL at step 2
+sketch, row 0's ``broadcast_own`` taken from row 1's bit    FAIL at step 3
+bank, flag stored plainly and read inverted                 FAIL at step 2
+bank, ``empty_peel`` set by any write over an empty word    FAIL at step 2
+sketch, row 1's turnover flag never set                     FAIL at step 517
+row 2, ``decode_active`` may rise right after it fell       FAIL at step 5
+=========================================================== ==================================
+
+In the fourth case only the port compare is left to see the fault, and the
+trace ends with the head on entry 9 and ``head_own`` at 1 in the original
+and 0 in the copy.
+
+DECODE_REPORTS bit 11
+---------------------
+
+In release 1.1, 3:2 was caught by the report-count bench, whose false-pure
+loops repeated a key until the decode budget and gave 2,659 reports. The ECO
+removes these loops. The finder clears its bucket, a peel never writes an
+empty word, and each bucket of each row gives at most one commit per decode,
+which bounds a decode at 768 commits. DECODE_REPORTS counts reports, and
+every report is a commit, so the counter stays below 2,048 and bit 11 is
+never set. The patched bench (``make eco1-report-count``) now checks that
+each loop key is reported once per decode::
+
+   note cycle 50712: DECODE_REPORTS 6
+   note cycle 50832: DECODE_CYCLES 280
+   BENCH PASS
+
+3:2 therefore has no effect on the patched RTL, and no bench can catch it.
+This rests on the bound in the specification, which is argued there but not
+proved.
+
+What was run
+------------
+
+``make epoch-wrap`` was run on the patched RTL and testbench (the bench
+folder and source lists given on the command line) and passes in 1.53 s,
+after a build of 77 s on four threads. ``make eco1-epoch-wrap`` runs it so,
+and ``make signoff`` runs it too. ``make eco1-report-count`` passes in
+0.71 s. The copy of the RTL with 2:109 was not built again, because the
+ECO changes neither the epoch counter nor the register file. The failing
+case of the ``interface`` task of ``report_fifo_gate`` was not run again,
+since neither that case nor the FIFO changed.
+
+The gate-level and four-state runs were not repeated. Sign-off's proof of
+the whole design stays undecided, so all nine survivors still count in its
+draws. The module proofs are not part of CI, and they rest on the rules
+stated in their miters, as in release 1.1.
