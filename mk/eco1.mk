@@ -7,7 +7,7 @@ ECO1_DIR := $(BUILD)/eco1
 ECO1_SYN := $(ECO1_DIR)/syn
 ECO1_PNR := $(ECO1_DIR)/pnr
 ECO1_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO1_BASE := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py model/*.m tests/cases/proofs/*))
+ECO1_BASE := design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py model/*.m tests/cases/proofs/* tests/cases/row_only_keys.txt))
 ECO1_DESIGN := $(ECO1_DIR)/design.json
 ECO1_NETLIST := $(ECO1_SYN)/cactus_hcd.synth.v
 ECO1_START := $(PNR_DIR)/6_final
@@ -34,9 +34,10 @@ $(ECO1_DIR)/src.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "eco1: sources changed"; fi
 
 $(ECO1_DESIGN): $(ECO1_DIR)/src.sum
-	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO1_DIR)/model $(ECO1_DIR)/proofs $(ECO1_DESIGN)
+	rm -rf $(ECO1_DIR)/rtl $(ECO1_DIR)/tb $(ECO1_DIR)/model $(ECO1_DIR)/proofs $(ECO1_DIR)/tests $(ECO1_DESIGN)
 	cp -r rtl tb model design.json $(ECO1_DIR)/
 	cp -r tests/cases/proofs $(ECO1_DIR)/proofs
+	mkdir -p $(ECO1_DIR)/tests/cases && cp tests/cases/row_only_keys.txt $(ECO1_DIR)/tests/cases/
 	for patch in $(ECO1_PATCHES); do \
 	  patch -p1 -s -d $(ECO1_DIR) --no-backup-if-mismatch < $$patch || exit 1; \
 	done
