@@ -190,6 +190,70 @@ either queue depth, because a queue that holds entries pops at least once in
 every two cycles. All of these checks are kept, since they cost little and the
 models are small.
 
+Release 1.2
+===========
+
+Functional ECO 1 changes the reference model and both Murphi models the same
+way as the RTL, through ``eco/model.patch`` on a copy under
+``build/eco1/model``. The frozen models of release 1.1 stay as they are.
+
+The reference model applies both rules in one function: the finder's row
+clears its bucket, and any other row leaves an all-zero word as it is and
+sets the alias bit. The decode keeps a peel queue per row with the finder
+flag and commits a round's candidates round robin after their reads, so a
+peel of an earlier key can land on a bucket between its read and the
+finder's clear, as in the RTL. Its tests add the report-count key sets as
+the failing case of release 1.1 (each mixed key reported once at +1536, the
+alias bit set, no budget stop, 6 commits against the bound of 768), each rule
+alone, the cancelling keys of design review finding ECO1-2, and the bound of
+one commit per bucket on random content. With the rules of release 1.1 the
+report-count case gives 4,096 reports and a budget stop, and 13 tests fail.
+``make eco1-model-test`` runs the 41 tests.
+
+In both Murphi models a bucket holds real keys plus a signed multiple of one
+mixed key's word, which stands for the report-count triple that shares a
+bucket in every row. Queue entries and the broadcast carry the finder flag.
+Two invariants are new: at most one commit per bucket and row in a decode,
+and at most two reports of the mixed key from one false-pure bucket. The
+message model also fails when the finder's clear removes a real key. The
+models run at the sizes of release 1.1 and at smaller sizes with the mixed
+key (one real key in the message model, since two went past 80 million states
+and 300 s). ``make eco1-model`` runs them on four threads:
+
+================================== ============ ========== ===========
+Run                                States       Time (s)   Result
+================================== ============ ========== ===========
+messages, one real key and D       4,008,413    16         no error
+messages, release 1.1 size         23,631,776   120        no error
+pipeline, two real keys and D      2,263,010    23         no error
+pipeline, release 1.1 size         3,765,750    42         no error
+pipeline with queues of one entry  5,893,883    63         no error
+pipeline with late in-flight count 6,442,260    79         no error
+================================== ============ ========== ===========
+
+Each new planted fault is caught as a second commit from one bucket, and the
+15 faults above are still caught with their messages:
+
+================================ ========================= ==========================
+Planted fault                    Messages model            Pipeline model
+================================ ========================= ==========================
+rules of release 1.1             329,014 states, 0.9 s     637,985 states, 5.9 s
+finder subtracts                 304,185 states, 0.9 s     641,842 states, 6.2 s
+empty peel writes                310,076 states, 0.9 s     641,274 states, 6.1 s
+finder flag lost in the queue    304,947 states, 0.9 s     637,390 states, 6.2 s
+================================ ========================= ==========================
+
+The counterexample to release 1.1's rules in the message model is short. Key
+X lies in bucket 1 of rows 0 and 1 and bucket 0 of row 2, and the mixed word D
+lies in bucket 0 of row 0, D's own bucket, and in bucket 1 of rows 1 and 2.
+Row 2 finds X and row 0 finds D. Row 2 peels X, which empties its bucket 0,
+then peels D into that empty bucket and writes -D there, reads -D as pure and
+commits D a second time from the same bucket. The decode of the mixed size
+takes at most 31 cycles, so its cycle limit is 32, and a limit of 31 is caught
+in 1,968,362 states. The models leave out a mixed key whose parts lie apart in
+other rows, two mixed keys at once, multiples of 1024 and cancelling real
+keys, which the reference model's tests cover.
+
 What the models leave out
 =========================
 

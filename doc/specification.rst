@@ -440,8 +440,10 @@ nothing to the low ten bits of the count or to any bit sum. Two things follow.
 The bucket format is fixed by the Cactus-HCD requirements, section Function,
 so this limit is accepted and recorded. The alias status bit is set whenever
 a candidate read returns a word whose count is nonzero while its low ten bits
-and every sum are zero. The scan reads every bucket once, and every peel write
-causes another read, so a residue left by a peel is caught too. A host that sees the bit knows that reports of that decode
+and every sum are zero. The scan reads every bucket once, and every peel
+causes another read, so a residue left by a peel is caught too. From release
+1.2 this includes a peel whose write is dropped and the finder's clear, which
+cost one more read of an empty bucket each. A host that sees the bit knows that reports of that decode
 may be missing or carry a wrong change.
 
 The nonlinear hash leaves a rare false-pure outcome. A bucket that holds several
