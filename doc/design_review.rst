@@ -235,7 +235,8 @@ host is told, the verification and one false premise.
      - The ECO stage turns every new register into a scan flop and stitches it
        into the chain just ahead of a register of its own group, on that
        register's clock leaf and scan enable.
-     - ``make scan-shift`` on the ECO's layout.
+     - ``make eco1-own-checks`` (its scan shift through all nine chains
+       of the ECO's layout).
    * - ECO1-7
      - Risk, not shown failing: the new path from the SRAM read data through a
        256-input zero test to the same SRAM's write enable, on a layout whose

@@ -185,6 +185,44 @@ was not kept.
      - 0
      - 8,066 (49,467 placed cells)
      - Release 1.1
+   * - ECO 1, first patch: nets matched by value alone (working build)
+     - sign-off logic checks, FAIL on equiv, rtl and frozen
+     - +62.4 (g)
+     - 0
+     - +9.2 (g)
+     - \-
+     - 0
+     - \-
+     - Functional ECO 1
+   * - ECO 1, nets matched by value and fan-in registers (working build)
+     - sign-off logic and timing checks
+     - +86.7
+     - 0
+     - +9.0
+     - \-
+     - 0
+     - \-
+     - Functional ECO 1
+   * - ECO 1, full sign-off with ``--record`` (45d262e)
+     - SIGNOFF PASS
+     - +86.7
+     - 0
+     - +9.0
+     - \-
+     - 0
+     - 8,202 (50,492 placed cells)
+     - Functional ECO 1
+   * - Release 1.2: make signoff from a clean clone, release bars, both
+       configurations (9438fdb)
+     - SIGNOFF PASS for both, hand-off checks, own checks, proofs and
+       epoch-wrap pass
+     - +86.7
+     - 0
+     - +9.0
+     - \-
+     - 0
+     - 8,202 (50,492 placed cells)
+     - Release 1.2
 
 Notes on the table:
 
@@ -219,3 +257,7 @@ synthesis rows is cell area without the SRAMs.
 (e) The scan enable tree had 22 pins over the 320 ps slew limit at SS. The run
 was stopped at that result, before DRC and the mutants, and the layout was
 rebuilt from the clock tree.
+
+(g) The ECO stage's own extraction after detailed routing. The ECO keeps
+release 1.1's global routes outside the touched nets, so no overflow figure of
+its own is given.

@@ -1,0 +1,132 @@
+===========
+Release 1.2
+===========
+
+Release 1.2 was rebuilt from a fresh clone of commit 9438fdb with an empty
+build folder (a link to a new folder outside the checkout), beside the locked
+limits, by ``make signoff`` at eight threads. That target builds the kit,
+synthesis, every layout stage of release 1.1, its GDS and views, checks the
+views and proves the final netlist equal to the RTL. It then builds the ECO:
+the patched copy under ``build/eco1``, its synthesis, the patch, the ECO stage
+on release 1.1's routed database, the GDS and the views. Then it runs, for
+release 1.1, ``signoff run --release`` with ``signoff/cactus_hcd.toml``, the
+hand-off timing check against that run's report, the seven own checks and the
+seven module-level mutant proofs, and for the ECO ``signoff run --release``
+with ``signoff/cactus_hcd_eco1.toml``, its hand-off timing check, the seven
+own checks on its layout, the abstract compare with release 1.1, the seven
+mutant proofs on the patched RTL and the epoch-wrap bench on it.
+It ran for 5,288 s (88 minutes) and exited 0. The sign-off command took 36
+minutes for release 1.1 and 32 for the ECO. Both record checks compared their
+run with ``runs/signoff.csv`` (release 1.1's rows of its sixth full run, the
+ECO's of its run with ``--record``) and passed. Three DRC draws with other
+seeds ran in the working build folder at the same time, so the times are
+longer than release 1.1's 31 minutes.
+
+Release 1.1's final DEF has the SHA-256 sum bb5233a9...a9b9f7dc, the same as
+release 1.1's, and the ECO's final DEF has af1a98b5..., the same as in the
+working build folder, so the run records Functional ECO 1 and Mutant coverage
+(section Release 1.2) and the further DRC draws below describe the released
+layout.
+
+Verdicts
+========
+
+The two sign-off runs, each with the hand-off timing check against its own
+report and the own checks on its layout (the ECO's list is shortened to its
+verdict lines)::
+
+   SIGNOFF PASS cactus_hcd: 29 passed; not applicable: frozen, antenna, rebuilt,
+           levels, faults
+   check_handoff_timing: PASS
+   own checks: 0 failed
+
+   PASS  frozen       7 of 7 items passed, 229 s
+   PASS  equiv        6 of 6 items passed, 161 s
+   PASS  rtl          6 of 6 items passed, 290 s
+   PASS  bench        16 of 16 items passed, 237 s
+   PASS  drc          3 of 3 items passed, 1814 s
+           note: the deck ran on 137 of the die's 682 windows; --seed draws others
+   PASS  mutants      2 of 2 items passed, 1939 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS cactus_hcd_eco1: 30 passed; not applicable: antenna, rebuilt,
+           levels, faults
+
+   mode   corner check   sign-off (ps)  hand-off (ps)  difference
+   func   SS     setup           86.75          86.75       -0.00
+   func   TT     setup          201.11         200.85       -0.26
+   func   FF     setup          246.97         246.09       -0.88
+   func   FF     hold             9.03           9.03       -0.00
+   check_handoff_timing: PASS
+   own checks: 0 failed
+   compare abstract: pass, 340 pins with 557 shapes and the outline 301.968 x 215.73 um compared, 0 differences
+   epoch_wrap   pass    1.03 s
+
+The goals of the ECO's run were ``bench_false_key_reports`` 2 (at most 2) and
+``bench_max_decode_cycles`` 459 (at most 8,192), beside the four locked goals.
+Every mutant proof of both lists ended ``DONE (PASS)``, and the ``ports`` task
+of the report FIFO proof ended ``DONE (FAIL)`` as its file expects.
+
+Figures
+=======
+
+================================== ================= =================
+Figure                             Release 1.1       Release 1.2
+================================== ================= =================
+setup, func SS                     +88.1 ps          +86.7 ps
+setup, shift SS                    +809.9 ps         +809.9 ps
+hold, FF                           +9.0 ps           +9.0 ps
+hold, SS                           +27.3 ps          +26.6 ps
+port registers from mean arrival   23.0 ps           23.0 ps
+clock slew                         23.9 ps           25.7 ps
+cells at synthesis, flops          44,641, 8,942     45,527, 9,047
+placed cells, cell area            49,467, 8,066     50,492, 8,202
+wire length                        680,086 um        703,145 um
+power (TT, workload), of it banks  69.42, 61.8 mW    69.67, 61.9 mW
+static drop                        1.13% (7.9 mV)    1.14% (8.0 mV)
+coverage, lines and branches       505, 223          510, 225
+hand-off timing, worst difference  0.43 ps           0.88 ps
+false-pure report-count case       2,659 reports,    one report per
+                                   budget, STATUS 2  key, 280 cycles,
+                                                     STATUS 4
+================================== ================= =================
+
+The ECO's frozen figures were 1,092 cells added, 67 removed, none resized or
+moved, and 4,396 nets whose wiring changed.
+
+DRC over the ECO's windows
+==========================
+
+The release run's draw of the ECO's layout judged 137 of the die's 682
+windows. Five further draws on the same layout in the working build folder
+(``make eco1-drc-seed-2`` to ``eco1-drc-seed-6``, 21 to 25 minutes each at
+four jobs, mostly two side by side) passed with no violation. ``make
+eco1-drc-windows`` counts the windows that hold a cell that the ECO added or a
+net whose wiring differs from release 1.1's DEF (1,092 cells and 4,330 nets,
+in 354 windows), and how many of them the draws covered:
+
+=========== ============ ================== ================== =================
+Draw        Result       Die covered so far ECO windows so far Share of the 354
+=========== ============ ================== ================== =================
+release run 0 violations 21.9%              126                35.6%
+seed 2      0 violations 30.4%              186                52.5%
+seed 3      0 violations 35.4%              217                61.3%
+seed 4      0 violations 38.9%              240                67.8%
+seed 5      0 violations 40.3%              246                69.5%
+seed 6      0 violations 41.1%              250                70.6%
+=========== ============ ================== ================== =================
+
+The draw favours windows with many wires. Of the 104 ECO windows that no draw
+reached, 72 lie over a bank, where only the upper wires of rerouted nets cross,
+and the sixth draw added four windows. Further draws were not run, so 29.4% of
+the windows that the ECO changed have not been through the DRC deck.
+
+Not run
+=======
+
+The Murphi models of the patched copy (``make eco1-model``) ran outside the
+release run, in a scratch copy with the same patch (Cactus-HCD models, section
+Release 1.2). The four-state testbench and the gate-level runs outside
+sign-off were not repeated on the patched RTL. Sign-off's mutant draws with
+seeds 2 and 3 ran on the patched RTL before the release run (run record
+Mutant coverage, section Release 1.2), not in it.

@@ -20,55 +20,69 @@ It is drawn by `scripts/layout_picture.py` from the final DEF.
 
 ## Targets and results
 
-Figures are from the release run on commit `c491a8f`: `make signoff` in a
-fresh clone with an empty build folder, which rebuilt the kit, synthesis, every
-layout stage, the GDS and the views and then ran `signoff run --release`, the
-check of the hand-off views against its figures, the project's own checks and
-the module-level mutant proofs (runs/release_1_1.rst). SS is 0.63 V and 100 C,
-FF 0.77 V and 25 C, both with 5% OCV.
+Release 1.2 is release 1.1 with functional ECO 1 on its routed layout (section
+Release 1.2). Both are signed off by their own configuration,
+`signoff/cactus_hcd.toml` and `signoff/cactus_hcd_eco1.toml`, which include
+the same locked limits. Release 1.1's figures are from its release run on
+commit `c491a8f` (runs/release_1_1.rst) and release 1.2's from the release run
+on commit `9438fdb` (runs/release_1_2.rst): `make signoff` in a fresh clone
+with an empty build folder, which rebuilt the kit, synthesis, every layout
+stage of release 1.1, the ECO, the GDS and the views of both, and then ran
+`signoff run --release` with each configuration, the check of each layout's
+hand-off views against its figures, the own checks on each layout and the
+module-level mutant proofs. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, both
+with 5% OCV.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Function, testbench (12 runs) | all pass | 12 of 12 pass | sign-off `bench` |
-| Descriptors per kcycle | at least 500 | 500 | bench workload |
-| Longest decode | at most 8,192 cycles | 459 | bench workload |
-| Pass-through latency | at most 3 cycles | 3 | bench workload |
-| Coverage, lines and branches | 90% | 100% (505), 100% (223) | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
-| Setup, clk_core 1.0 GHz, SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | sign-off `slack` |
-| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | sign-off `slack` |
-| Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
-| Port registers near mean clock arrival | within 50 ps | 23.0 ps | sign-off `clocks` |
-| Clock slew | at most 60 ps | 23.9 ps | sign-off `clocks` |
-| Hand-off views timed in a plain timer against sign-off | within 5 ps | 0.43 ps at most (12 figures) | `make check-handoff-timing` |
-| SLVT share of instances | at most 28% | 0% (0 of 49,467) | `make slvt-share` |
-| Die ratio west to east over north to south | 1.4 | 1.3997 | `make check-floorplan` |
-| Die area (outline at RTL freeze) | at most 65,150 um2 | 65,143.6 um2 | sign-off `goals` |
-| Cells | about 50,000 (at most 75,000) | 44,641 at synthesis, 49,467 placed | sign-off `size` |
-| Starting utilization | 52% | 51.94% | `make utilization` |
-| Static IR drop per rail, SRAMs at 4 mW | at most 3% | 1.13% (7.9 mV, estimate) | sign-off `ir` |
-| Strap share of M6 tracks | at most 25% | 23.1% | `make strap-share` |
-| Strap share of M7 tracks | at most 25% | 17.0% | `make strap-share` |
-| Shapes on M8, M9, V7, V8 in the GDS | none | 0 | `make removed-layers` |
-| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | sign-off `drc` |
-| LVS | clean | pass (metal and vias traced, no device extracted) | sign-off `lvs` |
-| Router violations | 0 | 0 | sign-off `routing` |
-| Scan shift through all nine chains | every chain | pass (8,942 flops) | `make scan-shift` |
-| No unknown control output after reset | none | pass | `make reset-x` |
+| Target | Limit | Release 1.1 | Release 1.2 | Source |
+|---|---|---|---|---|
+| Function, testbench (12 runs) | all pass | 12 of 12 pass | 12 of 12 pass | sign-off `bench` |
+| Descriptors per kcycle | at least 500 | 500 | 500 | bench workload |
+| Longest decode | at most 8,192 cycles | 459 | 459, false-pure epochs included | bench workload |
+| Reports of one mixed key in one decode | at most 2 (release 1.2) | 2,659 (report-count bench, budget stop) | 2 | bench workload (`false_key_reports`) |
+| Pass-through latency | at most 3 cycles | 3 | 3 | bench workload |
+| Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
+| Setup, clk_core 1.0 GHz, SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | +86.7 ps (func); shift +809.9 ps | sign-off `slack` |
+| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | sign-off `slack` |
+| Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | setup +4,265.3 ps at SS, hold +17.8 ps at FF; chain 8 +4,834.9 / +172.1 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
+| Port registers near mean clock arrival | within 50 ps | 23.0 ps | 23.0 ps | sign-off `clocks` |
+| Clock slew | at most 60 ps | 23.9 ps | 25.7 ps | sign-off `clocks` |
+| Hand-off views timed in a plain timer against sign-off | within 5 ps | 0.43 ps at most (12 figures) | 0.88 ps at most (12 figures) | `make check-handoff-timing` |
+| SLVT share of instances | at most 28% | 0% (0 of 49,467) | 0% (0 of 50,492) | `make slvt-share` |
+| Die ratio west to east over north to south | 1.4 | 1.3997 | 1.3997 (outline frozen) | `make check-floorplan` |
+| Die area (outline at RTL freeze) | at most 65,150 um2 | 65,143.6 um2 | 65,143.6 um2 | sign-off `goals` |
+| Cells | about 50,000 (at most 75,000) | 44,641 at synthesis, 49,467 placed | 45,527 at synthesis, 50,492 placed | sign-off `size` |
+| Starting utilization | 52% | 51.94% | 51.94% (floorplan of 1.1) | `make utilization` |
+| Static IR drop per rail, SRAMs at 4 mW | at most 3% | 1.13% (7.9 mV, estimate) | 1.14% (8.0 mV, estimate) | sign-off `ir` |
+| Strap share of M6 tracks | at most 25% | 23.1% | 23.1% | `make strap-share` |
+| Strap share of M7 tracks | at most 25% | 17.0% | 17.0% | `make strap-share` |
+| Shapes on M8, M9, V7, V8 in the GDS | none | 0 | 0 | `make removed-layers` |
+| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows | sign-off `drc` |
+| LVS | clean | pass (metal and vias traced, no device extracted) | pass (the same) | sign-off `lvs` |
+| Router violations | 0 | 0 | 0 | sign-off `routing` |
+| Frozen against release 1.1 | ports, pins, pin order, outline, placement, clock tree | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | sign-off `frozen` |
+| Scan shift through all nine chains | every chain | pass (8,942 flops) | pass (9,047 flops) | `make scan-shift` |
+| No unknown control output after reset | none | pass | pass | `make reset-x` |
 
-The sign-off command ended with **SIGNOFF PASS** (29 checks passed, lock and
-record among them; frozen, antenna, rebuilt, levels and faults do not apply)
-after 31 minutes, the whole rebuild took 40 minutes, and the hand-off check,
-all seven own checks and the seven mutant proofs passed. Power on the bench
-workload at TT is 69.4 mW, of which the nine banks take 61.8 mW.
+Both sign-off runs of the release run ended with **SIGNOFF PASS**: release
+1.1 with 29 checks passed (lock and record among them; frozen, antenna,
+rebuilt, levels and faults do not apply) after 36 minutes, and release 1.2
+with 30 passed (lock, frozen and record among them; antenna, rebuilt, levels
+and faults do not apply) after 32 minutes. The whole `make signoff` took 88
+minutes on a machine that also ran DRC draws, and both hand-off checks, the
+seven own checks on each layout, the abstract compare, the seven mutant proofs
+on each RTL and the epoch-wrap bench on the patched RTL passed. Power on the
+bench workload at TT is 69.4 mW for release 1.1 and 69.7 mW for release 1.2,
+of which the nine banks take 61.8 and 61.9 mW.
 
 ## What is signed off, what is open
 
-Signed off: every target in the table above, on one clean rebuild at the
-release bars with nothing pending (`signoff/pending` is empty). Both
-acceptance reports come from the project's own scripts: `make removed-layers`
-(no shape on M8, M9, V7, V8) and `make strap-share`. The RTL is frozen at
-commit `dccb88d`.
+Signed off: every target in the table above, for both releases, each on one
+clean rebuild at the release bars with nothing pending (`signoff/pending` is
+empty). Both acceptance reports come from the project's own scripts: `make
+removed-layers` (no shape on M8, M9, V7, V8) and `make strap-share`. The RTL of
+release 1.1 is frozen at commit `dccb88d`, and release 1.2 changes it only
+through the patches in `eco/`.
 
 Open, with figure and cause (none of them is a sign-off item):
 
@@ -79,18 +93,25 @@ Open, with figure and cause (none of them is a sign-off item):
   row's 256-bit word buses crossing between the bank tiers where the channels
   meet the middle band; removing it needs another arrangement of the row
   copies.
-- A bucket that the row hash takes as pure although it holds several keys
-  can make a decode report one mixed key again and again, with alternating
-  sign, until the decode budget ends. The `report-count` bench builds the
-  case on purpose (2,659 reports in one decode). The RTL is frozen, so this
-  behaviour is now stated in the specification (Limits of the decoder) and
-  the interface specification rather than changed.
+- Release 1.1 keeps its defect: a bucket that the row hash takes as pure
+  although it holds several keys can make a decode report one mixed key again
+  and again, with alternating sign, until the decode budget ends (2,659
+  reports in the `report-count` bench). Release 1.2 bounds it to two reports
+  and sets the alias bit. Two limits remain in release 1.2: keys whose changes
+  cancel exactly in one bucket leave it empty, so a key of that set that only
+  that bucket could free is not reported, and a mixed key whose other buckets
+  hold keys that are never peeled is reported once with the alias bit clear
+  (specification, section Empty buckets and the finder's bucket).
 - The nine mutants that survived sign-off's three draws (the default draw and
   seeds 2 and 3) are answered outside sign-off: seven by module-level proofs,
   two of them only at the interface, where `rpt_data` is undefined while
   `rpt_valid` is low, and two by the long benches `report-count` and
   `epoch-wrap` (runs/mutants.rst). Sign-off's own draws still count them as
-  survivors, and every draw passes its bars.
+  survivors, and every draw passes its bars. On release 1.2's RTL the same
+  draws leave the same survivors, and the proofs and `epoch-wrap` pass on it
+  again, but DECODE_REPORTS bit 11 stuck at 0 now has no effect at all: the
+  bound of 768 commits keeps the count below 2,048. That rests on the
+  specification's argument, which is not proved.
 - The scan enable of the 60 `clk_reg` flops of chain 8 is timed by the
   project's own script only, because sign-off would count a `clk_core` budget
   into them as a crossing of 1 ns (runs/scan_enable.rst).
@@ -107,10 +128,58 @@ Not checked, and why:
   windows a run. On the layout of release 1.1 the release run's draw and two
   more (`make drc-seed-2`, `drc-seed-3`) found no violation and covered 35.5%
   of the die together (53.2% outside the banks, 7.5% over them), against
-  45.2% with nine draws on release 1.0's layout (runs/release_1_1.rst).
+  45.2% with nine draws on release 1.0's layout (runs/release_1_1.rst). On
+  release 1.2's layout the release run's draw and five more (seeds 2 to 6)
+  found no violation. The ECO's added cells and rerouted nets lie in 354
+  windows, and the six draws covered 250 of them (70.6%) and 41.1% of the die.
+  Of the 104 left, 72 lie over a bank, where only the rerouted nets' upper
+  wires cross and the draw, which favours windows with many wires, rarely
+  goes. The sixth draw added four windows, so further draws were not run, and
+  those windows stay unchecked (runs/release_1_2.rst).
 - The SRAM timing and power views are typical only. Paths that touch a bank
   carry a 10% derate, and power and drop rest on the specified 4 mW per bank,
   so those figures are estimates.
+
+## Release 1.2
+
+Release 1.2 is commit `9438fdb` (runs/release_1_2.rst). It is release 1.1
+with functional ECO 1, made as a scripted stage on release 1.1's routed
+database (runs/functional_eco_1.rst). Release 1.1 stays buildable from the same
+commit: `make` rebuilds its routed database unchanged (final DEF SHA-256
+bb5233a9...), and the ECO's RTL, testbench, model and proof changes are the
+patches in `eco/`, which `make eco1` applies to a copy under `build/eco1`. For
+a chip team, it changes the following against release 1.1:
+
+- Reports. A bucket that reads as pure for a mixed key no longer makes the
+  decode report that key until its budget. A peel that finds its bucket empty
+  writes nothing, and the row that found a key clears its bucket. No key is
+  reported more than three times in one decode, a mixed key from one
+  false-pure bucket at most twice, and such a decode ends by its end rule. The
+  report-count case gave 2,659 reports, a budget stop and STATUS 0x2 in
+  release 1.1, and gives one report of each mixed key, STATUS 0x4 and 280
+  decode cycles in release 1.2.
+- Registers. No register, field, address or reset value changes. STATUS bit 2
+  (alias) is now also set by a peel that finds its bucket empty, so it marks a
+  word that the decode could not resolve (interface specification, section
+  Alias).
+- Boundary. Outline, pins, pin shapes and pin order, floorplan, grid and clock
+  tree are release 1.1's: sign-off's `frozen` check holds them to release
+  1.1's DEF, and `make eco1-check-abstract` finds the same 340 pins with the
+  same shapes in both abstracts. The netlist, Liberty and SPEF views change
+  with the added logic: 1,092 cells added, 67 removed, none resized or moved,
+  and 105 new scan flops, so the chains grow from 8,942 to 9,047 flops with
+  the same scan ports. `make eco1-views` writes them into `build/eco1/views`.
+- Timing. Setup is +86.7 ps at SS (+88.1) and hold +9.0 ps at FF (+9.0). The
+  new path from an SRAM's read data through the 256-input zero test to its
+  write enable has 96.6 ps or more.
+- Power on the workload at TT is 69.7 mW (69.4), an estimate like 1.1's.
+
+<img src="doc/images/cactus_hcd_eco1.png" width="450" alt="Routed layout of release 1.2: the cells of release 1.1 in grey, the ECO's cells coloured by row">
+
+The picture shows the ECO's layout with release 1.1's cells in grey and the
+cells that the ECO added in their unit's colour. Most of them are the zero
+tests of each row's three banks, placed beside the row's read-modify-write
+logic. It is drawn by `make eco1-picture`.
 
 ## Release 1.1
 
@@ -175,17 +244,26 @@ Everything is rebuilt from this checkout and the installed tools by make:
 | `make drc-seed-N`, `make drc-windows` | a further DRC draw, and the share of the die that the draws covered |
 | `make epoch-wrap`, `make report-count` | the EPOCH_COUNT wrap bench and the bench of a decode with more than 2,048 reports |
 | `make model`, `make mutant-proofs` | the Murphi models of the peel protocol (outside CI) and the module-level mutant proofs |
+| `make eco1` | release 1.2: the patched copy under `build/eco1`, its synthesis, the patch and the ECO stage on release 1.1's routed database, and the GDS |
+| `make eco1-views`, `make eco1-check-views`, `make eco1-check-abstract` | the ECO's hand-off views under `build/eco1/views`, their read-back, and the abstract against release 1.1's |
+| `make eco1-own-checks`, `make eco1-check-handoff-timing` | the own checks and the hand-off timing check on the ECO's layout |
+| `make eco1-signoff-function`, `make eco1-signoff-record`, `make eco1-drc-seed-N`, `make eco1-drc-windows` | sign-off of the ECO's configuration: the function checks, a full run that renews its rows of `runs/signoff.csv`, further DRC draws and their coverage of the windows that the ECO changed |
+| `make eco1-report-count`, `make eco1-epoch-wrap`, `make eco1-model-test`, `make eco1-model`, `make eco1-mutant-proofs` | the long benches, the reference model's tests, the Murphi models and the module-level mutant proofs on the patched copy |
 | `make ci` | the checks run on every landing |
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It runs the
 sign-off function checks, the epoch-wrap and report-count benches, the flow through placement,
 the equivalence proof of the placed netlist, the early sign-off on the placed
-DEF, the floorplan and scan check and the reference model's tests. `build/`
+DEF, the floorplan and scan check and the reference model's tests, and for
+release 1.2 the function checks of the ECO's configuration (lock, design,
+bench, coverage, mutants), the patched report-count bench and the patched
+model's tests. `build/`
 should be a link to a folder outside the checkout.
 
 The project needs the machine's sign-off command `signoff`, which judges the
-design against `signoff/cactus_hcd.toml` and the locked limits it includes; only
-its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
+design against `signoff/cactus_hcd.toml` (release 1.1) and
+`signoff/cactus_hcd_eco1.toml` (release 1.2) and the locked limits that both
+include; only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
 equivalence tools are named only in `tools/`, whose README gives their versions
 and the step each one runs. The open tools used beside them are OpenROAD and
 KLayout (pictures, GDS merge, DRC windows), Verilator, Yosys with SBY, and
