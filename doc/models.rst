@@ -218,17 +218,18 @@ and at most two reports of the mixed key from one false-pure bucket. The
 message model also fails when the finder's clear removes a real key. The
 models run at the sizes of release 1.1 and at smaller sizes with the mixed
 key (one real key in the message model, since two went past 80 million states
-and 300 s). ``make eco1-model`` runs them on four threads:
+and 300 s). ``make eco1-model`` runs them on four threads. The figures are
+from one run in the working build folder on the committed patch:
 
 ================================== ============ ========== ===========
 Run                                States       Time (s)   Result
 ================================== ============ ========== ===========
-messages, one real key and D       4,008,413    16         no error
-messages, release 1.1 size         23,631,776   120        no error
+messages, one real key and D       4,008,413    14         no error
+messages, release 1.1 size         23,631,776   104        no error
 pipeline, two real keys and D      2,263,010    23         no error
-pipeline, release 1.1 size         3,765,750    42         no error
-pipeline with queues of one entry  5,893,883    63         no error
-pipeline with late in-flight count 6,442,260    79         no error
+pipeline, release 1.1 size         3,765,750    43         no error
+pipeline with queues of one entry  5,893,883    66         no error
+pipeline with late in-flight count 6,442,260    81         no error
 ================================== ============ ========== ===========
 
 Each new planted fault is caught as a second commit from one bucket, and the
@@ -237,10 +238,10 @@ Each new planted fault is caught as a second commit from one bucket, and the
 ================================ ========================= ==========================
 Planted fault                    Messages model            Pipeline model
 ================================ ========================= ==========================
-rules of release 1.1             329,014 states, 0.9 s     637,985 states, 5.9 s
-finder subtracts                 304,185 states, 0.9 s     641,842 states, 6.2 s
-empty peel writes                310,076 states, 0.9 s     641,274 states, 6.1 s
-finder flag lost in the queue    304,947 states, 0.9 s     637,390 states, 6.2 s
+rules of release 1.1             304,283 states, 1.1 s     645,436 states, 6.6 s
+finder subtracts                 331,197 states, 1.2 s     632,016 states, 6.0 s
+empty peel writes                280,921 states, 1.0 s     637,956 states, 6.6 s
+finder flag lost in the queue    267,547 states, 0.9 s     619,622 states, 6.2 s
 ================================ ========================= ==========================
 
 The counterexample to release 1.1's rules in the message model is short. Key
@@ -250,7 +251,8 @@ Row 2 finds X and row 0 finds D. Row 2 peels X, which empties its bucket 0,
 then peels D into that empty bucket and writes -D there, reads -D as pure and
 commits D a second time from the same bucket. The decode of the mixed size
 takes at most 31 cycles, so its cycle limit is 32, and a limit of 31 is caught
-in 1,968,362 states. The models leave out a mixed key whose parts lie apart in
+in 2,018,415 states. The states to a caught fault vary a little from run to
+run, since the search runs on four threads. The models leave out a mixed key whose parts lie apart in
 other rows, two mixed keys at once, multiples of 1024 and cancelling real
 keys, which the reference model's tests cover.
 

@@ -18,7 +18,7 @@ mutant proofs on the patched RTL and the epoch-wrap bench on it.
 It ran for 5,288 s (88 minutes) and exited 0. The sign-off command took 36
 minutes for release 1.1 and 32 for the ECO. Both record checks compared their
 run with ``runs/signoff.csv`` (release 1.1's rows of its sixth full run, the
-ECO's of its run with ``--record``) and passed. Three DRC draws with other
+ECO's of its run with ``--record``) and passed. Further DRC draws with other
 seeds ran in the working build folder at the same time, so the times are
 longer than release 1.1's 31 minutes.
 
@@ -98,34 +98,56 @@ DRC over the ECO's windows
 ==========================
 
 The release run's draw of the ECO's layout judged 137 of the die's 682
-windows. Five further draws on the same layout in the working build folder
-(``make eco1-drc-seed-2`` to ``eco1-drc-seed-6``, 21 to 25 minutes each at
-four jobs, mostly two side by side) passed with no violation. ``make
+windows. Nine further draws on the same layout in the working build folder
+(``make eco1-drc-seed-2`` to ``eco1-drc-seed-10``, 19 to 25 minutes each at
+four jobs, two or three side by side) passed with no violation. ``make
 eco1-drc-windows`` counts the windows that hold a cell that the ECO added or a
 net whose wiring differs from release 1.1's DEF (1,092 cells and 4,330 nets,
 in 354 windows), and how many of them the draws covered:
 
-=========== ============ ================== ================== =================
+=========== ============ ================== ================== ================
 Draw        Result       Die covered so far ECO windows so far Share of the 354
-=========== ============ ================== ================== =================
+=========== ============ ================== ================== ================
 release run 0 violations 21.9%              126                35.6%
 seed 2      0 violations 30.4%              186                52.5%
 seed 3      0 violations 35.4%              217                61.3%
 seed 4      0 violations 38.9%              240                67.8%
 seed 5      0 violations 40.3%              246                69.5%
 seed 6      0 violations 41.1%              250                70.6%
-=========== ============ ================== ================== =================
+seed 7      0 violations 42.7%              257                72.6%
+seed 8      0 violations 44.0%              263                74.3%
+seed 9      0 violations 45.5%              270                76.3%
+seed 10     0 violations 46.3%              273                77.1%
+=========== ============ ================== ================== ================
 
-The draw favours windows with many wires. Of the 104 ECO windows that no draw
-reached, 72 lie over a bank, where only the upper wires of rerouted nets cross,
-and the sixth draw added four windows. Further draws were not run, so 29.4% of
-the windows that the ECO changed have not been through the DRC deck.
+The draw favours windows with many wires. Of the 81 ECO windows that no draw
+reached, 61 lie over a bank, where only the upper wires of rerouted nets
+cross, and each of the last four draws added three to seven windows. Further
+draws were not run, so 22.9% of the windows that the ECO changed have not
+been through the DRC deck.
+
+Continuous integration
+======================
+
+``.ci/run`` on a clean clone of dbd334b with an empty home folder, release 1.1's
+steps and the ECO's, passed in 821 s::
+
+   ci: signoff-function pass (299 s)
+   ci: eco1-signoff-function pass (260 s)
+   ci: eco1-report-count pass (14 s)
+   ci: eco1-model-test pass (8 s)
+   11 passed, 0 failed
+
+An earlier run on d790a2d failed ``eco1-model-test``, because the copy under
+``build/eco1`` lacked the key-set file that two of the model's tests read, and
+took 1,048 s on a machine that also ran a DRC draw. ffded8f fixed it.
 
 Not run
 =======
 
 The Murphi models of the patched copy (``make eco1-model``) ran outside the
-release run, in a scratch copy with the same patch (Cactus-HCD models, section
+release run, in the working build folder on the committed patch: all six runs
+passed and all 26 planted faults were caught (Cactus-HCD models, section
 Release 1.2). The four-state testbench and the gate-level runs outside
 sign-off were not repeated on the patched RTL. Sign-off's mutant draws with
 seeds 2 and 3 ran on the patched RTL before the release run (run record

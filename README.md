@@ -57,7 +57,7 @@ with 5% OCV.
 | Strap share of M6 tracks | at most 25% | 23.1% | 23.1% | `make strap-share` |
 | Strap share of M7 tracks | at most 25% | 17.0% | 17.0% | `make strap-share` |
 | Shapes on M8, M9, V7, V8 in the GDS | none | 0 | 0 | `make removed-layers` |
-| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows | sign-off `drc` |
+| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 in nine more draws, which cover 273 of the 354 windows that the ECO changed | sign-off `drc`, `make eco1-drc-windows` |
 | LVS | clean | pass (metal and vias traced, no device extracted) | pass (the same) | sign-off `lvs` |
 | Router violations | 0 | 0 | 0 | sign-off `routing` |
 | Frozen against release 1.1 | ports, pins, pin order, outline, placement, clock tree | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | sign-off `frozen` |
@@ -129,13 +129,14 @@ Not checked, and why:
   more (`make drc-seed-2`, `drc-seed-3`) found no violation and covered 35.5%
   of the die together (53.2% outside the banks, 7.5% over them), against
   45.2% with nine draws on release 1.0's layout (runs/release_1_1.rst). On
-  release 1.2's layout the release run's draw and five more (seeds 2 to 6)
+  release 1.2's layout the release run's draw and nine more (seeds 2 to 10)
   found no violation. The ECO's added cells and rerouted nets lie in 354
-  windows, and the six draws covered 250 of them (70.6%) and 41.1% of the die.
-  Of the 104 left, 72 lie over a bank, where only the rerouted nets' upper
+  windows, and the ten draws covered 273 of them (77.1%) and 46.3% of the die.
+  Of the 81 left, 61 lie over a bank, where only the rerouted nets' upper
   wires cross and the draw, which favours windows with many wires, rarely
-  goes. The sixth draw added four windows, so further draws were not run, and
-  those windows stay unchecked (runs/release_1_2.rst).
+  goes. Each of the last four draws added three to seven windows, so further
+  draws were not run, and those windows stay unchecked
+  (runs/release_1_2.rst).
 - The SRAM timing and power views are typical only. Paths that touch a bank
   carry a 10% derate, and power and drop rest on the specified 4 mW per bank,
   so those figures are estimates.
