@@ -29,6 +29,10 @@ $(SYN_DIR)/synth.sum: FORCE | $(BUILD)/kit/lef/asap7_tech_7m.lef
 synth_run = mkdir -p $(1) && $(SYNTH) tools/synth.tcl $(1) $(PEEL_DEPTH) $(SYN_SDC) $(BUILD)/kit $(THREADS) $(2) \
   > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 
+# $(call synth_grade,OUT_DIR,SDC,RTL_FILES): a speed grade's synthesis, with SLVT beside LVT
+synth_grade = mkdir -p $(1) && SYNTH_FLAVOURS="LVT SLVT" $(SYNTH) tools/synth.tcl $(1) $(PEEL_DEPTH) $(2) $(BUILD)/kit $(THREADS) $(3) \
+  > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
+
 $(SYN_NETLIST): $(SYN_DIR)/synth.sum
 	mkdir -p $(SYN_DIR)
 	$(SYNTH) tools/synth.tcl $(SYN_DIR) $(PEEL_DEPTH) $(SYN_SDC) $(BUILD)/kit $(THREADS) $(RTL_FILES) \

@@ -5,17 +5,27 @@ set rtl_files [lrange $argv 5 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
 
-# Libraries: LVT at the slow corner, SRAM last because the first library sets the units
-foreach group {AO OA SIMPLE} {
-  read_liberty $lib_dir/asap7sc7p5t_${group}_LVT_SS_nldm_211120.lib.gz
+# Libraries: LVT at the slow corner, SRAM last because the first library sets the units.
+# A speed grade adds SLVT (SYNTH_FLAVOURS="LVT SLVT"), and synthesis takes it where a path needs it.
+set flavours LVT
+if {[info exists ::env(SYNTH_FLAVOURS)] && $::env(SYNTH_FLAVOURS) ne ""} {
+  set flavours $::env(SYNTH_FLAVOURS)
 }
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
-read_liberty $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+foreach flavour $flavours {
+  foreach group {AO OA SIMPLE} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${flavour}_SS_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavour}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${flavour}_SS_nldm_220123.lib
+}
 read_liberty $lib_dir/fakeram7_256x256.lib
 
 # Wires of the seven-layer stack
 read_lef $kit_dir/lef/asap7_tech_7m.lef
 read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+if {"SLVT" in $flavours} {
+  read_lef $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+}
 read_lef $platform/lef/fakeram7_256x256.lef
 flow_source $kit_dir/setRC.tcl
 
