@@ -182,6 +182,13 @@ eco1-check-handoff-timing: eco1-views
 eco1-check-abstract: eco1-views views
 	$(PYTHON) scripts/compare_abstract.py $(VIEWS_DIR)/cactus_hcd.lef $(ECO1_VIEWS)/cactus_hcd.lef
 
+# Frozen exceptions against the two layouts
+# The layouts are read as they stand, so that this check never starts a build of them.
+.PHONY: eco1-frozen-except
+eco1-frozen-except:
+	$(PYTHON) scripts/frozen_except.py $(ECO1_START).def $(ECO1_PNR)/7_eco.def \
+	  --patch $(ECO1_PNR)/eco_patch.json --stage-report $(ECO1_PNR)/7_eco.rpt --check $(ECO1_CONFIG)
+
 eco1-signoff-release: $(ECO1_LAYOUT_FILES) $(ECO1_NETLIST)
 	signoff run $(ECO1_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/eco1-release
 

@@ -127,3 +127,63 @@ What failed or was not checked
 
 The two trial layouts above failed ``equiv`` and ``frozen``. Nothing in the
 final stage failed.
+
+Exact frozen exception
+======================
+
+The ``[frozen]`` table of ``signoff/cactus_hcd_eco1.toml`` first named the
+replaced gates by three patterns on their synthesis tags. Sign-off reads each
+pattern with ``*`` as the only wildcard, on the instance name as it prints it
+(``word[48]``, where the DEF writes ``word\[48\]``). On release 1.1's DEF the
+three patterns matched 835 placed cells, and the ECO removed 48 of them, so the
+table would also have let the other 787 move or go without a failure.
+
+==================================================== ============= ===========
+Entry                                                Release 1.1   Removed by
+                                                                   the ECO
+==================================================== ============= ===========
+``u_sketch.u_row*.u_bank*._03*_``                    571           36
+``u_sketch.u_row*.u_bank*.u_sram._17*_``             254           9
+``u_regfile._064*_``                                 10            3
+19 repair and hold buffers, by name                  19            19
+``u_sketch.u_row*.u_bank*.empty_peel*``              0             (9 added)
+``u_sketch.u_row*.u_queue.g_entry*.word[48]*``       0             (96 added)
+==================================================== ============= ===========
+
+``scripts/frozen_except.py`` now derives the list from the two layouts. A
+removed cell is one of release 1.1's DEF that the ECO's DEF no longer has
+(filler aside), and a new register is a flop of the ECO's DEF that release 1.1
+lacks. The script checks the removed cells against the patch's own list and
+the new registers against the patch's. The 19 buffers are already in the
+patch's list, and the stage's report counts 67 removed cells, so the stage
+removed nothing of its own. The three patterns are replaced by the 48 names
+that it printed. The two patterns of the new registers stay, because they
+match exactly the 105 new flops and no cell of release 1.1. ``make
+eco1-frozen-except`` compares the table with the layouts and fails on any
+difference. It failed as it should on the old table (the three patterns reach
+535, 245 and 7 kept cells) and on a copy without ``u_regfile._0647_``.
+
+Sign-off's ``frozen`` check gives the same figures with either table, since
+both allow exactly the changes that were made. Each kept item (ports, pins,
+pin order, outline, placement and clock tree) passed with no change:
+
+=============================== ============================ ============================
+Figure                          Patterns                     Exact names
+=============================== ============================ ============================
+run folder                      build/signoff/frozen-before  build/signoff/frozen-after
+``except`` entries              24                           69
+items passed                    7 of 7                       7 of 7
+changes in each kept item       0                            0
+names that match no change      0                            0
+changes allowed                 67 placement, 105 clock tree 67 placement, 105 clock tree
+cells added, removed            1,092, 67                    1,092, 67
+cells resized, moved            0, 0                         0, 0
+nets rerouted                   4,396                        4,396
+=============================== ============================ ============================
+
+Both runs were ``--only frozen`` (SIGNOFF PARTIAL). The other checks were not
+run again, because the change touches only the exception list. Sign-off does
+not judge how many cells an exception could match, so the width of the list
+rests on ``make eco1-frozen-except``. That script tells flops by the ASAP7 cell
+names, and it takes a removal beyond the patch's list only if the cell is a
+buffer.

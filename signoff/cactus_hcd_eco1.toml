@@ -100,17 +100,43 @@ start = "build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "functional ECO 1 adds the empty-peel and finder-clear logic to the routed layout of release 1.1 and keeps its floorplan, pins, tree and placed cells; the cells listed here are the ones that the new logic replaced or added"
 except = [
-  # write enable and operation decode of each bank, replaced by the cone with the zero test
-  "u_sketch.u_row*.u_bank*._03*_",
-  "u_sketch.u_row*.u_bank*.u_sram._17*_",
-  # STATUS bit 2 input, replaced by the cone that takes the rows' new alias term
-  "u_regfile._064*_",
+  # Removed cells, as printed by scripts/frozen_except.py from the two layouts
   # repair and hold buffers that drove only the replaced gates
+  "hold5967", "hold6114", "hold6115", "hold6120", "hold6121", "hold6122", "hold6123", "hold6128",
+  "hold6129", "hold6130", "hold6131", "hold6132", "hold6133", "hold6145", "hold6156", "hold6157",
   "rebuffer649", "rebuffer650", "rebuffer4753",
-  "hold5967", "hold6114", "hold6115", "hold6120", "hold6121", "hold6122", "hold6123",
-  "hold6128", "hold6129", "hold6130", "hold6131", "hold6132", "hold6133", "hold6145",
-  "hold6156", "hold6157",
+  # STATUS bit 2 input, replaced by the cone that takes the rows' new alias term
+  "u_regfile._0647_", "u_regfile._0648_", "u_regfile._0649_",
+  # write enable and operation decode of each bank, replaced by the cone with the zero test
+  "u_sketch.u_row0.u_bank0._0357_", "u_sketch.u_row0.u_bank0._0361_",
+  "u_sketch.u_row0.u_bank0._0363_", "u_sketch.u_row0.u_bank0._0364_",
+  "u_sketch.u_row0.u_bank0.u_sram._1760_",
+  "u_sketch.u_row0.u_bank1._0359_", "u_sketch.u_row0.u_bank1._0363_",
+  "u_sketch.u_row0.u_bank1._0365_", "u_sketch.u_row0.u_bank1._0366_",
+  "u_sketch.u_row0.u_bank1.u_sram._1770_",
+  "u_sketch.u_row0.u_bank2._0359_", "u_sketch.u_row0.u_bank2._0363_",
+  "u_sketch.u_row0.u_bank2._0365_", "u_sketch.u_row0.u_bank2._0366_",
+  "u_sketch.u_row0.u_bank2.u_sram._1756_",
+  "u_sketch.u_row1.u_bank0._0357_", "u_sketch.u_row1.u_bank0._0361_",
+  "u_sketch.u_row1.u_bank0._0363_", "u_sketch.u_row1.u_bank0._0364_",
+  "u_sketch.u_row1.u_bank0.u_sram._1779_",
+  "u_sketch.u_row1.u_bank1._0357_", "u_sketch.u_row1.u_bank1._0361_",
+  "u_sketch.u_row1.u_bank1._0363_", "u_sketch.u_row1.u_bank1._0364_",
+  "u_sketch.u_row1.u_bank1.u_sram._1774_",
+  "u_sketch.u_row1.u_bank2._0355_", "u_sketch.u_row1.u_bank2._0359_",
+  "u_sketch.u_row1.u_bank2._0361_", "u_sketch.u_row1.u_bank2._0362_",
+  "u_sketch.u_row1.u_bank2.u_sram._1754_",
+  "u_sketch.u_row2.u_bank0._0351_", "u_sketch.u_row2.u_bank0._0355_",
+  "u_sketch.u_row2.u_bank0._0357_", "u_sketch.u_row2.u_bank0._0358_",
+  "u_sketch.u_row2.u_bank0.u_sram._1770_",
+  "u_sketch.u_row2.u_bank1._0351_", "u_sketch.u_row2.u_bank1._0355_",
+  "u_sketch.u_row2.u_bank1._0357_", "u_sketch.u_row2.u_bank1._0358_",
+  "u_sketch.u_row2.u_bank1.u_sram._1759_",
+  "u_sketch.u_row2.u_bank2._0353_", "u_sketch.u_row2.u_bank2._0357_",
+  "u_sketch.u_row2.u_bank2._0359_", "u_sketch.u_row2.u_bank2._0360_",
+  "u_sketch.u_row2.u_bank2.u_sram._1763_",
   # new registers, scan flops on the clock leaf of a register of their own group
+  # These two patterns match exactly the 105 new registers and no cell of release 1.1.
   "u_sketch.u_row*.u_bank*.empty_peel*",
   "u_sketch.u_row*.u_queue.g_entry*.word[48]*",
 ]
