@@ -37,18 +37,26 @@ if {[llength $banks] != 9} {
 # The die keeps the ratio of the specification, and the core height is the one on the row grid
 # that comes nearest the target utilization. A margin round the core holds the outer rail halves
 # and via enclosures inside the die.
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set best {}
-set estimate [expr {sqrt($core_area / $aspect_ratio)}]
-for {set step -8} {$step <= 8} {incr step} {
-  set height [expr {(round($estimate / $outline_step_y) + $step) * $outline_step_y}]
-  set width [expr {round(($aspect_ratio * ($height + 2 * $core_margin) - 2 * $core_margin) / $outline_step_x) * $outline_step_x}]
-  set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
-  if {$best eq "" || abs($utilization - $target_utilization) < abs([lindex $best 2] - $target_utilization)} {
-    set best [list $width $height $utilization]
+# A grade that keeps an earlier outline takes its die as given.
+if {[info exists fixed_die]} {
+  lassign $fixed_die die_width die_height
+  set core_width [expr {$die_width - 2 * $core_margin}]
+  set core_height [expr {$die_height - 2 * $core_margin}]
+  set best [list $core_width $core_height [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
+  set best {}
+  set estimate [expr {sqrt($core_area / $aspect_ratio)}]
+  for {set step -8} {$step <= 8} {incr step} {
+    set height [expr {(round($estimate / $outline_step_y) + $step) * $outline_step_y}]
+    set width [expr {round(($aspect_ratio * ($height + 2 * $core_margin) - 2 * $core_margin) / $outline_step_x) * $outline_step_x}]
+    set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+    if {$best eq "" || abs($utilization - $target_utilization) < abs([lindex $best 2] - $target_utilization)} {
+      set best [list $width $height $utilization]
+    }
   }
+  lassign $best core_width core_height
 }
-lassign $best core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "floorplan: cells %.1f um2, banks %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um, ratio %.4f, utilization %.2f%%" \
@@ -118,27 +126,32 @@ set mouth_high [expr {$centre_x + $bank_channel / 2.0 - $pin_edge_margin}]
 set south_low [expr {$west_x + $pair_width + $bank_width + $pin_edge_margin}]
 set south_high [expr {$east_pair_x - $pin_edge_margin}]
 
-# Both descriptor buses keep bit order, so bit i enters and leaves at the same height
-set descriptors_in desc_in_valid
-set descriptors_out desc_out_valid
-for {set bit 0} {$bit < 96} {incr bit} {
-  lappend descriptors_in "desc_in_data\[$bit\]"
-  lappend descriptors_out "desc_out_data\[$bit\]"
+# A grade that keeps an earlier abstract places every pin where it was.
+if {[llength [info procs place_fixed_pins]]} {
+  place_fixed_pins
+} else {
+  # Both descriptor buses keep bit order, so bit i enters and leaves at the same height
+  set descriptors_in desc_in_valid
+  set descriptors_out desc_out_valid
+  for {set bit 0} {$bit < 96} {incr bit} {
+    lappend descriptors_in "desc_in_data\[$bit\]"
+    lappend descriptors_out "desc_out_data\[$bit\]"
+  }
+  set_io_pin_constraint -pin_names $descriptors_in -group -order
+  set_io_pin_constraint -pin_names $descriptors_in -region left:$band_low-$band_high
+  set_io_pin_constraint -pin_names $descriptors_out -group -order
+  set_io_pin_constraint -pin_names $descriptors_out -region right:$band_low-$band_high
+  set_io_pin_constraint -pin_names {rpt_valid rpt_ready rpt_data*} -region top:$mouth_low-$mouth_high
+  set_io_pin_constraint -pin_names {reg_* rst_* clk_reg scan_*} -region bottom:$south_low-$south_high
+
+  # The core clock enters on the M5 track nearest the middle of the south edge
+  # place_pin centres the 84 nm pin on the location, so it stands half a pin above the edge to end
+  # on the die edge as the other pins do.
+  place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [expr {[snap [expr {$centre_x - 0.012}] 0.048] + 0.012}] 0.042]
+
+  place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance $pin_spacing -corner_avoidance $pin_edge_margin
 }
-set_io_pin_constraint -pin_names $descriptors_in -group -order
-set_io_pin_constraint -pin_names $descriptors_in -region left:$band_low-$band_high
-set_io_pin_constraint -pin_names $descriptors_out -group -order
-set_io_pin_constraint -pin_names $descriptors_out -region right:$band_low-$band_high
-set_io_pin_constraint -pin_names {rpt_valid rpt_ready rpt_data*} -region top:$mouth_low-$mouth_high
-set_io_pin_constraint -pin_names {reg_* rst_* clk_reg scan_*} -region bottom:$south_low-$south_high
-
-# The core clock enters on the M5 track nearest the middle of the south edge
-# place_pin centres the 84 nm pin on the location, so it stands half a pin above the edge to end
-# on the die edge as the other pins do.
-place_pin -pin_name clk_core -layer $pin_layer_vertical -location [list [expr {[snap [expr {$centre_x - 0.012}] 0.048] + 0.012}] 0.042]
-
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_spacing -corner_avoidance $pin_edge_margin
 
 source flow/scan_swap.tcl
 

@@ -28,11 +28,12 @@ scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 # RESET_X_FLAGS can put a changed file in place of a design file (--replace FILE=OTHER)
 RESET_X_FLAGS ?=
 RESET_X_DESIGN ?= design.json
+RESET_X_HARNESS ?= tb/reset_x_tb.sv
 
 reset-x:
 	$(PYTHON) scripts/reset_x_check.py --design $(RESET_X_DESIGN) \
 	  --model tb/models/fakeram7_256x256.sv --model tb/models/ICGx1_ASAP7_75t_L.sv \
-	  --harness tb/reset_x_tb.sv --work $(CHECKS_DIR)/reset_x --simulator '$(RESET_X_SIM)' $(RESET_X_FLAGS)
+	  --harness $(RESET_X_HARNESS) --work $(CHECKS_DIR)/reset_x --simulator '$(RESET_X_SIM)' $(RESET_X_FLAGS)
 
 SLVT_LAYOUT ?= $(PNR_DIR)/$(LAYOUT_NAME).def
 
@@ -55,11 +56,13 @@ VIEWS_DIR ?= $(BUILD)/views
 SCAN_ENABLE_CORNERS := SS FF
 SCAN_ENABLE_INPUTS := $(PNR_DIR)/$(LAYOUT_NAME).odb $(foreach corner,$(SCAN_ENABLE_CORNERS),$(VIEWS_DIR)/cactus_hcd_$(corner).spef)
 
-scan-enable: $(SCAN_ENABLE_INPUTS) constraints/cactus_hcd_shift.sdc scripts/scan_enable.tcl scripts/scan_enable_tree.tcl
+SCAN_ENABLE_SDC ?= constraints/cactus_hcd_shift.sdc
+
+scan-enable: $(SCAN_ENABLE_INPUTS) $(SCAN_ENABLE_SDC) scripts/scan_enable.tcl scripts/scan_enable_tree.tcl
 	@mkdir -p $(CHECKS_DIR)
 	for corner in $(SCAN_ENABLE_CORNERS); do \
 	  CORNER=$$corner LAYOUT=$(PNR_DIR)/$(LAYOUT_NAME).odb SPEF=$(VIEWS_DIR)/cactus_hcd_$$corner.spef \
-	    SHIFT_SDC=constraints/cactus_hcd_shift.sdc KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
+	    SHIFT_SDC=$(SCAN_ENABLE_SDC) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
 	    $(call pnr_stage,scripts/scan_enable.tcl,$(CHECKS_DIR)/scan_enable_$$corner.log); \
 	  grep '^scan enable' $(CHECKS_DIR)/scan_enable_$$corner.log | sed "s/^/$$corner: /"; \
 	done

@@ -13,6 +13,10 @@ KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 # Stage inputs
 FLOW_COMMON := flow/settings.tcl flow/timing_checks.tcl tools/pnr_hooks.tcl $(KIT_TECH_LEF) $(KIT_DIR)/setRC.tcl $(KIT_DIR)/make_tracks.tcl
+# A speed grade's settings and the pins that it keeps (mk/grade.mk)
+GRADE_SETTINGS ?=
+GRADE_PINS ?=
+FLOW_COMMON += $(GRADE_SETTINGS) $(GRADE_PINS)
 INPUTS_1_floorplan := flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(NETLIST) $(PNR_SDC)
 INPUTS_2_pdn := flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
 INPUTS_3_place := flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/2_pdn.odb
@@ -21,7 +25,8 @@ INPUTS_4_cts := flow/cts.tcl flow/port_skew.tcl flow/scan_reorder.tcl flow/scan_
 INPUTS_5_route := flow/route.tcl flow/scan_enable.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/4_cts.odb
 INPUTS_6_final := flow/finish.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/5_route.odb
 
-STAGE_ENV = RESULTS=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(PNR_SDC) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS)
+STAGE_ENV = RESULTS=$(PNR_DIR) NETLIST=$(NETLIST) SDC=$(PNR_SDC) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
+  GRADE_SETTINGS=$(GRADE_SETTINGS) GRADE_PINS=$(GRADE_PINS)
 
 .PHONY: floorplan pdn place cts route finish gds FORCE
 floorplan: $(PNR_DIR)/1_floorplan.odb

@@ -4,8 +4,8 @@
 VIEWS_DIR ?= $(BUILD)/views
 VIEW_SOURCE ?= 6_final
 VIEW_CORNERS := SS TT FF
-VIEW_FUNC_SDC := constraints/cactus_hcd_func.sdc
-VIEW_SHIFT_SDC := constraints/cactus_hcd_shift.sdc
+VIEW_FUNC_SDC ?= constraints/cactus_hcd_func.sdc
+VIEW_SHIFT_SDC ?= constraints/cactus_hcd_shift.sdc
 VIEW_ENV = RESULTS=$(PNR_DIR) VIEWS=$(VIEWS_DIR) VIEW_SOURCE=$(VIEW_SOURCE) KIT_DIR=$(KIT_DIR) THREADS=$(THREADS)
 
 VIEW_FILES := $(addprefix $(VIEWS_DIR)/cactus_hcd,.lef .v _func.sdc _shift.sdc .gds) \
@@ -63,9 +63,11 @@ HANDOFF_PORTS ?= desc_in_data[40] desc_out_data[40] rpt_ready rpt_data[31] reg_w
 HANDOFF_WORK = $(VIEWS_DIR)/handoff_timing
 STA ?= sta
 VIEW_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-VIEW_SEQ_LIBS = $(foreach corner,$(VIEW_CORNERS),$(foreach flavour,RVT LVT,\
+# The flavours that sign-off's sessions read, in its order (SLVT too for a layout that uses it)
+VIEW_FLAVOURS ?= RVT LVT
+VIEW_SEQ_LIBS = $(foreach corner,$(VIEW_CORNERS),$(foreach flavour,$(VIEW_FLAVOURS),\
   $(HANDOFF_WORK)/liberty/$(notdir $(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_SEQ_$(flavour)_$(corner)_nldm_2*.lib))))
-view_liberty = $(foreach flavour,RVT LVT,\
+view_liberty = $(foreach flavour,$(VIEW_FLAVOURS),\
   $(foreach group,AO INVBUF OA SIMPLE,$(wildcard $(VIEW_LIB_DIR)/asap7sc7p5t_$(group)_$(flavour)_$(1)_nldm_2*.lib.gz)) \
   $(foreach lib,$(VIEW_SEQ_LIBS),$(if $(findstring _SEQ_$(flavour)_$(1)_,$(lib)),$(lib)))) \
   $(VIEW_LIB_DIR)/fakeram7_256x256.lib

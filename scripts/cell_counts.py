@@ -38,6 +38,10 @@ def unit_of(name):
     return ".".join(levels)
 
 
+def share(part, whole):
+    return f"{100.0 * part / whole:.1f}" if whole else "-"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -48,6 +52,7 @@ def main():
     cells = defaultdict(int)
     registers = defaultdict(int)
     buffers = defaultdict(int)
+    slvt = defaultdict(int)
     area = defaultdict(float)
     macros = defaultdict(int)
     unknown = set()
@@ -64,6 +69,8 @@ def main():
         if cell.startswith("fakeram"):
             macros[unit] += 1
             continue
+        if re.match(r"(FILLER|DECAP|TAPCELL)", cell):
+            continue
         if "_ASAP7_" not in cell:
             unknown.add(cell)
             continue
@@ -72,6 +79,8 @@ def main():
             registers[unit] += 1
         if re.match(r"(BUF|INV|HB)", cell):
             buffers[unit] += 1
+        if cell.endswith("_ASAP7_75t_SL"):
+            slvt[unit] += 1
         if areas:
             if cell not in areas:
                 sys.exit(f"cell_counts: no area for {cell}")
@@ -82,7 +91,8 @@ def main():
     if not cells:
         sys.exit(f"cell_counts: no cells found in {args.netlist}")
 
-    header = f"{'unit':40s} {'cells':>8s} {'flops':>8s} {'buf/inv':>8s} {'area um2':>10s} {'SRAMs':>6s}"
+    header = (f"{'unit':40s} {'cells':>8s} {'flops':>8s} {'buf/inv':>8s} {'area um2':>10s} {'SRAMs':>6s}"
+              f" {'SLVT':>7s} {'SLVT %':>7s}")
     print(header)
     print("-" * len(header))
     units = sorted(set(cells) | set(macros))
@@ -93,10 +103,12 @@ def main():
                    (unit == row[:-6] or unit.startswith(row[:-6] + "."))] or [row]
         print(f"{row:40s} {sum(cells[m] for m in members):8d} {sum(registers[m] for m in members):8d} "
               f"{sum(buffers[m] for m in members):8d} {sum(area[m] for m in members):10.1f} "
-              f"{sum(macros[m] for m in members):6d}")
+              f"{sum(macros[m] for m in members):6d} {sum(slvt[m] for m in members):7d} "
+              f"{share(sum(slvt[m] for m in members), sum(cells[m] for m in members)):>7s}")
     print("-" * len(header))
     print(f"{'total':40s} {sum(cells.values()):8d} {sum(registers.values()):8d} "
-          f"{sum(buffers.values()):8d} {sum(area.values()):10.1f} {sum(macros.values()):6d}")
+          f"{sum(buffers.values()):8d} {sum(area.values()):10.1f} {sum(macros.values()):6d} "
+          f"{sum(slvt.values()):7d} {share(sum(slvt.values()), sum(cells.values())):>7s}")
     return 0
 
 
