@@ -1,23 +1,41 @@
 # Checks run on every landing: the README's test command is `make ci`
 
 CI_DIR := $(BUILD)/ci
-CI_STEPS := signoff-function epoch-wrap report-count place equiv-placed signoff-early check-floorplan model-test \
-  eco1-signoff-function eco1-report-count eco1-model-test
 
-.PHONY: ci model-test
+# Three lanes run side by side, each lane's steps in order. The patched copies of the RTL are made
+# once before the lanes start, and every step takes them as they stand, so that no two lanes write
+# the same files.
+CI_LANE_function := signoff-function epoch-wrap report-count model-test
+CI_LANE_layout := place equiv-placed signoff-early check-floorplan \
+  g1200-place g1200-equiv-placed g1200-signoff-early g1200-check-floorplan
+CI_LANE_eco1 := eco1-signoff-function eco1-report-count eco1-model-test
+CI_LANES := function layout eco1
+CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+CI_SOURCES = $(ECO1_DESIGN) $(G12_DESIGN)
+CI_OLD = $(addprefix -o ,$(CI_SOURCES) $(ECO1_DIR)/src.sum $(G12_DIR)/src.sum)
+
+.PHONY: ci model-test $(addprefix ci-lane-,$(CI_LANES))
 ci:
-	@mkdir -p $(CI_DIR); passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@mkdir -p $(CI_DIR); rm -f $(CI_DIR)/*.verdict
+	@$(MAKE) --no-print-directory $(CI_SOURCES) > $(CI_DIR)/sources.log 2>&1 \
+	  || { tail -30 $(CI_DIR)/sources.log; echo "ci: patched sources FAIL"; exit 1; }
+	@$(MAKE) --no-print-directory -k -j $(words $(CI_LANES)) $(addprefix ci-lane-,$(CI_LANES)); \
+	passed=$$(cat $(CI_DIR)/*.verdict 2>/dev/null | grep -c '^pass$$'); \
+	echo "$$passed passed, $$(( $(words $(CI_STEPS)) - passed )) failed or not run, of $(words $(CI_STEPS))"; \
+	test $$passed -eq $(words $(CI_STEPS))
+
+# A step's own make runs without the lanes' job slots, as it would alone
+$(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
+	@for step in $(CI_LANE_$*); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step > $(CI_DIR)/$$step.log 2>&1; then \
-	    passed=$$((passed + 1)); verdict=pass; \
+	  if $(MAKE) -j1 --no-print-directory $(CI_OLD) $$step > $(CI_DIR)/$$step.log 2>&1; then \
+	    verdict=pass; \
 	  else \
-	    failed=$$((failed + 1)); verdict=FAIL; tail -30 $(CI_DIR)/$$step.log; \
+	    verdict=FAIL; tail -30 $(CI_DIR)/$$step.log; \
 	  fi; \
+	  echo $$verdict > $(CI_DIR)/$$step.verdict; \
 	  echo "ci: $$step $$verdict ($$(( $$(date +%s) - start )) s)"; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	done
 
 model-test:
 	python3 -m pytest -q model/test_reference.py

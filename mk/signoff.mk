@@ -22,13 +22,14 @@ signoff-record:
 signoff-release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release
 
-# Everything from the checkout to the GDS and views of release 1.1 and of its ECO, then for each
-# layout the sign-off command at the release bars, the hand-off views against its figures and the
-# own checks, and the module-level mutant proofs and the long benches that answer the mutants'
-# survivors; all of them always run, and the target fails when any fails.
+# Everything from the checkout to the GDS and views of release 1.1, of its ECO and of the 1.2 GHz
+# grade, then for each layout the sign-off command at the release bars, the hand-off views against
+# its figures and the own checks, and the module-level mutant proofs and the long benches that
+# answer the mutants' survivors; all of them always run, and the target fails when any fails.
 signoff:
 	$(MAKE) kit synth finish gds views check-views equiv-final
 	$(MAKE) eco1 eco1-check-views
+	$(MAKE) g1200 g1200-check-views
 	status=0; \
 	$(MAKE) signoff-release || status=1; \
 	$(MAKE) check-handoff-timing || status=1; \
@@ -40,6 +41,15 @@ signoff:
 	$(MAKE) eco1-check-abstract || status=1; \
 	$(MAKE) eco1-mutant-proofs || status=1; \
 	$(MAKE) eco1-epoch-wrap || status=1; \
+	$(MAKE) eco1-frozen-except || status=1; \
+	$(MAKE) g1200-signoff-release || status=1; \
+	$(MAKE) g1200-check-handoff-timing || status=1; \
+	$(MAKE) g1200-own-checks || status=1; \
+	$(MAKE) g1200-check-abstract || status=1; \
+	$(MAKE) g1200-check-floorplan || status=1; \
+	$(MAKE) g1200-epoch-wrap || status=1; \
+	$(MAKE) g1200-report-count || status=1; \
+	$(MAKE) g1200-bench-ratio || status=1; \
 	exit $$status
 
 # Further DRC draws: sign-off's deck judges a fifth of the die's windows a run, and --seed draws

@@ -55,6 +55,17 @@ def read_log(text, order, cycles):
     return figures, accesses, start_unknown
 
 
+def clock_ratio(harness):
+    """clk_reg cycles per clk_core cycle, from the harness's half periods"""
+    halves = {}
+    for name in ("CORE_HALF_NS", "REG_HALF_NS"):
+        match = re.search(rf"\b{name}\s*=\s*([0-9.]+)\s*;", harness)
+        if not match:
+            raise CheckError(f"the harness sets no {name}")
+        halves[name] = float(match.group(1))
+    return halves["REG_HALF_NS"] / halves["CORE_HALF_NS"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="design.json")
@@ -88,6 +99,7 @@ def main():
         for path in sources:
             if not Path(path).is_file():
                 raise CheckError(f"missing input {path}")
+        ratio = clock_ratio(Path(args.harness).read_text())
         file_list = work / "files.f"
         file_list.write_text("\n".join(sources) + "\n")
     except (CheckError, OSError, KeyError, ValueError) as error:
@@ -119,7 +131,7 @@ def main():
                     problems.append(f"{name} unknown in {entry['unknown']} samples from {first}")
                 if entry["high"] == 0:
                     problems.append(f"{name} never rose")
-            least = {"desc_out_valid": args.cycles, "rpt_valid": args.cycles, "reg_ack": args.cycles // 10 - 10}
+            least = {"desc_out_valid": args.cycles, "rpt_valid": args.cycles, "reg_ack": int(args.cycles / ratio) - 10}
             for name, count in least.items():
                 if figures[name]["samples"] < count:
                     problems.append(f"only {figures[name]['samples']} samples of {name}")

@@ -31,12 +31,17 @@ if {[file exists $record/report.json]} {
 }
 
 # Libraries
-# These are the libraries of sign-off's own timing sessions, RVT and LVT in that order. Sign-off
-# reads its own copy of each SEQ library, with the conditions taken off the clock gate's clock
-# arcs, and we read the same copies from the record of the sign-off run.
+# These are the libraries of sign-off's own timing sessions, RVT and LVT in that order, then SLVT
+# where the layout has it (FLAVOURS). Sign-off reads its own copy of each SEQ library, with the
+# conditions taken off the clock gate's clock arcs, and we read the same copies from the record of
+# the sign-off run.
 set lib_dir [file normalize $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
 set libraries {}
-foreach flavour {R L} {
+set flavours {R L}
+if {[info exists ::env(FLAVOURS)] && $::env(FLAVOURS) ne ""} {
+  set flavours $::env(FLAVOURS)
+}
+foreach flavour $flavours {
   foreach group {AO INVBUF OA SIMPLE} date {211120 220122 211120 211120} {
     lappend libraries $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_${date}.lib.gz
   }
