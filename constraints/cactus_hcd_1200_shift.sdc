@@ -49,7 +49,7 @@ set scan_enable [get_ports scan_en]
 set_input_delay {*}$core_outside -max 4500 $scan_enable
 set_input_delay {*}$core_outside -min 0 $scan_enable
 # scan_en also reaches the clk_reg flops of chain 8. On clk_core its 4.5 ns budget would make
-# that a crossing, which has only 1 ns, and on clk_reg it would make crossings into every
+# that a crossing, which has only 833 ps, and on clk_reg it would make crossings into every
 # clk_core flop. Their scan enable check is left out of this mode, and the scan enable script
 # times it against clk_reg with the same budget.
 set_disable_timing -from CLK -to SE [all_registers -clock clk_reg -edge_triggered]

@@ -19,7 +19,7 @@ from a flop, and no combinational path runs from any input to any output.
 =================== ===== ====== ============ ====== ================================================
 Port                Dir   Width  Clock        Edge   Meaning
 =================== ===== ====== ============ ====== ================================================
-``clk_core``        in    1                   south  core clock, 1.0 ns (10 ns in shift)
+``clk_core``        in    1                   south  core clock, 1.0 ns (833 ps in the 1.2 GHz grade, 10 ns in shift)
 ``rst_core_n``      in    1      async        south  core reset, active low
 ``clk_reg``         in    1                   south  register clock, 10 ns, asynchronous
 ``rst_reg_n``       in    1      async        south  register-port reset, active low
@@ -158,10 +158,10 @@ Register handshake
 2. The block starts the access at the first edge of ``clk_reg`` that sees
    ``reg_req`` high while ``reg_ack`` is low and the previous access has
    finished on the core side.
-3. With ``clk_core`` running at 1 GHz, ``reg_ack`` rises at the third
-   ``clk_reg`` edge after the start, or at the fourth when a synchronizer
-   resolves late. For a read, ``reg_rdata`` is valid from the same edge. For a
-   write, the register holds the new value before ``reg_ack`` rises, and
+3. With ``clk_core`` running at 1 GHz, or at 1.2 GHz in the faster grade,
+   ``reg_ack`` rises at the third ``clk_reg`` edge after the start, or at the
+   fourth when a synchronizer resolves late. For a read, ``reg_rdata`` is valid
+   from the same edge. For a write, the register holds the new value before ``reg_ack`` rises, and
    ``reg_rdata`` is not defined.
 4. The host drops ``reg_req``. ``reg_ack`` falls at the first edge that sees
    ``reg_req`` low. ``reg_rdata`` keeps its value until the next access

@@ -1086,6 +1086,13 @@ contract break placed in turn at each cycle of a read of CONTRACT_BREAKS. The
 same sweep with a clearing write of STATUS must keep the bit set from exactly
 the first break that the read no longer counts.
 
+Note that this holds at 1.0 GHz only. At the 1.2 GHz grade's 833 ps a
+``clk_reg`` cycle is 12.005 core cycles, so the timed accesses of the limits
+run no longer fall on a fixed grid and that run fails on the testbench's own
+check. The testbench is not changed for the grade. A copy whose register clock
+runs at exactly twelve core cycles, with the grid at that ratio, stands in for
+it (section Speed grade at 1.2 GHz).
+
 The commit order is free at the ports in general. The budget run sets up
 decodes where it is not, because the FIFO and the output register are full
 when the decode starts and the testbench opens one report slot at a time.
@@ -1164,3 +1171,153 @@ that register's clock leaf and scan enable. The ECO keeps the floorplan, grid,
 pins and clock tree of release 1.1. The patched layout is proved equal to the
 patched netlist and to the patched RTL by sign-off's ``equiv`` and ``rtl``
 checks, and its own sign-off configuration holds it to the same limits.
+
+Speed grade at 1.2 GHz
+======================
+
+A second grade of the block runs ``clk_core`` at 1.2 GHz (833 ps). It has the
+function of release 1.2 and the same ports, outline and pins, so the chip
+floorplan takes either grade. Its layout is new, from a synthesis at 833 ps,
+and is not an ECO of release 1.2. Each mode has its own constraints file, which
+differs from the 1.0 GHz one only in the functional core period and the three
+maximum delays, all 833 ps.
+
+============================= ========================= =========================
+Clock                         1.0 GHz grade             1.2 GHz grade
+============================= ========================= =========================
+``clk_core`` in func          1.0 ns                    833 ps
+``clk_reg``, asynchronous     10 ns (10 core cycles)    10 ns (12 core cycles)
+both clocks in shift          10 ns (100 MHz)           10 ns (100 MHz)
+uncertainty                   30 ps setup, 8 ps hold    30 ps setup, 8 ps hold
+============================= ========================= =========================
+
+Every cycle budget is counted in ``clk_core`` cycles and stays as it is: the
+three-cycle pass-through, one descriptor in two cycles, the 8-edge peel loop,
+the 8,192-cycle decode and epochs of 16K to 64K cycles. In time they shrink
+with the period, so the stream carries up to 600 million descriptors a second
+and the shortest epoch lasts 13.65 us. The port budgets stay absolute, because
+they describe the neighbour's flop and the wire across the die. What is left
+inside is the period less the external delay and 30 ps of uncertainty:
+
+============== ============== ============= ============= =========================
+Interface      External delay Inside, 1 ns  Inside, 833   Release 1.2 at 833 ps
+============== ============== ============= ============= =========================
+descriptors    400 ps         570 ps        403 ps        +132.0 in, +21.0 out
+reports        550 ps         420 ps        253 ps        -54.3 ready, -31.4 out
+register port  4.5 ns         5.47 ns       5.47 ns       +5,183.5
+============== ============== ============= ============= =========================
+
+The register port crossings and the reset pins are bounded at 833 ps in both
+modes, one core period as before, and release 1.2 meets that with 642.9 and
+764.8 ps to spare. The minimum reset length stays 40 ns, four ``clk_reg``
+periods and 48 core cycles.
+
+Path budgets at 833 ps
+----------------------
+
+Timed with the grade's constraints, every ``clk_core`` setup path of release
+1.2 loses exactly 167 ps, and 2,183 endpoints fail at SS (run record Speed
+grade at 1.2 GHz). In the table, delay is that of release 1.2's worst path and
+budget the delay that fits at 833 ps with its clock arrivals, both in ps from
+the launching clock pin, after the 240 ps access for a bank and from the pin
+for ``rpt_ready``. For the read-modify-write it is 833 - 30 - 240 - 50 =
+513 ps, or 478 ps for the lane adder and wires once the 35 ps of OCV of the
+Timing plan are taken off (645 ps at 1.0 GHz). Stages are logic plus buffers
+and inverters, and SLVT gives 15 to 21% of the cell delay of each path. The
+logic groups close with it and with sizing, and the last four rows need more,
+as described below.
+
+======================================= ======= =========== ====== ==== ==========
+Group                                   Stages  Delay       Budget Gain SLVT gives
+======================================= ======= =========== ====== ==== ==========
+peel broadcast into the queues          12 + 5  809         730    79   119 to 167
+update hash to bank address             17 + 2  840         762    78   125 to 175
+purity stage 2                          17 + 5  815         748    67   119 to 166
+recheck search                          18 + 2  831         774    57   123 to 173
+purity stage 1 from ``rd_out``          8 + 5   571         519    52   79 to 111
+report FIFO clock-gate enables          12 + 5  698         657    41   102 to 143
+peel queue to operands                  8 + 5   779         756    23   110 to 154
+report outputs                          0 + 2   279         248    31   39 to 54
+read-modify-write to ``wd_in``          11 + 1  586         513    73   73 to 102
+zero test to ``we_in``                  8 + 2   583         513    70   70 to 98
+operation registers to ``wd_in``        11 + 4  797         717    80   116 to 163
+``rpt_ready`` into the FIFO             6 + 3   244         190    54   33 to 46
+======================================= ======= =========== ====== ==== ==========
+
+SLVT share and leakage
+----------------------
+
+LVT stays the base flavour. Synthesis and repair use SLVT only on paths that
+need it, on at most 28% of the instances (14,137 of release 1.2's 50,492). At
+SS the ASAP7 SLVT cells are 15 to 21% faster. In release 1.2 at 833 ps, 10,763
+cells (21.3%) lie on a failing path, so even a swap of all of them fits. A path
+needs only the share of its cell delay that covers its shortfall, about
+shortfall / (0.18 x 790 ps), and weighting each cell by that share gives about
+2,500 SLVT cells (5%), or 4,300 (8.5%) with 20 ps of margin. An SLVT cell leaks
+about ten times as much as its LVT twin at TT. Release 1.2's standard cells
+leak 72.7 uW of its 69.7 mW, an average of 1.44 nW, so 4,300 SLVT cells add an
+estimated 4,300 x 1.44 nW x 9 = 56 uW, and the full 28% about 183 uW.
+
+Bank clock lead
+---------------
+
+The bank clock lead is sized for hold at FF first. The SRAM inputs need about
+50 ps of hold, and the section SRAM hold plans a lead of 30 to 45 ps at FF.
+SLVT launch flops need the upper end, since an ``SDFHx1`` reaches its output
+about 6 ps sooner at FF (32 against 38 ps). Release 1.2 has 3.9 to 15.8 ps at
+FF, counted from the mean of the 53 launching flops of each bank's engine, so
+the lead grows by 14 to 26 ps at FF and by about 2.2 times that, 31 to 57 ps,
+at SS. That much comes off every path captured at the bank and goes onto every
+path that the bank launches into a register. The address and chip enable keep
+over 455 ps at 833 ps. Row 1 bank 2, with the least lead and the worst write
+path, then needs about 138 ps from ``op_subtract``, against 116 to 163 ps from
+SLVT. The read-modify-write and the zero test start and end on the same bank
+clock pin, so the lead does not help them.
+
+Report registers
+----------------
+
+The report FIFO and its output register stay in the middle band, beside the
+commit stage, as in release 1.2. Moving them next to the north pins would
+shorten the output net, but the FIFO's write side (entry data, the entries'
+clock-gate enables and the write pointer) and ``space`` back to the commit
+stage would then cross row 1's pair once or twice in a path that is already
+short at 833 ps (design review, SG-7). ``pop`` stays combinational from
+``rpt_ready`` into ``fill``, the read pointer, ``rpt_valid`` and the output
+clock gate. The grade's synthesis at 833 ps, with SLVT where the path needs
+it, closes both the ready path and the report outputs in place.
+
+RTL changes
+-----------
+
+The RTL is changed only where a placed or routed report at 833 ps shows a path
+that VT choice, sizing, placement and the clock tree cannot close. Each change
+is a patch applied after the ECO 1 patches to a copy, with the report that
+called for it, so that releases 1.1 and 1.2 still rebuild to the same
+databases. It keeps the port behaviour and the cycle budgets, and the locked
+testbench must pass on it unchanged. The candidates are:
+
+* copies of the operation registers beside each group of lanes, which removes
+  the buffer chain to the lanes (167 ps on row 1 bank 2),
+* a lane adder faster than the ripple of nine full adders (364 ps), if the
+  read-modify-write is still short,
+* ``rpt_ready`` registered for the FIFO's pop, with a second output register
+  that holds the next report, so that only the output register's load follows
+  the pin in the same cycle and data and valid still hold through a stall. The
+  FIFO then needs 15 entries, so that the block still holds exactly 17 reports
+  while ``rpt_ready`` is low (design review, SG-8).
+
+The first layout at 833 ps met every path without any of them, so the grade's
+RTL is release 1.2's (run record Speed grade at 1.2 GHz).
+
+What stays the same
+-------------------
+
+The ports, the outline of 301.968 x 215.730 um, the pin positions and order,
+the abstract, the supplies and the feed points are those of release 1.2, and
+so is the function. The hand-off views are the same set: GDS, LEF, Liberty at
+SS, TT and FF, the netlist, SPEF for each corner and SDC for each mode. The
+pins hold the outline, so it is not enlarged. The banks may move inside it
+where the data flow gains. Release 1.1 started at 51.94%, and release 1.2's
+layout fills 53.3% with its repair buffers, so a larger netlist at 833 ps is
+placed above the 52% starting utilization rather than in a larger outline.
