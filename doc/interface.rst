@@ -161,8 +161,8 @@ Register handshake
 3. With ``clk_core`` running at 1 GHz, or at 1.2 GHz in the faster grade,
    ``reg_ack`` rises at the third ``clk_reg`` edge after the start, or at the
    fourth when a synchronizer resolves late. For a read, ``reg_rdata`` is valid
-   from the same edge. For a write, the register holds the new value before ``reg_ack`` rises, and
-   ``reg_rdata`` is not defined.
+   from the same edge. For a write, the register holds the new value before
+   ``reg_ack`` rises, and ``reg_rdata`` is not defined.
 4. The host drops ``reg_req``. ``reg_ack`` falls at the first edge that sees
    ``reg_req`` low. ``reg_rdata`` keeps its value until the next access
    completes.

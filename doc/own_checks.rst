@@ -91,7 +91,11 @@ THRESHOLD (0 to 3) and reads of STATUS and STATE. Each run lasts 36,000
 of the resets. A run passes when no sample is unknown or high impedance, each
 of the three outputs was high at least once, every register access completed,
 and the outputs were unknown at least once before the resets acted, which shows
-that the run did start unknown.
+that the run did start unknown. Each output must also have been sampled over
+the whole run, ``reg_ack`` at least once a ``clk_reg`` cycle less ten, and the
+script takes the number of core cycles in a ``clk_reg`` cycle from the two
+half periods in the harness (10 at 1.0 GHz, 12.005 for the 1.2 GHz grade,
+whose copy of the harness differs only in its core half period of 0.4165 ns).
 
 Note that four-state simulation of RTL is optimistic. An ``if`` whose condition
 is unknown takes its ``else`` branch, so an unknown can be lost on its way to
