@@ -246,3 +246,187 @@ host is told, the verification and one false premise.
      - The path is budgeted in the Timing plan, and the ECO record gives its
        worst slack.
      - Sign-off timing of the ECO's layout, func SS.
+
+Speed grade at 1.2 GHz
+======================
+
+The 1.2 GHz grade (specification, section Speed grade at 1.2 GHz) was reviewed
+in the same way, in two readings. The first read the plan of the grade, with
+the grade's locked limits and release 1.1's worst paths, and found SG-1 to
+SG-4. The second read the specification's section once it was written and
+found SG-5 to SG-10. The grade's first layout at 833 ps then met every path
+with release 1.2's RTL, so several of the proposed fixes were not needed, and
+the table says which.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - The list of groups to close came from release 1.1, although the grade
+       builds release 1.2's function. Release 1.2's worst setup is +86.7 ps
+       (80.3 ps to gain, not 79) and its read-modify-write +93.9 ps (73.1 ps,
+       not 68). The new zero test from ``rd_out`` to ``we_in`` (+96.6 ps, so
+       -70.4 ps at 833 ps), the peel queue to the operands (+163.6 ps, so
+       -3.4 ps) and the write paths of eight banks from ``op_turnover`` or
+       ``op_subtract`` (+102 to +132 ps, so -65 to -36 ps) were missing.
+     - medium
+     - Release 1.2's routed layout was timed with the grade's constraints
+       before the plan was fixed. Every group under 167 ps at 1.0 GHz is
+       listed with its worst path, the zero test and the write paths from the
+       operation registers among them (2,183 failing endpoints, worst
+       -80.3 ps), and the specification's path budgets come from that list.
+     - Run record Speed grade at 1.2 GHz, section Release 1.2 read at 833 ps.
+       Specification, section Path budgets at 833 ps.
+   * - SG-2
+     - In row 0 bank 0 the path into the bank (``op_turnover`` to ``wd_in``)
+       is -64.8 ps at 833 ps and the path out -22.7 ps. A change of the bank
+       clock lead moves slack between them one for one (sum -87.5 ps), and the
+       read-modify-write and the zero test, which start and end on the same
+       bank clock pin, gain nothing. The lead was 3.1 to 17.6 ps at FF
+       against about 33 ps needed, and with every cell of that write path
+       swapped to SLVT the gain is about 130 ps against 125 to 135 ps needed.
+     - medium
+     - The expected RTL change (copies of the operation registers, a faster
+       lane adder) was not needed. Synthesis at 833 ps with SLVT beside LVT
+       and the flow's own repair closed the SRAM paths: at SS every path into
+       ``wd_in`` keeps at least +37.0 ps (the worst is a read-modify-write in
+       row 2 bank 1) and the zero test +110.3 ps. The lead is the one the
+       clock-tree stage builds for every release, and after the flow's own
+       hold repair every bank input keeps at least +12.8 ps at FF.
+     - Run record Speed grade at 1.2 GHz, sections First layout at 833 ps and
+       Sign-off of the grade's first layout (setup +33.6 ps at SS, hold
+       +9.3 ps at FF).
+   * - SG-3
+     - ``rpt_ready`` to ``u_reports.fill[3]`` (+118.5 ps at 1.0 GHz, so
+       -48.5 ps) has about 232 ps from the budget's reference to D, 30 to
+       45 ps of it in the modelled driver, and SLVT gains at most about 36 ps,
+       leaving about -12 ps. ``pop`` is combinational from ``rpt_ready`` into
+       ``fill``, the read pointer, ``rpt_valid`` and the output clock gate,
+       and a FIFO moved north stretches ``space`` to the commit stage across
+       row 1's pair.
+     - low
+     - Not needed. With the FIFO where the flow places it, synthesis and the
+       repair built the pop logic of SLVT cells, and ``rpt_ready`` into
+       ``fill[3]`` keeps +33.6 ps at SS, the grade's worst setup path. The
+       report outputs keep +72.8 ps. ``rpt_ready`` was not registered and no
+       output register was added.
+     - Sign-off slack of the grade's configuration on the ``rpt_*`` budgets
+       at SS. The testbench on the grade's RTL, where 11 of 12 runs pass and
+       run limits is the case of SG-5.
+   * - SG-4
+     - ``tb/reset_x_tb.sv`` has a 0.5 ns core half period in its source, the
+       long benches were called with a 1 ns period, release 1.2's design file
+       gives ``clk_core`` 1.0 ns (sign-off's bench reads its period there),
+       and the shift constraints kept ``set_max_delay 1000``. The grade's
+       locked limits bound the longest ``set_max_delay`` at 0.833 ns in every
+       mode.
+     - low
+     - The grade has its own design file at 0.833 ns and its own constraints
+       for each mode, with every maximum delay at 833 ps. The long benches run
+       with the grade's period, and the four-state reset bench runs from a
+       copy whose only change is the core half period (0.4165 ns). The reset
+       check itself expected ten core cycles a register cycle and failed on
+       3,006 ``reg_ack`` samples against 3,590, so it now takes the ratio from
+       the harness.
+     - Sign-off ``sdc`` and ``bench`` of the grade's configuration
+       (``clk_core`` at 0.833 ns). ``make g1200-own-checks``, ``make
+       g1200-report-count`` and ``make g1200-epoch-wrap``.
+   * - SG-5
+     - Sign-off runs every bench run with the period of the design file's
+       first clock (0.833 ns). The locked testbench places the timed register
+       accesses of run limits on a grid of exactly ten core cycles a
+       ``clk_reg`` cycle (``grid_rise`` steps by 10, ``rise_for`` aligns
+       modulo 10, the read after the EPOCH_LEN write comes 60 cycles later).
+       At 833 ps the ratio is 12.005, and 11.99 in the simulator, whose 1 ps
+       step makes the cycle 834 ps. Run limits (seed 6) stops on "timed
+       access rose in cycle 99070, not 99074" while the other 11 runs pass,
+       and coverage, mutants and gate-level simulation fail with it.
+     - high
+     - The proposed bench patch was not taken, because the testbench is
+       locked and is not changed. The four failing items (bench, coverage,
+       mutants, and gate-level run limits on the synthesized and the final
+       netlist) stand in ``tb/pending``, narrowing its locked row. ``make
+       g1200-bench-ratio`` stands in: a copy of the bench with ``clk_reg`` at
+       exactly twelve core periods and the grid at that ratio, which passes
+       all 12 runs on the grade's RTL at 0.833 ns.
+     - ``make g1200-bench-ratio``. Sign-off ``bench``, ``coverage``,
+       ``mutants`` and ``gatesim`` of the grade's configuration under their
+       pending rows. Specification, section Verification plan.
+   * - SG-6
+     - SLVT launch flops need the upper end of the planned 30 to 45 ps lead
+       (``SDFHx1`` clock-to-output at FF 38.2 against 32.5 ps, so about
+       40 ps). At 45 ps the lead grows by 29.2 to 41.1 ps at FF and 64 to
+       90 ps at SS with the plan's ratio of 2.2, and the write path into row 1
+       bank 2 then needs 171 ps against at most 163 ps from SLVT (row 1
+       bank 0: 165 against 163). The operand-register group into ``wd_in``
+       (-41.0 ps) was missing from the plan's table.
+     - high
+     - Not needed, because the lead was never grown. The grade keeps the bank
+       clocks of the clock-tree stage (a buffer beside each bank pin, one
+       stage ahead of its flops), and the flow's hold repair met hold at FF
+       with 838 hold buffers. The ``op_turnover`` and ``op_subtract``
+       registers of all nine banks are SLVT ``SDFHx4`` and ``op_zero`` is
+       LVT. Hold at FF keeps at least +16.9 ps on ``wd_in`` and +12.8 ps on
+       every bank input, setup into ``wd_in`` at SS at least +37.0 ps, and no
+       copies of the operation registers were needed.
+     - Run record Speed grade at 1.2 GHz, section First layout at 833 ps
+       (setup into the banks at SS, hold at FF). The lead itself was not
+       measured on the grade's layout.
+   * - SG-7
+     - Moving the report FIFO to the north pins puts two crossings of about
+       105 um into the group of the FIFO's clock-gate enables, which is
+       already at -41 ps at 833 ps.
+     - medium
+     - The FIFO was not moved (specification, section Report registers). The
+       floorplan gives it no region, as in release 1.2. Placement left the 16
+       entries where release 1.2 has them, south of the band east of row 1's
+       lone bank, and put ``fill``, the read pointer and ``rpt_valid`` in the
+       band below row 1's channel. The FIFO's clock-gate enables keep
+       +118.0 ps at SS and ``rpt_ready`` +27.2 ps of hold at FF.
+     - Run record Speed grade at 1.2 GHz, section First layout at 833 ps.
+       Sign-off slack of the grade's configuration.
+   * - SG-8
+     - Registering ``rpt_ready`` with a second output register lets the block
+       hold 18 reports instead of 17 while ``rpt_ready`` is low (interface
+       specification, section Reports stalled during a decode), and the locked
+       budget run (seed 10) relies on 17.
+     - medium
+     - The change was not made (SG-3), so the port behaviour is release
+       1.2's. The specification now says that the FIFO shrinks to 15 entries
+       if the change is ever made.
+     - Runs budget (seed 10) and stalls (seed 2), which pass at 0.833 ns in
+       the grade's sign-off.
+   * - SG-9
+     - The plan started above 52% utilization with no figure. The fixed core
+       of 62,926 um2 at 53% leaves 8,214 um2 for cells, and release 1.2's
+       synthesis fills 52.17%.
+     - medium-low
+     - The grade's synthesis at 833 ps has 7,683.3 um2 of cells with its scan
+       flops, so the floorplan starts at 52.16% (release 1.1: 51.94%),
+       inside the band of 52 +/- 1% that the utilization check holds every
+       layout to. The figure is given in the run record. The specification's
+       section was not changed for it.
+     - The own utilization check on the grade's floorplan (52.16%, pass).
+       ``make g1200-check-floorplan`` in CI.
+   * - SG-10
+     - Grade documents and constraints still said 1 ns or ten core cycles: the
+       comment in the grade's shift constraints ("has only 1 ns"), the
+       interface specification's ``clk_core`` of 1.0 ns and "with clk_core
+       running at 1 GHz", and the specification's "clk_reg is exactly ten
+       clk_core cycles". No power or IR figure was given for the grade (about
+       76.6 mW and 8.8 mV, 1.26%, when recomputed).
+     - low
+     - The comment now says 833 ps. The interface specification names the
+       grade's clock in its port table (833 ps) and its register handshake
+       (1.2 GHz), and the specification's section Verification plan notes
+       that the ten-cycle grid holds at 1.0 GHz only. Sign-off of the grade
+       measured 76.1 mW on the workload at TT and a static drop of 1.24%
+       (8.66 mV), given in the run record.
+     - Sign-off ``power`` and ``ir`` of the grade's configuration. Run record
+       Speed grade at 1.2 GHz, section Sign-off of the grade's first layout.

@@ -223,6 +223,46 @@ was not kept.
      - 0
      - 8,202 (50,492 placed cells)
      - Release 1.2
+   * - Speed grade, synthesis at 833 ps with LVT and SLVT (working build,
+       eda056f)
+     - synthesis
+     - +2
+     - \-
+     - \-
+     - \-
+     - \-
+     - 31,791 with the SRAMs (45,612 cells, 10.1% SLVT)
+     - Speed grade at 1.2 GHz
+   * - Speed grade, first layout on release 1.1's outline and pins (working
+       build, eda056f)
+     - routed, finish FAIL on DPL-0050 (no SLVT fill)
+     - +25.7 (h)
+     - 0
+     - +10.1 (h)
+     - 16 (b)
+     - 0
+     - 8,196
+     - Speed grade at 1.2 GHz
+   * - Speed grade, finish with the SLVT fill and timing ECO stage (working
+       build, eda056f)
+     - routed, GDS, ECO stage without change
+     - +35.1
+     - 0
+     - +9.6
+     - 16 (b)
+     - 0
+     - 8,196 (50,201 placed cells)
+     - Speed grade at 1.2 GHz
+   * - Speed grade, full sign-off of the grade's configuration (g1200-full)
+     - sign-off, FAIL on bench, coverage, mutants and gatesim (run limits) and
+       record, 24 checks pass
+     - +33.6
+     - 0
+     - +9.3
+     - 16 (b)
+     - 0
+     - 8,196 (50,201 placed cells)
+     - Speed grade at 1.2 GHz
 
 Notes on the table:
 
@@ -261,3 +301,10 @@ rebuilt from the clock tree.
 (g) The ECO stage's own extraction after detailed routing. The ECO keeps
 release 1.1's global routes outside the touched nets, so no overflow figure of
 its own is given.
+
+(h) The routing stage's own figures, with parasitics estimated from global
+routing. The finish of that layout stopped on the fill, and the layout was
+built again from the floorplan with the SLVT fill. Only the rebuild's logs
+were kept, so the figures are those of its routing stage. The fill list is
+read by the finish and ECO stages alone. The speed grade's rows time
+``clk_core`` at 833 ps.

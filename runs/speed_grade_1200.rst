@@ -209,3 +209,341 @@ and is an estimate. The lead and cell figures came from a timing session
 outside the make rules, with the same libraries, layout, parasitics and
 constraints. Setup in shift changes only in its crossings and reset pins,
 since every other path there has a 10 ns period.
+
+First layout at 833 ps
+======================
+
+The grade's first layout was built by ``make g1200`` in the working build
+folder at commit eda056f. The grade's copy is release 1.2's sources with two
+patches, the design file at 0.833 ns and the reset bench's period, so its RTL
+is release 1.2's. Synthesis at 833 ps read the LVT and SLVT libraries side by
+side. The layout stages are the release's own, with the grade's settings:
+release 1.1's outline and its 338 signal pins, taken from release 1.1's placed
+DEF, the nine banks at release 1.1's places and orientations, and SLVT allowed
+in repair. No bank was moved and the report FIFO got no region.
+
+Synthesis met the period by its estimate of the layout::
+
+   Note: [FLOW-040] 45621 cells, 9047 of them registers, area 31790.7; the clock
+   of 833 ps is met with 2 ps to spare, by an estimate of the layout (wires,
+   clock tree, buffers at the ports)
+
+The count includes the nine banks. Of the 45,612 cells, 4,607 (10.1%) are
+SLVT. Release 1.2's synthesis at 1.0 GHz had 45,527 cells, all LVT. The two
+worst paths of the estimate are ``rpt_valid`` to its pin (+1.9 ps) and the
+write data from ``op_turnover`` in row 1 bank 2 (+2.4 ps), where synthesis
+chose an SLVT flop, an SLVT inverter tree for the register's fan-out (107
+loads on its last stage) and SLVT full adders for most of the lane adder.
+
+The flow's own figures, setup at SS and hold at FF, with parasitics estimated
+up to routing and extracted from the finish stage on:
+
+======================== ======== ======= ===========================================
+Stage                    Setup    Hold    Note
+======================== ======== ======= ===========================================
+floorplan                \-       \-      52.16% starting utilization (release 1.1:
+                                          51.94%)
+placement                +46.4    \-      repair resized 20,773 cells, 13,405 of them
+                                          to the other flavour
+clock tree               +18.8    +10.1   556 hold buffers
+global route and repair  +25.7    +10.1   282 hold buffers, 16 edges over (section
+                                          Global routing)
+detailed routing         \-       \-      0 violations
+finish                   +35.1    +9.6    hold at SS +26.7
+timing ECO stage         +35.1    +9.6    no cell new, resized or removed
+======================== ======== ======= ===========================================
+
+No stage needed an RTL change. The grade's RTL stays release 1.2's, and the
+candidates of the specification (section RTL changes) were not made.
+
+Paths against release 1.2 at 833 ps
+-----------------------------------
+
+The grade's worst-path report (``make g1200-worst-paths``, here with the
+parasitics of the sign-off run g1200-full) times the final layout and matches
+that run's figures (setup +33.6 ps at SS, hold +9.3 ps at FF). Slack at SS in
+ps, against release 1.2 read at 833 ps (section above):
+
+===================================== ============ ========= ======================================
+Group                                 Release 1.2  Grade     Grade's worst end
+===================================== ============ ========= ======================================
+write data from ``op_subtract``,      -80.3        > +37.0   not listed on its own (a)
+``op_turnover``
+read-modify-write, ``rd_out`` to      -73.1        +37.0     ``u_row2.u_bank1 wd_in[75]``
+``wd_in``
+zero test, ``rd_out`` to ``we_in``    -70.4        +110.3    ``u_row0.u_bank2 we_in``
+write data from the operand registers -41.0        > +37.0   not listed on its own (a)
+``rpt_ready`` into the FIFO           -54.3        +33.6     ``u_reports.fill[3]``
+report outputs                        -31.4        +72.8     ``rpt_data[47]``
+clock-gate enables of the report FIFO -41.2        +118.0    ``u_reports`` entry 15 gate
+peel broadcast into the queues        -78.7        +61.0     ``u_row2.u_queue`` entry 0, bit 46
+update hash to bank address           -77.6        +61.5     ``u_row0.u_bank2.ram_addr[0]``
+purity stage 2                        -67.0        +45.4     ``u_row0.u_purity.candidate_count[11]``
+recheck search                        -57.4        +94.9     ``u_row0.u_bank1.ram_addr[1]``
+purity stage 1, ``rd_out`` to stage 1 -52.3        +90.1     ``u_row1.u_purity.stage1_pure``
+peel queue to operands                -23.4        +134.3    ``u_row1.u_bank0.operand_key[5]``
+failing endpoints                     2,183        0
+===================================== ============ ========= ======================================
+
+(a) The report gives one worst path for all 2,304 ``wd_in`` endpoints, and
+that is a read-modify-write. The paths from the operation and operand
+registers therefore keep more than +37.0 ps, but their own figure was not
+taken.
+
+The five worst groups of the grade are ``rpt_ready`` into the FIFO (+33.6 ps,
+11 endpoints), the read-modify-write into ``wd_in`` (+37.0 ps), purity stage 2
+(+45.4, +45.7 and +53.5 ps in rows 0, 2 and 1), the peel broadcast (+61.0 ps,
+5,104 endpoints) and the update hash (+61.5 ps from ``u_stage1``, +63.2 and
++64.2 ps from the other two stages). The ready path runs 159 ps from the
+external delay to D through eight SLVT cells, the input buffer and the pop
+logic that the repair rebuilt, where release 1.2 took 244 ps::
+
+   550.00  800.92 ^ input external delay
+     5.80  806.72 ^ rpt_ready (in)
+    20.37  827.09 ^ input4319/Y (BUFx6f_ASAP7_75t_SL)
+    15.59  842.68 v u_reports._1297_/Y (INVx8_ASAP7_75t_SL)
+    37.15  879.82 v remap5212/Y (OA21x2_ASAP7_75t_SL)
+    11.97  891.80 ^ rebuffer6373/Y (INVx2_ASAP7_75t_SL)
+    10.03  901.83 v remap5585/Y (AOI21x1_ASAP7_75t_SL)
+    19.28  921.10 ^ remap5958/Y (OAI22x1_ASAP7_75t_SL)
+    20.54  941.64 ^ u_reports._1324_/Y (XNOR2x1_ASAP7_75t_SL)
+    18.04  959.68 ^ u_reports._1780_/Y (AND2x2_ASAP7_75t_SL)
+     0.03  959.72 ^ u_reports.fill[3]$_SDFFE_PP0P_/D (SDFHx1_ASAP7_75t_L)
+    33.61   slack (MET)
+
+The worst read-modify-write spends 476 ps from ``rd_out`` to ``wd_in`` (586 ps
+in release 1.2) in an XNOR, the ripple of nine LVT full adders, an XOR and an
+SLVT AND. Every figure on a bank path rests on the typical-only SRAM model and
+is an estimate.
+
+The report FIFO was not moved. Placement left its 16 entries where release 1.2
+has them, south of the band east of row 1's lone bank (x 145 to 174 um, y 54
+to 78 um), and put ``fill``, the read pointer and ``rpt_valid`` in the band
+under row 1's channel (x 144 to 151 um, y 107 to 119 um). In release 1.2
+``fill`` and the read pointer sat beside the entries (y 66 to 72 um).
+
+Bank clocks and hold at FF
+--------------------------
+
+The bank clocks are those that the clock-tree stage builds for every release:
+each bank pin hangs on a buffer of its own beside the pin, one stage ahead of
+the flops (run record SRAM clocks one stage ahead). The lead was not resized
+for the grade and was not measured on this layout. The ``op_turnover`` and
+``op_subtract`` registers of all nine banks are SLVT ``SDFHx4``, and
+``op_zero`` stays LVT. Hold does not depend on the period, so release 1.2's
+figures are its 1.0 GHz ones. Worst hold at FF in ps:
+
+=========================== ============ ======= =================================================
+Group                       Release 1.2  Grade   Grade's worst path
+=========================== ============ ======= =================================================
+scan shift link             9.0          9.3     report FIFO entry 2 to entry 1, bit 41 (SI)
+register port input         11.1         11.5    ``reg_wdata[25]`` to ``command_wdata[25]``
+SRAM address                11.5         12.8    ``u_row2.u_bank1.ram_addr[5]`` to ``addr_in[5]``
+SRAM chip enable            14.9         13.0    ``u_row0.u_bank1.ram_ce`` to ``ce_in``
+row 2 logic                 16.1         13.0    ``u_row2.candidate_stage_bucket`` stages 0 to 1
+pass-through stage          11.8         13.7    ``u_stage1.out_data[10]`` to stage 2
+SRAM write data             22.2         16.9    ``u_row0.u_bank1.op_zero`` to ``wd_in[253]``
+report FIFO to output       12.3         18.8    entry 5 to ``rpt_data[25]``
+SRAM write enable           16.7         20.7    ``u_row0.u_bank2.ram_we`` to ``we_in``
+``rpt_ready``               17.2         27.2    to ``u_reports.rpt_valid``
+=========================== ============ ======= =================================================
+
+Every bank input keeps at least 12.8 ps at FF, and the paths out of the banks
+at least 170.9 ps.
+
+Not checked on the first layout
+-------------------------------
+
+The write paths from the operation and operand registers were not timed on
+their own (note a), and neither were ``space`` to the commit stage and the
+read pointer's round trip, which lie inside the groups above. The bank clock
+lead was not measured. The flow's stage figures come from the logs of the run
+that finished, whose stages up to routing were run again after the fill fix
+below.
+
+Fill of the SLVT rows
+=====================
+
+The first finish of the grade stopped in filler placement with DPL-0050, "No
+fillers found for SLVTN". The fill list of the flow settings names LVT fill
+and decap cells only (``FILLERxp5``, ``FILLER`` and ``DECAPx1`` to
+``DECAPx10``), and the filler placement found none for the implant of the
+placed SLVT cells. The log of that run was not kept.
+
+The grade's settings now append the SLVT twin of every fill and decap cell to
+the list. Releases 1.1 and 1.2 use no SLVT and keep their list, so their
+layouts do not change. The layout was then built again from the floorplan,
+and the finish placed 133,383 fill and decap cells::
+
+   [INFO DPL-0001] Placed 133383 filler instances.
+
+=========================== ======================== ============================
+Figure                      First finish             With the SLVT fill
+=========================== ======================== ============================
+fill and decap cells listed 7 LVT                    7 LVT and 7 SLVT
+filler placement            stopped, DPL-0050        133,383 cells, 11,100 of
+                                                     them SLVT
+final DEF                   none                     SHA-256 35ffcd1c...
+=========================== ======================== ============================
+
+Sign-off's ``lvs`` found no n-well without a tap, and in ``placement`` the
+farthest cell lies 12.42 um from a tap (at most 30). DRC ran on 137 of the
+die's 682 windows in the sign-off run below, and no further draw was made.
+
+Sign-off of the grade's first layout
+====================================
+
+``signoff run`` with the grade's configuration
+(``signoff/cactus_hcd_1200.toml``) ran on the working build folder at commit
+eda056f, into the run folder g1200-full. It read the finish stage's DEF, whose SHA-256 sum 35ffcd1c... the
+timing ECO stage's DEF shares, since that stage changed nothing. The verdict
+was FAIL. Twenty-four checks passed, five did not apply (frozen, antenna,
+rebuilt, levels, faults), ``bench`` and ``gatesim`` failed, and ``coverage``,
+``mutants`` and ``record`` ended in an error. Lines from the report::
+
+   slack   setup/func/SS: 0.033606 ns (at least 0), rpt_ready to u_reports.fill[3]$_SDFFE_PP0P_/D
+   slack   hold/func/FF: 0.009262 ns (at least 0), u_reports.g_entry[2].entry_data[44]$_DFF_P_/QN to u_reports.g_entry[1].entry_data[41]$_DFF_P_/SI
+   bench   run/test=limits,seed=6: BENCH FAIL cycle 99130 (82675000): bench: timed access rose in cycle 99070, not 99074, ...
+   bench   clock/clk_core: period_ns is 0.833; the runs applied 0.834 ns
+   record  run: runs/signoff.csv has no row for cactus_hcd_1200: run once with --record, and commit it
+
+Against release 1.2's release record (the ECO's sign-off with ``--record``):
+
+================================== ================= =================
+Figure                             Release 1.2       Grade
+================================== ================= =================
+clk_core                           1.0 ns            833 ps
+setup, func SS                     +86.7 ps          +33.6 ps
+setup, func TT, FF                 +201.1, +247.0 ps +91.5, +121.4 ps
+setup, shift SS                    +809.9 ps         +658.0 ps
+hold, FF                           +9.0 ps           +9.3 ps
+hold, SS                           +26.6 ps          +26.5 ps
+port registers from mean arrival   23.0 ps           13.2 ps
+clock skew, clock slew             33.2 ps, 25.7 ps  23.1 ps, 27.0 ps
+cells at synthesis, flops          45,527, 9,047     45,612, 9,047
+placed cells, cell area            50,492, 8,202     50,201, 8,196
+utilization of the placed block    53.28%            53.27%
+SLVT share of placed cells         0                 15.0% (7,534)
+wire length                        703,145 um        697,400 um
+power (TT, workload), of it banks  69.67, 61.9 mW    76.09, 66.8 mW
+clock power, leakage               2.38, 1.23 mW     2.70, 1.32 mW
+static drop                        1.14% (7.96 mV)   1.24% (8.66 mV)
+DRC, router violations             0, 0              0, 0
+================================== ================= =================
+
+The SLVT share by unit runs from 9% to 29%: the peel queues 9 to 10%, the banks
+9 to 19%, the purity checkers 18 to 24% and the commit stage 29%. The power
+and the drop rest on the SRAM's model and are estimates. The review's
+recomputed 76.6 mW and 8.8 mV were close.
+
+The bench's ten-cycle grid
+--------------------------
+
+Eleven of the twelve bench runs pass on the grade's RTL at 0.833 ns, and the
+goals hold (500 descriptors per thousand cycles, 460 decode cycles, pass-through
+3, false-key reports 2). Run limits fails on the bench's own check from its
+first timed access, eleven times in its log. The locked testbench places those
+accesses on a grid of exactly ten core cycles a ``clk_reg`` cycle. At 833 ps a
+``clk_reg`` cycle is 12.005 core cycles, and in the simulator, whose 1 ps step
+rounds the half period to 417 ps, 11.99 (82,675,000 ps at cycle 99,130 is
+834.0 ps a cycle). ``coverage`` and ``mutants`` need every run to pass and
+stop on the same run, and ``gatesim`` fails run limits on both netlists from
+every start while the other eleven pass.
+
+The testbench is locked and is not changed for the grade. The four items
+stand in ``tb/pending`` with that reason, narrowing its locked row, and
+``make g1200-bench-ratio`` stands in. It runs a copy of the bench, patched by
+``tests/cases/grade_bench_ratio.patch``, in which the core half period is
+rounded to whole picoseconds, ``clk_reg`` runs at exactly twelve core periods
+(10.008 ns) and the grid steps by that ratio. All twelve runs pass on the
+grade's RTL at 0.833 ns, with the same workload figures.
+
+Own checks and long benches
+---------------------------
+
+The own checks on the grade's layout (``make g1200-own-checks``) first failed
+on the four-state reset check::
+
+   together     reg_ack              3007        0    501  -
+   together     FAIL, only 3007 samples of reg_ack
+
+The simulation itself was clean: no unknown on ``desc_out_valid``,
+``rpt_valid`` or ``reg_ack`` after reset in any of the three orders, and 501
+register accesses without a timeout. The check expected 36,000 / 10 - 10 =
+3,590 ``reg_ack`` samples, a count that assumes ten core cycles a register
+cycle. It now reads both half periods from the harness and expects
+36,000 / 12.005 - 10 = 2,988 at the grade's ratio, and the 3,005 to 3,007
+samples pass. The ratio of release 1.1 and 1.2 is unchanged, and so is their
+count.
+
+=================== ==============================================================
+Check               Result on the grade's layout
+=================== ==============================================================
+scan shift          pass, 9 chains, 9,047 flops
+reset X             pass after the ratio fix (FAIL before, 3,005 to 3,007 samples
+                    against 3,590)
+SLVT share          15.01% (limit 28%)
+utilization         52.16% at the floorplan (52 +/- 1%)
+strap share         M6 18.9% under strap (23.1% blocked), M7 13.9% (17.0%)
+removed layers      0 shapes on M8, M9, V7, V8 and V9
+scan enable         pass, worst slew 228.8 ps at SS
+report count        pass at 0.833 ns
+epoch wrap          pass at 0.833 ns (1.41 s)
+=================== ==============================================================
+
+What failed or was not checked
+------------------------------
+
+``bench``, ``coverage``, ``mutants`` and ``gatesim`` fail on run limits only,
+for the reason above. ``record`` needs the grade's rows in
+``runs/signoff.csv``, which only a run with ``--record`` writes (``make
+g1200-signoff-record``), and that run is not part of this record. The
+sign-off was not run again with the pending rows in place, and the release run
+of the grade (``make g1200-signoff-release``) and the hand-off timing check
+against it were not run. DRC covered 137 of 682 windows.
+
+Global routing
+==============
+
+The first global route of the grade left 19 gcell edges over the adjusted
+capacity, and the route after the repair on global routes left 16, each one
+track over and all with free tracks. Detailed routing then ended with 0
+violations::
+
+   [INFO GRT-9010] 19 gcell edges exceed the adjusted capacity by 19 tracks; all have free tracks.
+   [INFO GRT-9010] 16 gcell edges exceed the adjusted capacity by 16 tracks; all have free tracks.
+
+Every edge is vertical congestion where a row's bank channel meets the band:
+
+============================================ ===== ============== ==============
+Place                                        Edges x (um)         y (um)
+============================================ ===== ============== ==============
+channel of row 0's south pair and the band   3     45.0 to 49.0   77.5 to 114.6
+above it
+channel of row 2's south pair and the band   7     255.9 to 258.2 79.2 to 100.9
+above it
+band under the channel of row 1's north pair 6     139.1 to 147.1 92.9 to 108.3
+============================================ ===== ============== ==============
+
+The nets over each edge are those of the row whose channel it is, with its
+banks' logic, and two of row 1's edges also carry clock nets, one of them the
+report FIFO's gated clock. These are the places where release 1.1's edges
+were traced to their cause (run record Global-route overflow and hold
+buffers): each row keeps two banks in one tier and the third in the other, so
+its word buses cross the band where its channel meets it (specification,
+section Middle band and pins). No per-edge analysis of net lengths was made
+for the grade, so that cause is assumed here rather than shown. The banks sit
+where release 1.1 has them, and the different spread of the edges comes from
+the placement of the grade's netlist. Re-placing the banks, which the
+specification allows, was not tried.
+
+======================================== ================= =================
+Figure                                   Release 1.1       Grade
+======================================== ================= =================
+edges over, first global route           21 (22 tracks)    19 (19 tracks)
+edges over, after repair                 12 (11 in the     16 (16 in the
+                                         report)           report)
+of them at row 0, row 1, row 2           0, 9, 2 (report)  3, 6, 7
+detailed routing violations              0                 0
+wire length                              680,086 um        697,400 um
+======================================== ================= =================
