@@ -328,7 +328,11 @@ Bank clocks and hold at FF
 The bank clocks are those that the clock-tree stage builds for every release:
 each bank pin hangs on a buffer of its own beside the pin, one stage ahead of
 the flops (run record SRAM clocks one stage ahead). The lead was not resized
-for the grade and was not measured on this layout. The ``op_turnover`` and
+for the grade. Measured afterwards as for release 1.2 above (mean arrival of
+each bank's 53 launching engine flops less the bank pin's, in the grade's
+layout with the parasitics of sign-off run g1200-full), it is 10.3 to 23.8 ps
+at FF (3.9 to 15.8 ps in release 1.2) and 14.6 to 35.6 ps at SS, the most
+again on row 1 bank 2. The ``op_turnover`` and
 ``op_subtract`` registers of all nine banks are SLVT ``SDFHx4``, and
 ``op_zero`` stays LVT. Hold does not depend on the period, so release 1.2's
 figures are its 1.0 GHz ones. Worst hold at FF in ps:
@@ -356,8 +360,7 @@ Not checked on the first layout
 
 The write paths from the operation and operand registers were not timed on
 their own (note a), and neither were ``space`` to the commit stage and the
-read pointer's round trip, which lie inside the groups above. The bank clock
-lead was not measured. The flow's stage figures come from the logs of the run
+read pointer's round trip, which lie inside the groups above. The flow's stage figures come from the logs of the run
 that finished, whose stages up to routing were run again after the fill fix
 below.
 
