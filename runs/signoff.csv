@@ -15,6 +15,23 @@ cactus_hcd,setup_slack_ns,0.088096
 cactus_hcd,synth_cells,44641
 cactus_hcd,timed_endpoints,50144
 cactus_hcd,wire_length_um,680086
+cactus_hcd_1200,bench_decode_cycles,460
+cactus_hcd_1200,bench_descriptors_per_kcycle,500
+cactus_hcd_1200,bench_false_key_reports,2
+cactus_hcd_1200,bench_passthrough_latency_cycles,3
+cactus_hcd_1200,cell_area_um2,8196.04
+cactus_hcd_1200,core_area_um2,62925.8
+cactus_hcd_1200,die_area_um2,65143.6
+cactus_hcd_1200,excepted_endpoints,232
+cactus_hcd_1200,exceptions,14
+cactus_hcd_1200,hold_slack_ns,0.009262
+cactus_hcd_1200,max_delays_ns,0.833
+cactus_hcd_1200,period_ns,0.833
+cactus_hcd_1200,power_mw,76.0883
+cactus_hcd_1200,setup_slack_ns,0.033606
+cactus_hcd_1200,synth_cells,45612
+cactus_hcd_1200,timed_endpoints,50669
+cactus_hcd_1200,wire_length_um,697400
 cactus_hcd_eco1,bench_decode_cycles,459
 cactus_hcd_eco1,bench_descriptors_per_kcycle,500
 cactus_hcd_eco1,bench_false_key_reports,2
