@@ -137,3 +137,112 @@ report-count: $(COUNT_BINARY)
 	$(call bench_verdict,$(BENCH_DIR)/count/report_count.log); \
 	$(bench_line); \
 	exit $$failed
+
+# Runs of a given design file: its RTL, its bench and the bench's plusargs, with the models
+# from the tb folder beside its bench. The core period is a variable, so that a speed grade can
+# pass its own.
+DESIGN ?= design.json
+PERIOD_NS ?= 1
+DESIGN_RTL = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))'))
+DESIGN_BENCH = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))'))
+DESIGN_RUNS = $(if $(wildcard $(DESIGN)),$(shell python3 -c 'import json; \
+  runs = [dict(word[1:].split("=", 1) for word in args.split()) for args in json.load(open("$(DESIGN)"))["bench"]["plusargs"]]; \
+  print(" ".join(run["test"] + ":" + run["seed"] for run in runs))'))
+DESIGN_PACKAGES = $(filter %_pkg.sv,$(DESIGN_RTL))
+DESIGN_MODELS = $(patsubst tb/%,$(dir $(firstword $(DESIGN_BENCH)))%,$(BENCH_MODELS))
+DESIGN_BUILD = $(if $(filter ./,$(dir $(DESIGN))),$(BUILD)/,$(dir $(DESIGN)))
+
+# Four-state runs of a design file
+BENCH4_DIR ?= $(DESIGN_BUILD)bench4$(if $(filter random,$(BENCH_START)),_random)
+
+.PHONY: bench4-design
+bench4-design:
+	@test -f $(DESIGN) || { echo "bench4-design: no design file $(DESIGN)" >&2; exit 1; }
+	@mkdir -p $(BENCH4_DIR)
+	@printf "%s\n" --timescale 1ns/1ps $(DESIGN_RTL) $(DESIGN_MODELS) $(DESIGN_BENCH) > $(BENCH4_DIR)/files.f
+	@echo "$(DESIGN), start $(BENCH_START), period $(PERIOD_NS) ns" | tee $(BENCH4_DIR)/results.txt
+	@failed=0; \
+	for entry in $(DESIGN_RUNS); do \
+	  run=$${entry%%:*}; seed=$${entry##*:}; \
+	  start=$$(date +%s.%N); \
+	  $(SIM4) sim --threads $(THREADS) -f $(BENCH4_DIR)/files.f --top $(BENCH_TOP) --seed $$seed $(SIM4_START) \
+	    +test=$$run +seed=$$seed +period_ns=$(PERIOD_NS) > $(BENCH4_DIR)/$$run.log 2>&1; \
+	  code=$$?; \
+	  $(call bench_verdict,$(BENCH4_DIR)/$$run.log); \
+	  $(bench_line) | tee -a $(BENCH4_DIR)/results.txt; \
+	done; \
+	exit $$failed
+
+# Gate-level runs of a routed netlist in Verilator, from random register starts
+GATE_NETLIST ?= $(if $(filter command line,$(origin NETLIST)),$(NETLIST),$(BUILD)/pnr/6_final.v)
+GATE_DIR ?= $(BUILD)/gate/$(subst /,-,$(patsubst $(BUILD)/%.v,%,$(GATE_NETLIST)))
+GATE_FLAVOURS ?= R L SL
+GATE_KIT_MODELS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)) \
+  $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+GATE_CELLS := $(GATE_DIR)/cells.v
+GATE_BINARY := $(GATE_DIR)/verilator/$(BENCH_TOP)
+GATE_FLAGS = $(VERILATOR_FLAGS) --x-initial unique --x-assign unique
+GATE_SOURCES = $(DESIGN_PACKAGES) $(GATE_CELLS) $(DESIGN_MODELS) $(GATE_NETLIST) $(DESIGN_BENCH)
+GATE_ICGS := x1 x2 x2p67DC x3 x4 x4DC x5 x5p33DC x6p67DC x8DC
+
+# Run-time copy of the kit's cell models, renamed for each flavour, since the kit has RVT only.
+# The kit's flops and latches are UDPs, and Verilator can update their outputs before a bench
+# process at the same clock edge has read them. They are replaced by models with nonblocking
+# updates, and every clock gate takes the bench's own ICG model under the cell's name.
+$(GATE_CELLS): FORCE
+	@test -f $(DESIGN) || { echo "gate-bench: no design file $(DESIGN)" >&2; exit 1; }
+	@test -f $(GATE_NETLIST) || { echo "gate-bench: no netlist $(GATE_NETLIST)" >&2; exit 1; }
+	@mkdir -p $(@D)
+	@{ for flavour in $(GATE_FLAVOURS); do \
+	  for size in 1 2 3 4; do \
+	    printf 'module SDFHx%s_ASAP7_75t_%s (output logic QN, input logic D, SE, SI, CLK);\n  always @(posedge CLK) QN <= ~(SE ? SI : D);\nendmodule\n' $$size $$flavour; \
+	    printf 'module SDFLx%s_ASAP7_75t_%s (output logic QN, input logic D, SE, SI, CLK);\n  always @(negedge CLK) QN <= ~(SE ? SI : D);\nendmodule\n' $$size $$flavour; \
+	  done; \
+	  for size in 1 2 3; do \
+	    printf 'module DFFHQNx%s_ASAP7_75t_%s (output logic QN, input logic D, CLK);\n  always @(posedge CLK) QN <= ~D;\nendmodule\n' $$size $$flavour; \
+	    printf 'module DFFLQNx%s_ASAP7_75t_%s (output logic QN, input logic D, CLK);\n  always @(negedge CLK) QN <= ~D;\nendmodule\n' $$size $$flavour; \
+	    printf 'module DHLx%s_ASAP7_75t_%s (output logic Q, input logic D, CLK);\n  always_latch if (CLK) Q <= D;\nendmodule\n' $$size $$flavour; \
+	    printf 'module DLLx%s_ASAP7_75t_%s (output logic Q, input logic D, CLK);\n  always_latch if (!CLK) Q <= D;\nendmodule\n' $$size $$flavour; \
+	  done; \
+	  printf 'module DFFHQx4_ASAP7_75t_%s (output logic Q, input logic D, CLK);\n  always @(posedge CLK) Q <= D;\nendmodule\n' $$flavour; \
+	  printf 'module DFFLQx4_ASAP7_75t_%s (output logic Q, input logic D, CLK);\n  always @(negedge CLK) Q <= D;\nendmodule\n' $$flavour; \
+	  for size in $(GATE_ICGS); do \
+	    [ $$size$$flavour = x1L ] && continue; \
+	    sed "s/^module ICGx1_ASAP7_75t_L\b/module ICG$${size}_ASAP7_75t_$$flavour/" $(filter %/ICGx1_ASAP7_75t_L.sv,$(DESIGN_MODELS)); \
+	  done; \
+	done; } > $@.own
+	@skip=" $$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' $@.own $(DESIGN_MODELS) | tr '\n' ' ') "; first=1; \
+	for flavour in $(GATE_FLAVOURS); do \
+	  awk -v flavour=$$flavour -v first=$$first -v skip="$$skip" ' \
+	    /^primitive/ { udp = 1 } \
+	    udp { if (first) print; if (/^endprimitive/) udp = 0; next } \
+	    /^module/ { name = $$2; sub(/[(;].*/, "", name); sub(/_R$$/, "_" flavour, name); drop = index(skip, " " name " ") > 0 } \
+	    !drop { gsub(/_ASAP7_75t_R/, "_ASAP7_75t_" flavour); print } \
+	    /^endmodule/ { drop = 0 }' $(GATE_KIT_MODELS); \
+	  first=0; \
+	done > $@.kit
+	@cat $@.kit $@.own > $@.new && rm $@.kit $@.own
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(GATE_DIR)/sources.sum: $(GATE_CELLS) FORCE
+	@{ echo "$(GATE_FLAGS)"; sha256sum $(GATE_SOURCES); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "gate-bench: sources changed"; fi
+
+$(GATE_BINARY): $(GATE_DIR)/sources.sum
+	$(VERILATOR) $(GATE_FLAGS) -Mdir $(GATE_DIR)/verilator $(GATE_SOURCES) > $(GATE_DIR)/build.log 2>&1 || \
+	  { tail -20 $(GATE_DIR)/build.log; exit 1; }
+
+.PHONY: gate-bench
+gate-bench: $(GATE_BINARY)
+	@echo "$(GATE_NETLIST) with the bench of $(DESIGN), period $(PERIOD_NS) ns" | tee $(GATE_DIR)/results.txt
+	@failed=0; \
+	for entry in $(DESIGN_RUNS); do \
+	  run=$${entry%%:*}; seed=$${entry##*:}; \
+	  start=$$(date +%s.%N); \
+	  $(GATE_BINARY) +test=$$run +seed=$$seed +period_ns=$(PERIOD_NS) +verilator+rand+reset+2 \
+	    +verilator+seed+$$seed > $(GATE_DIR)/$$run.log 2>&1; \
+	  code=$$?; \
+	  $(call bench_verdict,$(GATE_DIR)/$$run.log); \
+	  $(bench_line) | tee -a $(GATE_DIR)/results.txt; \
+	done; \
+	exit $$failed
