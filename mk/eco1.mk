@@ -133,6 +133,14 @@ eco1-epoch-wrap: $(ECO1_WRAP_BINARY)
 	$(bench_line); \
 	exit $$failed
 
+# The twelve bench runs on the patched RTL in the four-state simulator, and on the ECO's netlist
+.PHONY: eco1-bench4 eco1-gate-bench
+eco1-bench4: $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory DESIGN=$(ECO1_DESIGN) bench4-design
+
+eco1-gate-bench: $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory DESIGN=$(ECO1_DESIGN) GATE_NETLIST=$(ECO1_PNR)/7_eco.v gate-bench
+
 # Module-level proofs of the mutants that sign-off's draws leave on the patched RTL
 ECO1_PROOFS ?= peel_queue_gate report_fifo_gate bank_turnover_flag row_turnover_end \
   row_candidate_clear epoch_tag_load report_fifo_word

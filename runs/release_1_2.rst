@@ -152,3 +152,114 @@ Release 1.2). The four-state testbench and the gate-level runs outside
 sign-off were not repeated on the patched RTL. Sign-off's mutant draws with
 seeds 2 and 3 ran on the patched RTL before the release run (run record
 Mutant coverage, section Release 1.2), not in it.
+
+Four-state and gate-level runs of release 1.2
+=============================================
+
+The twelve testbench runs of the design file were repeated outside sign-off
+on release 1.2: on the patched RTL in the four-state simulator, from unknowns
+and from a random start, and on the ECO's routed netlist
+(``build/eco1/pnr/7_eco.v``) in Verilator. For comparison the gate-level runs
+were also made on release 1.1's netlist (``build/pnr/6_final.v``) with release
+1.1's testbench. Every run passes:
+
+============ ============= ============= ============= =============
+Run          RTL 1.2,      RTL 1.2,      Netlist 1.2   Netlist 1.1
+             unknowns      random start  (7_eco)       (6_final)
+============ ============= ============= ============= =============
+workload     pass 1.47 s   pass 0.75 s   pass 76.5 s   pass 49.0 s
+stalls       pass 0.95 s   pass 0.65 s   pass 46.2 s   pass 46.8 s
+core_reset   pass 1.16 s   pass 0.80 s   pass 108.1 s  pass 115.5 s
+reg_reset    pass 0.89 s   pass 0.56 s   pass 37.6 s   pass 35.9 s
+reset_min    pass 0.80 s   pass 0.55 s   pass 21.1 s   pass 22.1 s
+limits       pass 1.26 s   pass 0.77 s   pass 110.4 s  pass 113.1 s
+epoch_len    pass 1.14 s   pass 0.61 s   pass 61.4 s   pass 62.7 s
+peel_end     pass 2.41 s   pass 1.80 s   pass 46.3 s   pass 49.4 s
+alias        pass 0.80 s   pass 0.61 s   pass 47.5 s   pass 48.0 s
+budget       pass 2.59 s   pass 1.96 s   pass 131.5 s  pass 139.2 s
+saturate     pass 1.75 s   pass 0.63 s   pass 121.1 s  pass 129.4 s
+hazard       pass 4.53 s   pass 4.15 s   pass 227.5 s  pass 247.8 s
+total        19.8 s        13.8 s        1,035 s       1,059 s
+============ ============= ============= ============= =============
+
+The commands were::
+
+   make THREADS=4 eco1-bench4
+   make THREADS=4 eco1-bench4 BENCH_START=random
+   make THREADS=4 eco1-gate-bench
+   make THREADS=3 gate-bench
+
+``bench4-design`` and ``gate-bench`` read the RTL, the bench files and the
+plusargs from ``DESIGN`` (``design.json`` by default), take the memory and
+clock-gate models from the ``models`` folder beside the bench, and pass
+``PERIOD_NS`` (1 by default) as ``+period_ns``. ``gate-bench`` takes the
+netlist from ``NETLIST`` (release 1.1's ``6_final.v`` by default). The
+logs and a ``results.txt`` are in ``build/eco1/bench4``,
+``build/eco1/bench4_random``, ``build/gate/eco1-pnr-7_eco`` and
+``build/gate/pnr-6_final``. The grade will run as::
+
+   make bench4-design DESIGN=build/g1200/design.json PERIOD_NS=0.833
+   make gate-bench DESIGN=build/g1200/design.json NETLIST=build/g1200/pnr/6_final.v PERIOD_NS=0.833
+
+The gate-level bench is built with ``--x-initial unique --x-assign unique``
+and each run gets ``+verilator+rand+reset+2`` with its own seed, so every flop,
+latch and SRAM word starts at a random value. The netlist is compiled with the
+kit's Verilog models of the standard cells, the bench's SRAM and ICG models and
+the two RTL packages that the bench imports. ``scan_in`` stays at 0. The bench
+holds ``scan_en`` at 0, except that ``core_reset`` raises it for 300 cycles in
+mid-traffic on purpose. On the netlist the chains then shift, and the run
+passes after both resets, as it does on the RTL. The Verilator build took
+285 s at four threads for ``7_eco.v`` and 270 s at three threads for
+``6_final.v``. A run simulates 1.5 to 1.7 us per second, so the twelve runs take
+about 17 minutes per netlist, 52 times as long as the four-state RTL runs.
+
+Every gate-level run ends with the same closing line as the four-state RTL run
+with the same seed (cycles, reports and descriptors out), for both releases.
+For release 1.1 the RTL reference was made by ``make bench4-design`` on
+``design.json`` (all twelve pass in 18.3 s). For example::
+
+   note cycle 388688: 672 reports, 32926 descriptors out, 0 errors
+   BENCH PASS
+
+Gate-level race with the kit's flop models
+------------------------------------------
+
+The first gate-level attempt used the kit's flop, latch and clock-gate models
+as they are. All twelve runs on ``7_eco.v`` failed within 4 to 58 s, each on
+the same check, ten times, before the bench stopped::
+
+   BENCH FAIL cycle 118 (118000): reg_ack fell while reg_req was still high
+   BENCH FAIL stopping after 10 errors
+
+The bench's register checker samples ``reg_ack`` at the rising edge of
+``clk_reg`` and compares it with the values it kept from the edge before.
+``reg_ack`` comes from the flop ``u_reg_port.reg_ack`` (SDFHx1, two buffers
+down the ``clk_reg`` tree) through an inverter and the output buffer. The flop
+clears at the first edge after the host has dropped ``reg_req``. In the RTL the
+checker reads the old value at that edge, because the flop updates by a
+nonblocking assignment. The kit's flops are UDPs, and Verilator settled the new
+value through the inverter and buffer before the checker's process ran, so the
+checker saw ``reg_ack`` fall one edge early. This is a race of zero-delay
+simulation and not a fault of the netlist. The same netlist with the same UDP
+models passed ``reset_min`` in the four-state simulator, which wakes the
+checker on ``clk_reg`` before the edge has passed the two buffers (random start
+state, 173 s). No other check fired in the twelve logs.
+
+The gate-level target therefore writes a run-time copy of the kit's models
+as ``cells.v`` in the run's folder. The kit has RVT models only, so the
+copy renames them for the LVT and SLVT cells. The flops and latches (SDFH,
+SDFL, DFFH, DFFL, DHL, DLL) are replaced by models with nonblocking updates,
+and every ICG size takes the bench's ICG model under the cell's name. No kit
+file is kept in the repository. With that copy the twelve runs pass on both
+netlists, as in the table above.
+
+Not covered
+-----------
+
+The gate-level runs start from random two-state values only. A gate-level run
+from unknowns, which would show X pessimism in the cells, was not made. The
+runs have zero delays and no SDF, so they say nothing about timing, which
+sign-off's timing checks cover. The kit's UDP flop models were tried on
+``7_eco.v`` only, and the four-state simulator ran the netlist for
+``reset_min`` alone. The 1.2 GHz grade was not run, because its layout is not
+built. None of these runs is part of ``make signoff`` or CI.
