@@ -204,3 +204,11 @@ g1200-bench-ratio: $(G12_RATIO_BINARY)
 	  $(bench_line); \
 	done; \
 	exit $$failed
+
+# The twelve runs of the grade's design file in the four-state simulator, and on its routed netlist
+.PHONY: g1200-bench4 g1200-gate-bench
+g1200-bench4: $(G12_DESIGN)
+	$(MAKE) --no-print-directory DESIGN=$(G12_DESIGN) PERIOD_NS=$(G12_PERIOD_NS) bench4-design
+
+g1200-gate-bench: $(G12_DESIGN)
+	$(MAKE) --no-print-directory DESIGN=$(G12_DESIGN) PERIOD_NS=$(G12_PERIOD_NS) GATE_NETLIST=$(G12_PNR)/7_eco.v gate-bench
