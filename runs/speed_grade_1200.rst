@@ -550,3 +550,36 @@ of them at row 0, row 1, row 2           0, 9, 2 (report)  3, 6, 7
 detailed routing violations              0                 0
 wire length                              680,086 um        697,400 um
 ======================================== ================= =================
+
+Four-state and gate-level runs of the grade
+===========================================
+
+The twelve runs of the grade's design file ran at 833 ps in the four-state
+simulator from unknowns and from a random start (``make g1200-bench4``, with
+``BENCH_START=random``), and on the grade's routed netlist with the kit's cell
+models from random register starts (``make g1200-gate-bench``), in the working
+build on commit e2c6509, four threads each:
+
+============ ================ ================ =================
+Run          RTL, unknowns    RTL, random      Routed netlist
+============ ================ ================ =================
+workload     pass 1.49 s      pass 0.96 s      pass 73.2 s
+stalls       pass 1.08 s      pass 0.66 s      pass 45.1 s
+core_reset   pass 1.33 s      pass 0.90 s      pass 104.1 s
+reg_reset    pass 0.70 s      pass 0.50 s      pass 35.2 s
+reset_min    pass 0.70 s      pass 0.62 s      pass 25.4 s
+limits       FAIL 0.98 s      FAIL 0.76 s      FAIL 58.7 s
+epoch_len    pass 1.21 s      pass 0.79 s      pass 62.6 s
+peel_end     pass 1.52 s      pass 1.98 s      pass 49.1 s
+alias        pass 0.78 s      pass 0.61 s      pass 46.0 s
+budget       pass 1.74 s      pass 1.54 s      pass 124.0 s
+saturate     pass 0.85 s      pass 0.90 s      pass 115.8 s
+hazard       pass 3.32 s      pass 3.17 s      pass 237.1 s
+total        15.7 s           13.4 s           976 s
+============ ================ ================ =================
+
+Eleven of twelve pass in each set. Run ``limits`` fails in all three on the
+testbench's ten-cycle register grid, with the same first line as in sign-off
+(``bench: timed access rose in cycle 99070, not 99074``), and nothing else
+failed in its logs. The stand-in testbench of ``make g1200-bench-ratio`` was
+run on the RTL only, not in the four-state simulator or on the netlist.
