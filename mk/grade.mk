@@ -212,3 +212,13 @@ g1200-bench4: $(G12_DESIGN)
 
 g1200-gate-bench: $(G12_DESIGN)
 	$(MAKE) --no-print-directory DESIGN=$(G12_DESIGN) PERIOD_NS=$(G12_PERIOD_NS) GATE_NETLIST=$(G12_PNR)/7_eco.v gate-bench
+
+# Further DRC draws of the grade's layout, and the share of the die that they covered
+G12_DRC_RUNS ?= $(wildcard $(BUILD)/signoff/g1200-release/drc $(BUILD)/signoff/g1200-drc-seed*/drc)
+.PHONY: g1200-drc-windows
+g1200-drc-seed-%: $(G12_LAYOUT_FILES)
+	signoff run $(G12_CONFIG) --only drc --seed $* -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/g1200-drc-seed$*
+
+g1200-drc-windows: $(G12_LAYOUT_FILES)
+	$(KLAYOUT_PYTHON) scripts/drc_windows.py --total $(DRC_WINDOWS) --def $(G12_PNR)/7_eco.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef --macro fakeram7_256x256 $(G12_DRC_RUNS)

@@ -470,7 +470,11 @@ on the four-state reset check::
    together     reg_ack              3007        0    501  -
    together     FAIL, only 3007 samples of reg_ack
 
-The simulation itself was clean: no unknown on ``desc_out_valid``,
+The four-state reset run of the grade uses a copy of ``tb/reset_x_tb.sv``
+whose only change is the core half period, 0.4165 ns for 0.5 ns
+(``grade/reset_x.patch``). At the harness's 1 ps precision that delay rounds
+to 0.417 ns, so the run clocks the core at 834 ps. The simulation itself was
+clean: no unknown on ``desc_out_valid``,
 ``rpt_valid`` or ``reg_ack`` after reset in any of the three orders, and 501
 register accesses without a timeout. The check expected 36,000 / 10 - 10 =
 3,590 ``reg_ack`` samples, a count that assumes ten core cycles a register
