@@ -587,3 +587,23 @@ testbench's ten-cycle register grid, with the same first line as in sign-off
 (``bench: timed access rose in cycle 99070, not 99074``), and nothing else
 failed in its logs. The stand-in testbench of ``make g1200-bench-ratio`` was
 run on the RTL only, not in the four-state simulator or on the netlist.
+
+Further DRC draws of the grade
+==============================
+
+Sign-off's deck judges 137 of the die's 682 windows a run. Two more draws of
+the grade's final layout (``make g1200-drc-seed-2`` and ``-3``, in the working
+build at four threads, 20 and 22 minutes) found no violation either. With the
+draw of sign-off run g1200-full, which the release run repeats, they cover:
+
+========================= ============ ================= ==================
+Draw                      Violations   Windows           Die covered so far
+========================= ============ ================= ==================
+default (sign-off run)    0            137               21.8%
+seed 2                    0            137               30.4%
+seed 3                    0            137               35.1%
+========================= ============ ================= ==================
+
+That is 52.7% of the die outside the banks and 7.1% over them
+(``make g1200-drc-windows``), as for release 1.1's three draws (53.2% and
+7.5%). The rest of the die was not checked.
