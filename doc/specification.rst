@@ -282,9 +282,9 @@ real from being peeled back and forth.
   it. The bucket read as exactly the key times its count, so for a real key
   the clear leaves the same zero word as the subtraction. The clear differs
   only when a peel of another key wrote the bucket between the candidate read
-  and the clear, and it then removes that word as well. Only a mixed key, or a second peel of
-a key, can write a bucket in that window, so what the clear removes is never
-the change of a real key that is still to be reported.
+  and the clear, and it then removes that word as well. Only a mixed key, or
+  a second peel of a key, can write a bucket in that window, so what the clear
+  removes is never the change of a real key that is still to be reported.
 
 The commit tells each row, with the broadcast, whether the key is its own, and
 the peel queue keeps that flag with the entry. The finder's clear is a write

@@ -263,6 +263,28 @@ was not kept.
      - 0
      - 8,196 (50,201 placed cells)
      - Speed grade at 1.2 GHz
+   * - Speed grade, sign-off with ``--record`` on the working build, rows of
+       ``runs/signoff.csv`` (2101c0f)
+     - SIGNOFF OPEN on the four rows of ``tb/pending``, 24 checks pass
+     - +33.6
+     - 0
+     - +9.3
+     - 16 (b)
+     - 0
+     - 8,196 (50,201 placed cells)
+     - Speed grade at 1.2 GHz
+   * - Release 1.3: make signoff from a clean clone, release bars, all three
+       configurations (e2c6509)
+     - SIGNOFF PASS for releases 1.1 and 1.2; FAIL for the grade on the four
+       pending items, 25 checks pass; hand-off checks, own checks, proofs and
+       long benches pass
+     - +33.6
+     - 0
+     - +9.3
+     - 16 (b)
+     - 0
+     - 8,196 (50,201 placed cells)
+     - Release 1.3
 
 Notes on the table:
 

@@ -10,6 +10,8 @@ THRESHOLD leaves on the north edge as a 48-bit report. The block is one flat
 level, `cactus_hcd`, on ASAP7 with the metal stack cut to M1 to M7, at 1.0 GHz,
 with about 45,000 cells and nine `fakeram7_256x256` banks. It is placed four
 times on the chip.
+A second grade, release 1.3, runs the same function at 1.2 GHz in the same
+outline and pins (section Release 1.3).
 
 <img src="doc/images/cactus_hcd_layout.png" width="450" alt="Routed layout: nine banks in two tiers, logic coloured by row">
 
@@ -21,71 +23,95 @@ It is drawn by `scripts/layout_picture.py` from the final DEF.
 ## Targets and results
 
 Release 1.2 is release 1.1 with functional ECO 1 on its routed layout (section
-Release 1.2). Both are signed off by their own configuration,
-`signoff/cactus_hcd.toml` and `signoff/cactus_hcd_eco1.toml`, which include
-the same locked limits. Release 1.1's figures are from its release run on
-commit `c491a8f` (runs/release_1_1.rst) and release 1.2's from the release run
-on commit `9438fdb` (runs/release_1_2.rst): `make signoff` in a fresh clone
-with an empty build folder, which rebuilt the kit, synthesis, every layout
-stage of release 1.1, the ECO, the GDS and the views of both, and then ran
-`signoff run --release` with each configuration, the check of each layout's
-hand-off views against its figures, the own checks on each layout and the
-module-level mutant proofs. SS is 0.63 V and 100 C, FF 0.77 V and 25 C, both
-with 5% OCV.
+Release 1.2), and release 1.3 is the 1.2 GHz grade of release 1.2's function in
+release 1.1's outline and pins (section Release 1.3). Each has its own
+configuration, `signoff/cactus_hcd.toml`, `signoff/cactus_hcd_eco1.toml` and
+`signoff/cactus_hcd_1200.toml`, and the first two include the same locked
+limits, the third the locked 1.2 GHz limits. Release 1.1's and 1.2's figures
+are from their own release runs on commits `c491a8f` and `9438fdb`
+(runs/release_1_1.rst, runs/release_1_2.rst), and release 1.3's from the
+release run on commit `e2c6509` (runs/release_1_3.rst), which rebuilt and
+signed off all three again with the same results for 1.1 and 1.2. Each release
+run is `make signoff` in a fresh clone with an empty build folder, which
+rebuilds the kit, synthesis, every layout stage, the ECO, the GDS and the
+views, and then runs `signoff run --release` with each configuration, the
+check of each layout's hand-off views against its figures, the own checks on
+each layout and the module-level mutant proofs. SS is 0.63 V and 100 C, FF
+0.77 V and 25 C, both with 5% OCV.
 
-| Target | Limit | Release 1.1 | Release 1.2 | Source |
-|---|---|---|---|---|
-| Function, testbench (12 runs) | all pass | 12 of 12 pass | 12 of 12 pass | sign-off `bench` |
-| Descriptors per kcycle | at least 500 | 500 | 500 | bench workload |
-| Longest decode | at most 8,192 cycles | 459 | 459, false-pure epochs included | bench workload |
-| Reports of one mixed key in one decode | at most 2 (release 1.2) | 2,659 (report-count bench, budget stop) | 2 | bench workload (`false_key_reports`) |
-| Pass-through latency | at most 3 cycles | 3 | 3 | bench workload |
-| Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | sign-off `mutants` |
-| Setup, clk_core 1.0 GHz, SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | +86.7 ps (func); shift +809.9 ps | sign-off `slack` |
-| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | sign-off `slack` |
-| Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | setup +4,265.3 ps at SS, hold +17.8 ps at FF; chain 8 +4,834.9 / +172.1 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
-| Port registers near mean clock arrival | within 50 ps | 23.0 ps | 23.0 ps | sign-off `clocks` |
-| Clock slew | at most 60 ps | 23.9 ps | 25.7 ps | sign-off `clocks` |
-| Hand-off views timed in a plain timer against sign-off | within 5 ps | 0.43 ps at most (12 figures) | 0.88 ps at most (12 figures) | `make check-handoff-timing` |
-| SLVT share of instances | at most 28% | 0% (0 of 49,467) | 0% (0 of 50,492) | `make slvt-share` |
-| Die ratio west to east over north to south | 1.4 | 1.3997 | 1.3997 (outline frozen) | `make check-floorplan` |
-| Die area (outline at RTL freeze) | at most 65,150 um2 | 65,143.6 um2 | 65,143.6 um2 | sign-off `goals` |
-| Cells | about 50,000 (at most 75,000) | 44,641 at synthesis, 49,467 placed | 45,527 at synthesis, 50,492 placed | sign-off `size` |
-| Starting utilization | 52% | 51.94% | 51.94% (floorplan of 1.1) | `make utilization` |
-| Static IR drop per rail, SRAMs at 4 mW | at most 3% | 1.13% (7.9 mV, estimate) | 1.14% (8.0 mV, estimate) | sign-off `ir` |
-| Strap share of M6 tracks | at most 25% | 23.1% | 23.1% | `make strap-share` |
-| Strap share of M7 tracks | at most 25% | 17.0% | 17.0% | `make strap-share` |
-| Shapes on M8, M9, V7, V8 in the GDS | none | 0 | 0 | `make removed-layers` |
-| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 in nine more draws, which cover 273 of the 354 windows that the ECO changed | sign-off `drc`, `make eco1-drc-windows` |
-| LVS | clean | pass (metal and vias traced, no device extracted) | pass (the same) | sign-off `lvs` |
-| Router violations | 0 | 0 | 0 | sign-off `routing` |
-| Frozen against release 1.1 | ports, pins, pin order, outline, placement, clock tree | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | sign-off `frozen` |
-| Scan shift through all nine chains | every chain | pass (8,942 flops) | pass (9,047 flops) | `make scan-shift` |
-| No unknown control output after reset | none | pass | pass | `make reset-x` |
+| Target | Limit | Release 1.1 | Release 1.2 | Release 1.3, 1.2 GHz | Source |
+|---|---|---|---|---|---|
+| Function, testbench (12 runs) | all pass | 12 of 12 pass | 12 of 12 pass | 11 of 12 at 833 ps: `limits` fails on the locked bench's ten-cycle grid (open, `tb/pending`); 12 of 12 with the grid at the run's ratio (`make g1200-bench-ratio`) | sign-off `bench` |
+| Descriptors per kcycle | at least 500 | 500 | 500 | 500 | bench workload |
+| Longest decode | at most 8,192 cycles | 459 | 459, false-pure epochs included | 460 | bench workload |
+| Reports of one mixed key in one decode | at most 2 (release 1.2) | 2,659 (report-count bench, budget stop) | 2 | 2 | bench workload (`false_key_reports`) |
+| Pass-through latency | at most 3 cycles | 3 | 3 | 3 | bench workload |
+| Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | not judged at 833 ps (open: needs every run to pass); the RTL is release 1.2's | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | not judged at 833 ps (open, as coverage); the RTL is release 1.2's | sign-off `mutants` |
+| Setup, clk_core (1.0 GHz, 1.2 GHz for 1.3), SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | +86.7 ps (func); shift +809.9 ps | +33.6 ps at 833 ps (func); shift +658.0 ps | sign-off `slack` |
+| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | +9.3 ps at FF, +26.5 ps at SS | sign-off `slack` |
+| Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | setup +4,265.3 ps at SS, hold +17.8 ps at FF; chain 8 +4,834.9 / +172.1 ps | setup +3,270.3 ps at SS, hold +25.2 ps at FF; chain 8 +3,997.9 / +550.8 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
+| Port registers near mean clock arrival | within 50 ps | 23.0 ps | 23.0 ps | 13.2 ps | sign-off `clocks` |
+| Clock slew | at most 60 ps | 23.9 ps | 25.7 ps | 27.0 ps | sign-off `clocks` |
+| Hand-off views timed in a plain timer against sign-off | within 5 ps | 0.43 ps at most (12 figures) | 0.88 ps at most (12 figures) | 0.59 ps at most (12 figures) | `make check-handoff-timing` |
+| SLVT share of instances | at most 28% | 0% (0 of 49,467) | 0% (0 of 50,492) | 15.0% (7,534 of 50,201) | `make slvt-share` |
+| Die ratio west to east over north to south | 1.4 | 1.3997 | 1.3997 (outline frozen) | 1.3997 (outline of 1.1) | `make check-floorplan` |
+| Die area (outline at RTL freeze) | at most 65,150 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | sign-off `goals` |
+| Cells | about 50,000 (at most 75,000) | 44,641 at synthesis, 49,467 placed | 45,527 at synthesis, 50,492 placed | 45,612 at synthesis, 50,201 placed | sign-off `size` |
+| Starting utilization | 52% | 51.94% | 51.94% (floorplan of 1.1) | 52.16% (outline of 1.1) | `make utilization` |
+| Static IR drop per rail, SRAMs at 4 mW | at most 3% | 1.13% (7.9 mV, estimate) | 1.14% (8.0 mV, estimate) | 1.24% (8.7 mV, estimate) | sign-off `ir` |
+| Strap share of M6 tracks | at most 25% | 23.1% | 23.1% | 23.1% | `make strap-share` |
+| Strap share of M7 tracks | at most 25% | 17.0% | 17.0% | 17.0% | `make strap-share` |
+| Shapes on M8, M9, V7, V8 in the GDS | none | 0 | 0 | 0 | `make removed-layers` |
+| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 in nine more draws, which cover 273 of the 354 windows that the ECO changed | 0 in the run's 137 of 682 windows; 0 in two more draws, 35.1% of the die with it | sign-off `drc`, `make eco1-drc-windows` |
+| LVS | clean | pass (metal and vias traced, no device extracted) | pass (the same) | pass (the same) | sign-off `lvs` |
+| Router violations | 0 | 0 | 0 | 0 | sign-off `routing` |
+| Frozen against release 1.1 | ports, pins, pin order, outline, placement, clock tree | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | \- (new layout; pins, pin order and outline of 1.1) | sign-off `frozen` |
+| Scan shift through all nine chains | every chain | pass (8,942 flops) | pass (9,047 flops) | pass (9,047 flops) | `make scan-shift` |
+| No unknown control output after reset | none | pass | pass | pass (harness copy at 833 ps) | `make reset-x` |
 
-Both sign-off runs of the release run ended with **SIGNOFF PASS**: release
-1.1 with 29 checks passed (lock and record among them; frozen, antenna,
-rebuilt, levels and faults do not apply) after 36 minutes, and release 1.2
-with 30 passed (lock, frozen and record among them; antenna, rebuilt, levels
-and faults do not apply) after 32 minutes. The whole `make signoff` took 88
-minutes on a machine that also ran DRC draws, and both hand-off checks, the
-seven own checks on each layout, the abstract compare, the seven mutant proofs
-on each RTL and the epoch-wrap bench on the patched RTL passed. Power on the
-bench workload at TT is 69.4 mW for release 1.1 and 69.7 mW for release 1.2,
-of which the nine banks take 61.8 and 61.9 mW.
+The release run on `e2c6509` took 125 minutes (7,480 s) and rebuilt release
+1.1's and 1.2's final DEFs with their SHA-256 sums (bb5233a9... and
+af1a98b5...). Its sign-off runs of release 1.1 and 1.2 ended with **SIGNOFF
+PASS** again, release 1.1 with 29 checks passed after 30 minutes and release
+1.2 with 30 after 33 minutes, as in their own release runs. Release 1.3's
+ended **SIGNOFF FAIL** at the release bars after 32 minutes: 25 checks passed,
+record among them, and bench, coverage, mutants and gatesim failed only on the
+locked testbench's run `limits`, whose four items stand in `tb/pending`
+(section Release 1.3). Every hand-off check, own check, abstract compare,
+mutant proof and long bench of the three passed. Power on the bench workload
+at TT is 69.4 mW for release 1.1, 69.7 mW for release 1.2 and 76.1 mW for
+release 1.3 at 1.2 GHz, of which the nine banks take 61.8, 61.9 and 66.8 mW.
 
 ## What is signed off, what is open
 
-Signed off: every target in the table above, for both releases, each on one
-clean rebuild at the release bars with nothing pending (`signoff/pending` is
-empty). Both acceptance reports come from the project's own scripts: `make
-removed-layers` (no shape on M8, M9, V7, V8) and `make strap-share`. The RTL of
+Signed off: every target in the table above for releases 1.1 and 1.2, each on
+one clean rebuild at the release bars with nothing pending for it. Release 1.3
+is not signed off: `tb/pending` holds four rows for it, all from the locked
+testbench's run `limits`, which places its timed register accesses on a grid
+of exactly ten core cycles a `clk_reg` cycle. At 833 ps a register cycle is
+12.005 core cycles, so that run fails on the testbench's own check, and
+coverage, the mutant draws and the gate-level runs, which need every run to
+pass, fail with it. The testbench is locked and was not changed. `make
+g1200-bench-ratio` stands in: the testbench with its register clock at twelve
+core cycles and the grid at that ratio passes all twelve runs on the grade's
+RTL, which is release 1.2's. Both acceptance reports come from the project's
+own scripts: `make removed-layers` (no shape on M8, M9, V7, V8) and `make
+strap-share`. The RTL of
 release 1.1 is frozen at commit `dccb88d`, and release 1.2 changes it only
 through the patches in `eco/`.
 
-Open, with figure and cause (none of them is a sign-off item):
+Open, with figure and cause (none of them is a sign-off item of release 1.1
+or 1.2):
 
+- Release 1.3's four rows in `tb/pending`, above. The same run fails in the
+  grade's four-state runs and on its routed netlist, where the other eleven
+  pass (runs/speed_grade_1200.rst).
+- Release 1.3's global routing ends 16 gcell edges over the adjusted capacity,
+  one track each with free tracks on every one, in the channels of row 0's and
+  row 2's south bank pairs and under row 1's north pair, where the middle band
+  meets them, from the same cause as release 1.1's 12. Detailed routing ends
+  with no violation.
 - Global routing ends 12 gcell edges over its adjusted capacity, one track
   each, down from 1,800 (runs/routing_hold_closure.rst and
   runs/scan_enable.rst). The router stops there because each edge still has
@@ -136,10 +162,69 @@ Not checked, and why:
   wires cross and the draw, which favours windows with many wires, rarely
   goes. Each of the last four draws added three to seven windows, so further
   draws were not run, and those windows stay unchecked
-  (runs/release_1_2.rst).
+  (runs/release_1_2.rst). On release 1.3's layout the release run's draw and
+  two more found no violation and covered 35.1% of the die (52.7% outside the
+  banks, 7.1% over them; runs/speed_grade_1200.rst).
 - The SRAM timing and power views are typical only. Paths that touch a bank
   carry a 10% derate, and power and drop rest on the specified 4 mW per bank,
   so those figures are estimates.
+
+## Release 1.3: speed grade at 1.2 GHz
+
+Release 1.3 is a second grade of the block, with `clk_core` at 1.2 GHz (833
+ps). It has the function of release 1.2 and the same ports, outline
+(301.968 x 215.730 um), pin positions, pin shapes and pin order as release
+1.1, so the chip floorplan takes either grade. It is a new layout, made by
+`make g1200` from a synthesis at 833 ps, and is signed off by
+`signoff/cactus_hcd_1200.toml`, which includes the locked 1.2 GHz limits.
+Its figures are from the release run on commit `e2c6509`
+(runs/release_1_3.rst). For a chip team:
+
+- Clocks. `clk_core` is 833 ps in `func` and 10 ns in `shift`, `clk_reg`
+  stays 10 ns, so the register port crosses at about 12:1. Every cycle budget
+  stays in core cycles (3-cycle pass-through, one descriptor in two cycles,
+  the 8,192-cycle decode), and the port budgets stay absolute (descriptors
+  400 ps, reports 550 ps, register port 4.5 ns). The crossings and reset pins
+  are bounded at 833 ps. The constraints of each mode are
+  `constraints/cactus_hcd_1200_func.sdc` and `_shift.sdc`.
+- RTL. None changed: the grade's RTL is release 1.2's, so the ports behave
+  exactly as in release 1.2. The grade's own patches in `grade/` change only
+  its design file (the 0.833 ns period) and the reset bench's copy.
+- Timing. Setup +33.6 ps at SS and hold +9.3 ps at FF (+26.5 at SS), clock
+  skew 23.1 ps, ports within 13.2 ps of the mean clock arrival.
+- SLVT. 15.0% of the instances (7,534 of 50,201), by synthesis (10.1%) and
+  repair, 9 to 29% by unit (`make g1200-slvt-by-unit`), against the 28% limit.
+- Power on the workload at TT and 1.2 GHz is 76.1 mW, of which the nine banks
+  take 66.8 mW and leakage 1.3 mW, and the static drop is 1.24% (8.7 mV), both
+  estimates like those of release 1.1.
+- Views. `make g1200-views` writes the same set as release 1.1 into
+  `build/g1200/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per
+  corner and SDC per mode. `make g1200-check-abstract` finds the same 340
+  pins, 557 shapes and outline as release 1.1's abstract, and `make
+  g1200-check-handoff-timing` times the views within 0.59 ps of sign-off.
+- Overflow. Global routing ends 16 gcell edges over the adjusted capacity by
+  one track each, with free tracks on every one, in the channels where the
+  south bank pairs and the centre channel meet the middle band; detailed
+  routing ends with no violation.
+
+Not signed off: the locked testbench's run limits places its timed register
+accesses on a grid of exactly ten core cycles a `clk_reg` cycle, which 833 ps
+does not give, so that run fails on the testbench's own check, and with it
+coverage, the mutant draws and two gate-level runs, which need every run to
+pass. The other eleven runs pass. These four items stand in `tb/pending`, so
+the grade's sign-off ends SIGNOFF OPEN in a plain run and FAIL at the release
+bars. `make g1200-bench-ratio` stands in: a copy of the testbench whose
+register clock runs at twelve core cycles, with the grid at that ratio,
+passes all twelve runs on the grade's RTL.
+
+<img src="doc/images/cactus_hcd_1200.png" width="450" alt="Routed layout of the 1.2 GHz grade: nine banks in two tiers, logic coloured by row">
+
+The picture shows the grade's routed layout, coloured as release 1.1's, with
+the banks where release 1.1 has them. It is drawn by `make g1200-picture`.
+The run record Speed grade at 1.2 GHz (runs/speed_grade_1200.rst) reads
+release 1.2 at 833 ps, gives the grade's worst paths against it and the
+deciding runs, and doc/design_review.rst keeps the findings SG-1 to SG-10 of
+the grade's two reviews.
 
 ## Release 1.2
 
@@ -250,6 +335,12 @@ Everything is rebuilt from this checkout and the installed tools by make:
 | `make eco1-own-checks`, `make eco1-check-handoff-timing` | the own checks and the hand-off timing check on the ECO's layout |
 | `make eco1-signoff-function`, `make eco1-signoff-record`, `make eco1-drc-seed-N`, `make eco1-drc-windows` | sign-off of the ECO's configuration: the function checks, a full run that renews its rows of `runs/signoff.csv`, further DRC draws and their coverage of the windows that the ECO changed |
 | `make eco1-report-count`, `make eco1-epoch-wrap`, `make eco1-model-test`, `make eco1-model`, `make eco1-mutant-proofs` | the long benches, the reference model's tests, the Murphi models and the module-level mutant proofs on the patched copy |
+| `make g1200` | release 1.3: the patched copy under `build/g1200`, synthesis at 833 ps with SLVT beside LVT, every layout stage on release 1.1's outline and pins, the timing ECO stage and the GDS |
+| `make g1200-views`, `make g1200-check-views`, `make g1200-check-abstract`, `make g1200-check-floorplan` | the grade's hand-off views under `build/g1200/views`, their read-back, the abstract against release 1.1's and the floorplan check |
+| `make g1200-own-checks`, `make g1200-check-handoff-timing`, `make g1200-slvt-by-unit`, `make g1200-worst-paths` | the own checks, the hand-off timing check, the SLVT share by unit and the worst paths of the grade's layout |
+| `make g1200-signoff-release`, `make g1200-signoff-record`, `make g1200-signoff-early`, `make g1200-equiv-placed` | sign-off of the grade's configuration at the release bars, a run that renews its rows of `runs/signoff.csv`, the early run on its placed DEF and the proof of its placed netlist |
+| `make g1200-report-count`, `make g1200-epoch-wrap`, `make g1200-bench-ratio`, `make g1200-bench4`, `make g1200-gate-bench` | the long benches at 833 ps, the testbench with its register grid at the grade's ratio, and the twelve runs in the four-state simulator and on the routed netlist |
+| `make eco1-frozen-except`, `make eco1-bench4`, `make eco1-gate-bench` | release 1.2's frozen table against its two layouts, and its twelve runs in the four-state simulator and on its routed netlist |
 | `make ci` | the checks run on every landing |
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It runs the
@@ -258,12 +349,16 @@ the equivalence proof of the placed netlist, the early sign-off on the placed
 DEF, the floorplan and scan check and the reference model's tests, and for
 release 1.2 the function checks of the ECO's configuration (lock, design,
 bench, coverage, mutants), the patched report-count bench and the patched
-model's tests. `build/`
+model's tests, and for release 1.3 the grade's flow through placement, the
+equivalence proof of its placed netlist, the early sign-off on its placed DEF
+and its floorplan check. The steps run in three lanes side by side, and took
+8 min 55 s on a clean clone of `eda056f`. `build/`
 should be a link to a folder outside the checkout.
 
 The project needs the machine's sign-off command `signoff`, which judges the
-design against `signoff/cactus_hcd.toml` (release 1.1) and
-`signoff/cactus_hcd_eco1.toml` (release 1.2) and the locked limits that both
+design against `signoff/cactus_hcd.toml` (release 1.1),
+`signoff/cactus_hcd_eco1.toml` (release 1.2) and
+`signoff/cactus_hcd_1200.toml` (release 1.3) and the locked limits that they
 include; only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
 equivalence tools are named only in `tools/`, whose README gives their versions
 and the step each one runs. The open tools used beside them are OpenROAD and
