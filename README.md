@@ -352,7 +352,7 @@ bench, coverage, mutants), the patched report-count bench and the patched
 model's tests, and for release 1.3 the grade's flow through placement, the
 equivalence proof of its placed netlist, the early sign-off on its placed DEF
 and its floorplan check. The steps run in three lanes side by side, and took
-8 min 55 s on a clean clone of `eda056f`. `build/`
+6 min 57 s on a clean clone of `cddce11` with an empty HOME. `build/`
 should be a link to a folder outside the checkout.
 
 The project needs the machine's sign-off command `signoff`, which judges the
