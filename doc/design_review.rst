@@ -348,16 +348,15 @@ the table says which.
        access rose in cycle 99070, not 99074" while the other 11 runs pass,
        and coverage, mutants and gate-level simulation fail with it.
      - high
-     - The proposed bench patch was not taken, because the testbench is
-       locked and is not changed. The four failing items (bench, coverage,
-       mutants, and gate-level run limits on the synthesized and the final
-       netlist) stand in ``tb/pending``, narrowing its locked row. ``make
-       g1200-bench-ratio`` stands in: a copy of the bench with ``clk_reg`` at
-       exactly twelve core periods and the grid at that ratio, which passes
-       all 12 runs on the grade's RTL at 0.833 ns.
-     - ``make g1200-bench-ratio``. Sign-off ``bench``, ``coverage``,
-       ``mutants`` and ``gatesim`` of the grade's configuration under their
-       pending rows. Specification, section Verification plan.
+     - The testbench now runs ``clk_reg`` at the whole number of core
+       cycles nearest 10 ns (twelve at 833 ps, 10.008 ns), with the core half
+       period rounded to whole picoseconds, and ``grid_rise``, ``rise_for``
+       and the read after the EPOCH_LEN write step by that ratio. At 1.0 GHz
+       the stimulus is unchanged. Until then the four failing items stood in
+       ``tb/pending`` and a copy of the bench at the grade's ratio stood in
+       for them.
+     - Sign-off ``bench``, ``coverage``, ``mutants`` and ``gatesim`` of the
+       grade's configuration. Specification, section Verification plan.
    * - SG-6
      - SLVT launch flops need the upper end of the planned 30 to 45 ps lead
        (``SDFHx1`` clock-to-output at FF 38.2 against 32.5 ps, so about

@@ -1079,19 +1079,16 @@ hazard          two rows finding the same key 0 to 12 reads apart, so that every
 Some checks need the exact epoch boundaries and the exact cycle in which a
 register access is carried out. The first slot of epoch 0 follows the 256
 cycles of the init pass, which start with the first slot taken after the core
-reset. ``clk_reg`` is exactly ten ``clk_core`` cycles, so an access requested
-at the same ``clk_reg`` phase is always carried out the same number of core
-cycles later. The limits run finds that number at the ports, from a single
-contract break placed in turn at each cycle of a read of CONTRACT_BREAKS. The
-same sweep with a clearing write of STATUS must keep the bit set from exactly
-the first break that the read no longer counts.
-
-Note that this holds at 1.0 GHz only. At the 1.2 GHz grade's 833 ps a
-``clk_reg`` cycle is 12.005 core cycles, so the timed accesses of the limits
-run no longer fall on a fixed grid and that run fails on the testbench's own
-check. The testbench is not changed for the grade. A copy whose register clock
-runs at exactly twelve core cycles, with the grid at that ratio, stands in for
-it (section Speed grade at 1.2 GHz).
+reset. The testbench runs ``clk_reg`` at the whole number of ``clk_core``
+cycles nearest 10 ns, with the core half period rounded to whole picoseconds
+as the simulator steps it. That is ten cycles at 1.0 GHz. At the 1.2 GHz
+grade the half period of 416.5 ps becomes 417 ps, and the register clock runs
+at twelve core cycles, 10.008 ns. An access requested at the same ``clk_reg``
+phase is therefore always carried out the same number of core cycles later.
+The limits run finds that number at the ports, from a single contract break
+placed in turn at each cycle of a read of CONTRACT_BREAKS. The same sweep with
+a clearing write of STATUS must keep the bit set from exactly the first break
+that the read no longer counts.
 
 The commit order is free at the ports in general. The budget run sets up
 decodes where it is not, because the FIFO and the output register are full

@@ -174,37 +174,6 @@ g1200-worst-paths:
 	$(MAKE) --no-print-directory PATHS_DIR=$(G12_DIR)/paths PATHS_LAYOUT=$(G12_PNR)/7_eco.def \
 	  PATHS_RECORD=$(G12_PATHS_RECORD) PATHS_SDC_NAME=cactus_hcd_1200 PATHS_FLAVOURS="R L SL" worst-paths
 
-# Stand-in for the locked bench's run limits at the grade's clock ratio
-# The locked bench places its timed register accesses on a grid of exactly ten core cycles a
-# register cycle, which 833 ps does not give, so that run fails on the bench's own check. A copy
-# with the register clock at twelve core cycles and the grid at that ratio runs every run of the
-# grade's design file.
-G12_RATIO_DIR := $(G12_DIR)/ratio_bench
-G12_RATIO_BINARY := $(G12_RATIO_DIR)/verilator/$(BENCH_TOP)
-G12_RATIO_PATCH := tests/cases/grade_bench_ratio.patch
-
-.PHONY: g1200-bench-ratio
-$(G12_RATIO_BINARY): $(G12_DESIGN) $(G12_RATIO_PATCH)
-	rm -rf $(G12_RATIO_DIR)
-	mkdir -p $(G12_RATIO_DIR)/tb
-	cp $(addprefix $(G12_DIR)/,$(BENCH_FILES)) $(G12_RATIO_DIR)/tb/
-	patch -p1 -s -d $(G12_RATIO_DIR) --no-backup-if-mismatch < $(G12_RATIO_PATCH)
-	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(G12_RATIO_DIR)/verilator $(G12_RTL) \
-	  $(addprefix $(G12_DIR)/,$(BENCH_MODELS)) $(addprefix $(G12_RATIO_DIR)/,$(BENCH_FILES)) \
-	  > $(G12_RATIO_DIR)/build.log 2>&1 || { tail -20 $(G12_RATIO_DIR)/build.log; exit 1; }
-
-g1200-bench-ratio: $(G12_RATIO_BINARY)
-	@failed=0; \
-	for entry in $(BENCH_RUNS); do \
-	  run=$${entry%%:*}; seed=$${entry##*:}; \
-	  start=$$(date +%s.%N); \
-	  $(G12_RATIO_BINARY) +test=$$run +seed=$$seed +period_ns=$(G12_PERIOD_NS) > $(G12_RATIO_DIR)/$$run.log 2>&1; \
-	  code=$$?; \
-	  $(call bench_verdict,$(G12_RATIO_DIR)/$$run.log); \
-	  $(bench_line); \
-	done; \
-	exit $$failed
-
 # The twelve runs of the grade's design file in the four-state simulator, and on its routed netlist
 .PHONY: g1200-bench4 g1200-gate-bench
 g1200-bench4: $(G12_DESIGN)

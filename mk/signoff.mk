@@ -49,7 +49,6 @@ signoff:
 	$(MAKE) g1200-check-floorplan || status=1; \
 	$(MAKE) g1200-epoch-wrap || status=1; \
 	$(MAKE) g1200-report-count || status=1; \
-	$(MAKE) g1200-bench-ratio || status=1; \
 	exit $$status
 
 # Further DRC draws: sign-off's deck judges a fifth of the die's windows a run, and --seed draws
