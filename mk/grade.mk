@@ -174,6 +174,15 @@ g1200-worst-paths:
 	$(MAKE) --no-print-directory PATHS_DIR=$(G12_DIR)/paths PATHS_LAYOUT=$(G12_PNR)/7_eco.def \
 	  PATHS_RECORD=$(G12_PATHS_RECORD) PATHS_SDC_NAME=cactus_hcd_1200 PATHS_FLAVOURS="R L SL" worst-paths
 
+# Module-level proofs of the mutants that sign-off's draw leaves on the grade's RTL: release 1.2's,
+# and the start rule that mutant 18 breaks, which the testbench catches at 1.0 GHz only
+G12_PROOFS ?= $(ECO1_PROOFS) decode_start_rule
+
+.PHONY: g1200-mutant-proofs
+g1200-mutant-proofs: $(G12_DESIGN)
+	$(MAKE) --no-print-directory PROOF_RTL=$(G12_DIR)/rtl PROOF_CASES=$(G12_DIR)/proofs \
+	  PROOF_DIR=$(G12_DIR)/proof_runs PROOFS="$(G12_PROOFS)" mutant-proofs
+
 # The twelve runs of the grade's design file in the four-state simulator, and on its routed netlist
 .PHONY: g1200-bench4 g1200-gate-bench
 g1200-bench4: $(G12_DESIGN)

@@ -41,6 +41,10 @@ proof_sources_epoch_tag_load := $(PROOF_RTL)/hcd_pkg.sv $(PROOF_RTL)/hcd_commit.
 proof_originals_epoch_tag_load := $(PROOF_RTL)/hcd_sketch.sv
 proof_changed_epoch_tag_load := hcd_sketch_tag.sv
 
+proof_sources_decode_start_rule := $(PROOF_RTL)/hcd_pkg.sv $(PROOF_RTL)/hcd_commit.sv $(PROOF_RTL)/hcd_sketch.sv
+proof_originals_decode_start_rule := $(PROOF_RTL)/hcd_sketch.sv
+proof_changed_decode_start_rule := hcd_sketch_seen.sv
+
 proof_sources_report_fifo_word := $(proof_gate_model) $(PROOF_RTL)/hcd_pkg.sv $(PROOF_RTL)/hcd_report_fifo.sv
 
 .PHONY: mutant-proofs

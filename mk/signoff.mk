@@ -46,6 +46,7 @@ signoff:
 	$(MAKE) g1200-check-handoff-timing || status=1; \
 	$(MAKE) g1200-own-checks || status=1; \
 	$(MAKE) g1200-check-abstract || status=1; \
+	$(MAKE) g1200-mutant-proofs || status=1; \
 	$(MAKE) g1200-check-floorplan || status=1; \
 	$(MAKE) g1200-epoch-wrap || status=1; \
 	$(MAKE) g1200-report-count || status=1; \
