@@ -659,3 +659,78 @@ The gate-level and four-state runs were not repeated. Sign-off's proof of
 the whole design stays undecided, so all nine survivors still count in its
 draws. The module proofs are not part of CI, and they rest on the rules
 stated in their miters, as in release 1.1.
+
+The 1.2 GHz grade
+=================
+
+The grade's RTL is release 1.2's, so its mutants are the same. Its draws
+could only be judged once the testbench ran ``clk_reg`` at a whole number of
+core cycles. We then ran sign-off's mutant check on the grade's configuration
+(``signoff/cactus_hcd_1200.toml``, 833 ps) for the default draw and seeds 2
+and 3, each with its own folder, for example::
+
+   signoff run signoff/cactus_hcd_1200.toml --only mutants --seed 2 -j 3 --out build/signoff/g1200-i20-mutants-seed2
+
+=========== ============ ============ ======================== ============
+Draw        All          Control      Survivors                Check time
+=========== ============ ============ ======================== ============
+default     29 of 30     18 of 20     18, 91, 97               428 s
+seed 2      28 of 30     17 of 20     7, 17, 104, 106, 109     436 s
+seed 3      29 of 30     19 of 20     2, 90                    374 s
+=========== ============ ============ ======================== ============
+
+Seeds 2 and 3 give the counts and survivors of release 1.2, and keep their
+answers. The default draw set aside one mutant in each part by rule, proved
+one control mutant equivalent, and has one survivor more than on release
+1.2: 0:18, where row 2's bit of ``turnover_seen`` enters the OR with the
+rows' turnover ends inverted (``hcd_sketch.sv``, line 96 of the patched
+RTL). Release 1.2's release run caught it in run ``epoch_len``.
+
+Mutant 0:18
+-----------
+
+Read from the RTL, with the bit inverted row 2's flag toggles in every cycle
+until the next decode start. When rows 0 and 1 have ended their turnover and
+the flag happens to be high, the decode starts one cycle before row 2's
+turnover ends. Whether that happens depends on the parity of the cycle count
+since the last start, so it moves with the epoch lengths and the reset timing
+of a run. We built the bench on a copy of the grade's RTL with the mutant and
+ran the twelve runs at both periods::
+
+   1 ns     epoch_len  BENCH FAIL cycle 99266 (99266000): report of key 34bb76 change -860 for epoch field 2, which has no decode
+   0.833 ns all twelve BENCH PASS
+
+At 1 ns the run ends just after an epoch boundary, and one report of the
+decode that starts there leaves before the bench stops, for an epoch that the
+bench has not decoded. Its notes before that equal those of release 1.2's
+release run. At 833 ps the mutant's log of ``epoch_len`` equals the grade's
+sign-off log line for line, apart from the simulator's closing report, and
+the run ends in cycle 99,306, 40 cycles later than at 1 ns. No run at 833 ps
+meets an early start where its checks look, and the testbench is locked, so
+the answer is a module proof. The case ``decode_start_rule`` cuts the rows out of the sketch, as
+``epoch_tag_load`` does, and gives their ``turnover_done`` free. A
+reference register collects the three turnover ends since the last start or
+reset, and the miter asserts that ``decode_start`` equals its AND and that
+``decode_busy`` rises only in the cycle after a start (specification,
+section Epochs and passes). Its ``design`` task proves this on the grade's
+sketch, and its ``mutant`` task, on the copy made by
+``decode_start_rule.patch``, must fail:
+
+=================== ================ =============================================
+Task                Engine           Result
+=================== ================ =============================================
+design              abc pdr          PASS, proved in 0.03 s
+mutant              abc pdr          FAIL as expected, at step 1
+=================== ================ =============================================
+
+``make g1200-mutant-proofs`` runs release 1.2's seven cases and this one on
+the grade's copy under ``build/g1200``. All passed in 2 min 17 s, and ``make
+signoff`` runs it. The long benches that answer 2:109 and 3:2
+(``g1200-epoch-wrap``, ``g1200-report-count``) run at 833 ps in ``make
+signoff`` too. Sign-off's own draw still counts 0:18 as a survivor, since the
+bench passes, and the default draw passes both bars with it.
+
+The bench runs on the mutant copy were made once, by hand in a scratch
+folder, and no make target repeats them. The decode start rule rests on the
+rows' ``turnover_done`` being free, so it says nothing about when a row ends
+its turnover, which ``row_turnover_end`` covers for row 1.

@@ -453,13 +453,15 @@ rounds the half period to 417 ps, 11.99 (82,675,000 ps at cycle 99,130 is
 stop on the same run, and ``gatesim`` fails run limits on both netlists from
 every start while the other eleven pass.
 
-The testbench is locked and is not changed for the grade. The four items
-stand in ``tb/pending`` with that reason, narrowing its locked row, and
-``make g1200-bench-ratio`` stands in. It runs a copy of the bench, patched by
-``tests/cases/grade_bench_ratio.patch``, in which the core half period is
-rounded to whole picoseconds, ``clk_reg`` runs at exactly twelve core periods
-(10.008 ns) and the grid steps by that ratio. All twelve runs pass on the
-grade's RTL at 0.833 ns, with the same workload figures.
+The testbench was locked and was not changed for the grade then. The four
+items stood in ``tb/pending`` with that reason, narrowing its locked row, and
+``make g1200-bench-ratio`` stood in. It ran a copy of the bench, patched by
+``tests/cases/grade_bench_ratio.patch``, in which the core half period was
+rounded to whole picoseconds, ``clk_reg`` ran at exactly twelve core periods
+(10.008 ns) and the grid stepped by that ratio. All twelve runs passed on the
+grade's RTL at 0.833 ns, with the same workload figures. The locked testbench
+later took the same change, and the rows, the target and the patch were
+removed (section The testbench at the grade's clock ratio).
 
 Own checks and long benches
 ---------------------------
@@ -586,7 +588,8 @@ Eleven of twelve pass in each set. Run ``limits`` fails in all three on the
 testbench's ten-cycle register grid, with the same first line as in sign-off
 (``bench: timed access rose in cycle 99070, not 99074``), and nothing else
 failed in its logs. The stand-in testbench of ``make g1200-bench-ratio`` was
-run on the RTL only, not in the four-state simulator or on the netlist.
+run on the RTL only, not in the four-state simulator or on the netlist. The
+runs with the present testbench are in the last section.
 
 Further DRC draws of the grade
 ==============================
@@ -607,3 +610,61 @@ seed 3                    0            137               35.1%
 That is 52.7% of the die outside the banks and 7.1% over them
 (``make g1200-drc-windows``), as for release 1.1's three draws (53.2% and
 7.5%). The rest of the die was not checked.
+
+The testbench at the grade's clock ratio
+========================================
+
+The locked testbench now runs ``clk_reg`` at the whole number of core cycles
+nearest 10 ns, rounds the core half period to whole picoseconds, and steps
+``grid_rise``, ``rise_for`` and the read after the EPOCH_LEN write by that
+ratio. At 833 ps the half period becomes 417 ps and the register clock
+twelve core cycles, 10.008 ns. At 1 ns the ratio is ten and the stimulus is
+unchanged. ``eco/tb.patch`` applies to it with an offset of seven lines, and
+the copies under ``build/eco1`` and ``build/g1200`` carry the new bench. The
+four rows of ``tb/pending``, ``make g1200-bench-ratio`` and its patch were
+removed.
+
+We then ran the grade's function checks on the working build at commit
+368f703, each as ``signoff run signoff/cactus_hcd_1200.toml --only NAME``
+with a folder of its own (``build/signoff/g1200-i20-NAME``):
+
+=========== ======= ======================================================= ========
+Check       Result  Figure                                                  Time
+=========== ======= ======================================================= ========
+bench       PASS    16 of 16 items; 500 descriptors per kcycle, 460 decode  67 s
+                    cycles, pass-through 3, false-key reports 2
+coverage    PASS    100% of 510 lines, 100% of 225 branches                 64 s
+mutants     PASS    29 of 30 (all), 18 of 20 (control); survivors 18, 91,   428 s
+                    97 (run record Mutant testing)
+gatesim     PASS    24 of 24 items, the twelve runs on the synthesized and  1,457 s
+                    the final netlist from four starts each
+=========== ======= ======================================================= ========
+
+The twelve runs also passed at 833 ps in the four-state simulator from
+unknowns and from a random start (``make g1200-bench4``, with
+``BENCH_START=random``), and on the grade's routed netlist with the kit's
+cell models (``make g1200-gate-bench``, three threads):
+
+============ ================ ================ =================
+Run          RTL, unknowns    RTL, random      Routed netlist
+============ ================ ================ =================
+workload     pass 1.58 s      pass 1.12 s      pass 72.7 s
+stalls       pass 0.97 s      pass 0.78 s      pass 43.4 s
+core_reset   pass 1.41 s      pass 0.91 s      pass 98.4 s
+reg_reset    pass 0.99 s      pass 1.07 s      pass 35.7 s
+reset_min    pass 0.93 s      pass 0.74 s      pass 24.9 s
+limits       pass 1.12 s      pass 1.20 s      pass 107.7 s
+epoch_len    pass 1.17 s      pass 0.91 s      pass 55.9 s
+peel_end     pass 1.89 s      pass 1.38 s      pass 47.6 s
+alias        pass 1.10 s      pass 0.79 s      pass 43.3 s
+budget       pass 2.78 s      pass 2.22 s      pass 115.4 s
+saturate     pass 1.27 s      pass 0.96 s      pass 108.4 s
+hazard       pass 4.42 s      pass 4.22 s      pass 235.6 s
+total        19.6 s           16.3 s           989 s
+============ ================ ================ =================
+
+The default mutant draw left one survivor more than on release 1.2, mutant
+0:18 in the sketch's decode start. It is answered by the module proof
+``decode_start_rule``, which ``make g1200-mutant-proofs`` runs with release
+1.2's seven cases on the grade's copy (run record Mutant testing, section The
+1.2 GHz grade).
