@@ -406,7 +406,7 @@ The chip must use the same seven-layer kit that the layout was made with.
 
 Figures that rest on the typical-only SRAM model are estimates, as the
 Cactus-HCD specification, section Timing plan, explains. These are the slack of
-paths into and out of the banks, the power of the banks (taken at 4 mW each)
-and the static drop that follows from that power. The slack, power and drop of
+paths into and out of the banks, the power of the banks (the model's own
+figure with 4 mW added to each) and the static drop that follows from that power. The slack, power and drop of
 the signed-off layout are given with the other sign-off results in the README,
 section Targets and results.

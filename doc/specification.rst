@@ -783,9 +783,14 @@ IR budget
 
 The static drop must stay within 3% of the supply on each rail. Sign-off takes
 power at the typical corner, whose supply is 0.70 V, so the limit is 21 mV of
-drop on VDD and 21 mV of rise on VSS. Every SRAM is taken at 4 mW, 36 mW for the
-nine. The drop of the chip's redistribution above the feed points is the
-chip's, and this block gets its full 3% as the specification's limit.
+drop on VDD and 21 mV of rise on VSS. The specification's limit takes every
+SRAM at 4 mW, 36 mW for the nine. Sign-off adds those 4 mW to what the SRAM's
+Liberty model gives on the workload (about 2.9 mW a bank at 1.0 GHz and
+3.4 mW at 1.2 GHz), so its power figure and its drop analysis take each bank
+at about 6.9 and 7.4 mW. The analysed drop is therefore an upper bound of the
+drop at 4 mW a bank, since a larger load current at the same pins lowers no
+node of the grid. The drop of the chip's redistribution above the feed points
+is the chip's, and this block gets its full 3% as the specification's limit.
 
 Before the first power run we budgeted the logic at 30 mW, which gives 66 mW
 and 94 mA per rail, or about 2.4 mA for each 40 x 40 um lattice cell. From the
@@ -804,7 +809,9 @@ VDD and 5.3% on VSS. The drop scales with the current, so 3% holds up to about
 SRAMs. Sign-off of the closure layout (commit 9b17733), with the workload's
 activity, gave 69.4 mW and a static drop of 1.13% (7.9 mV), against 69.2 mW and
 1.09% on the denser M5 of the fourth full run. Every figure here rests on the
-SRAM model at 4 mW and is an estimate.
+typical-only SRAM model and the 4 mW added to it, and is an estimate. The run
+record Power breakdown of release 1.2 splits these figures by bank pin, unit
+and clock tree.
 
 Timing plan
 ===========
