@@ -285,6 +285,38 @@ was not kept.
      - 0
      - 8,196 (50,201 placed cells)
      - Release 1.3
+   * - Speed grade, function checks with the testbench at the grade's clock
+       ratio, ``--only`` bench, coverage, mutants (three draws) and gatesim
+       (368f703)
+     - sign-off checks, all pass; mutant 18 answered by a module proof
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Mutant testing
+   * - Release 1.3, second run: make signoff from a clean clone, release bars,
+       all three configurations (7c0fec4)
+     - SIGNOFF PASS for releases 1.1, 1.2 and the grade; hand-off checks, own
+       checks, proofs and long benches pass
+     - +33.6
+     - 0
+     - +9.3
+     - 16 (b)
+     - 0
+     - 8,196 (50,201 placed cells)
+     - Release 1.3
+   * - Power breakdown of release 1.2 and the grade from the second release
+       run's sign-off folders (``make g1200-power-breakdown``)
+     - analysis, tables check against the power report
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Power breakdown of release 1.2
 
 Notes on the table:
 

@@ -30,8 +30,8 @@ configuration, `signoff/cactus_hcd.toml`, `signoff/cactus_hcd_eco1.toml` and
 limits, the third the locked 1.2 GHz limits. Release 1.1's and 1.2's figures
 are from their own release runs on commits `c491a8f` and `9438fdb`
 (runs/release_1_1.rst, runs/release_1_2.rst), and release 1.3's from the
-release run on commit `e2c6509` (runs/release_1_3.rst), which rebuilt and
-signed off all three again with the same results for 1.1 and 1.2. Each release
+release run on commit `7c0fec4` (runs/release_1_3.rst), which rebuilt and
+signed off all three with the same results for 1.1 and 1.2. Each release
 run is `make signoff` in a fresh clone with an empty build folder, which
 rebuilds the kit, synthesis, every layout stage, the ECO, the GDS and the
 views, and then runs `signoff run --release` with each configuration, the
@@ -41,13 +41,13 @@ each layout and the module-level mutant proofs. SS is 0.63 V and 100 C, FF
 
 | Target | Limit | Release 1.1 | Release 1.2 | Release 1.3, 1.2 GHz | Source |
 |---|---|---|---|---|---|
-| Function, testbench (12 runs) | all pass | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass at 833 ps (a) | sign-off `bench` |
+| Function, testbench (12 runs) | all pass | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass at 833 ps | sign-off `bench` |
 | Descriptors per kcycle | at least 500 | 500 | 500 | 500 | bench workload |
 | Longest decode | at most 8,192 cycles | 459 | 459, false-pure epochs included | 460 | bench workload |
 | Reports of one mixed key in one decode | at most 2 (release 1.2) | 2,659 (report-count bench, budget stop) | 2 | 2 | bench workload (`false_key_reports`) |
 | Pass-through latency | at most 3 cycles | 3 | 3 | 3 | bench workload |
-| Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | 100% (510), 100% (225) at 833 ps (a) | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 at 833 ps (a) | sign-off `mutants` |
+| Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | 100% (510), 100% (225) at 833 ps | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 at 833 ps | sign-off `mutants` |
 | Setup, clk_core (1.0 GHz, 1.2 GHz for 1.3), SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | +86.7 ps (func); shift +809.9 ps | +33.6 ps at 833 ps (func); shift +658.0 ps | sign-off `slack` |
 | Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | +9.3 ps at FF, +26.5 ps at SS | sign-off `slack` |
 | Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | setup +4,265.3 ps at SS, hold +17.8 ps at FF; chain 8 +4,834.9 / +172.1 ps | setup +3,270.3 ps at SS, hold +25.2 ps at FF; chain 8 +3,997.9 / +550.8 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
@@ -70,33 +70,31 @@ each layout and the module-level mutant proofs. SS is 0.63 V and 100 C, FF
 | Scan shift through all nine chains | every chain | pass (8,942 flops) | pass (9,047 flops) | pass (9,047 flops) | `make scan-shift` |
 | No unknown control output after reset | none | pass | pass | pass (harness copy at 833 ps) | `make reset-x` |
 
-The release run on `e2c6509` took 125 minutes (7,480 s) and rebuilt release
-1.1's and 1.2's final DEFs with their SHA-256 sums (bb5233a9... and
-af1a98b5...). Its sign-off runs of release 1.1 and 1.2 ended with **SIGNOFF
-PASS** again, release 1.1 with 29 checks passed after 30 minutes and release
-1.2 with 30 after 33 minutes, as in their own release runs. Release 1.3's
-ended **SIGNOFF FAIL** at the release bars, with 25 checks passed, because
-the testbench of that commit placed run `limits`' timed register accesses on
-a grid of exactly ten core cycles a `clk_reg` cycle. The testbench now runs
-`clk_reg` at the whole number of core cycles nearest 10 ns (twelve at 833
-ps), and (a) marks the grade's function figures from sign-off's bench,
-coverage and mutants checks with it (runs/release_1_3.rst). Power on the
-bench workload at TT is 69.4 mW for release 1.1, 69.7 mW for release 1.2 and
-76.1 mW for release 1.3 at 1.2 GHz, of which the nine banks take 61.8, 61.9
-and 66.8 mW.
+The release run on `7c0fec4` took 134 minutes (8,018 s) and rebuilt the three
+final DEFs with the SHA-256 sums of the earlier runs (release 1.1 bb5233a9...,
+release 1.2 af1a98b5..., the grade 35ffcd1c...). Its three sign-off runs ended with **SIGNOFF PASS** at the release bars: release 1.1
+with 29 checks passed after 36 minutes, release 1.2 with 30 after 35 minutes
+and release 1.3 with 29 after 33 minutes. Every hand-off check, own check,
+abstract compare, mutant proof and long bench of the three passed. An earlier
+release run on `e2c6509` ended FAIL for release 1.3 only, because the
+testbench of that commit placed run `limits`' timed register accesses on a
+grid of exactly ten core cycles a `clk_reg` cycle. The testbench now runs
+`clk_reg` at the whole number of core cycles nearest 10 ns, twelve at 833 ps.
+Power on the bench workload at TT is 69.4 mW for release 1.1, 69.7 mW for
+release 1.2 and 76.1 mW for release 1.3 at 1.2 GHz, of which the nine banks
+take 61.8, 61.9 and 66.8 mW with the 4 mW that sign-off adds to each bank's
+own model (runs/power_release_1_2.rst).
 
 ## What is signed off, what is open
 
-Signed off: every target in the table above for releases 1.1 and 1.2, each on
-one clean rebuild at the release bars with nothing pending for it. Release 1.3
-is not yet signed off on one clean rebuild with the present testbench. Both
-acceptance reports come from the project's own scripts: `make removed-layers`
-(no shape on M8, M9, V7, V8) and `make strap-share`. The RTL of release 1.1
-is frozen at commit `dccb88d`, and release 1.2 changes it only
+Signed off: every target in the table above for all three releases, on one
+clean rebuild at the release bars with nothing pending (commit `7c0fec4`).
+Both acceptance reports come from the project's own scripts: `make
+removed-layers` (no shape on M8, M9, V7, V8) and `make strap-share`. The RTL
+of release 1.1 is frozen at commit `dccb88d`, and release 1.2 changes it only
 through the patches in `eco/`.
 
-Open, with figure and cause (none of them is a sign-off item of release 1.1
-or 1.2):
+Open, with figure and cause (none of them is a sign-off item):
 
 - Release 1.3's mutant 18 of sign-off's default draw (row 2's turnover flag
   inverted in the decode start) survives the testbench at 833 ps, which
@@ -165,8 +163,13 @@ Not checked, and why:
   two more found no violation and covered 35.1% of the die (52.7% outside the
   banks, 7.1% over them; runs/speed_grade_1200.rst).
 - The SRAM timing and power views are typical only. Paths that touch a bank
-  carry a 10% derate, and power and drop rest on the specified 4 mW per bank,
-  so those figures are estimates.
+  carry a 10% derate, and power and drop rest on the SRAM model with the
+  specified 4 mW added to each bank, so those figures are estimates.
+- Sign-off's power figure leaves out the internal power of the banks' bus
+  pins (`wd_in`, `addr_in`), whose Liberty groups sit on the bus. A plain
+  reading of the model gives 195 to 260 uW a bank at 1.0 GHz, about 2.1 mW for
+  the nine, which the 4 mW added to each bank covers many times over
+  (runs/power_release_1_2.rst).
 
 ## Release 1.3: speed grade at 1.2 GHz
 
@@ -176,7 +179,7 @@ ps). It has the function of release 1.2 and the same ports, outline
 1.1, so the chip floorplan takes either grade. It is a new layout, made by
 `make g1200` from a synthesis at 833 ps, and is signed off by
 `signoff/cactus_hcd_1200.toml`, which includes the locked 1.2 GHz limits.
-Its figures are from the release run on commit `e2c6509`
+Its figures are from the release run on commit `7c0fec4`
 (runs/release_1_3.rst). For a chip team:
 
 - Clocks. `clk_core` is 833 ps in `func` and 10 ns in `shift`, `clk_reg`
@@ -195,7 +198,9 @@ Its figures are from the release run on commit `e2c6509`
   repair, 9 to 29% by unit (`make g1200-slvt-by-unit`), against the 28% limit.
 - Power on the workload at TT and 1.2 GHz is 76.1 mW, of which the nine banks
   take 66.8 mW and leakage 1.3 mW, and the static drop is 1.24% (8.7 mV), both
-  estimates like those of release 1.1.
+  estimates like those of release 1.1. The power rises by 9.2% for 19.9% more
+  clock, because 36 mW of it is the fixed 4 mW that sign-off adds to each
+  bank, and the rest scales with the clock (runs/power_release_1_2.rst).
 - Views. `make g1200-views` writes the same set as release 1.1 into
   `build/g1200/views`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF per
   corner and SDC per mode. `make g1200-check-abstract` finds the same 340
@@ -337,6 +342,7 @@ Everything is rebuilt from this checkout and the installed tools by make:
 | `make g1200-signoff-release`, `make g1200-signoff-record`, `make g1200-signoff-early`, `make g1200-equiv-placed` | sign-off of the grade's configuration at the release bars, a run that renews its rows of `runs/signoff.csv`, the early run on its placed DEF and the proof of its placed netlist |
 | `make g1200-report-count`, `make g1200-epoch-wrap`, `make g1200-bench4`, `make g1200-gate-bench`, `make g1200-mutant-proofs` | the long benches at 833 ps, the twelve runs in the four-state simulator and on the routed netlist, and the module-level proofs of the mutants that the grade's draw leaves |
 | `make eco1-frozen-except`, `make eco1-bench4`, `make eco1-gate-bench` | release 1.2's frozen table against its two layouts, and its twelve runs in the four-state simulator and on its routed netlist |
+| `make eco1-power-breakdown`, `make g1200-power-breakdown` | the power of release 1.2 and of the grade by bank pin, unit and clock tree, and the banks' activity, from the sign-off folders of a release run (`ECO1_POWER_RECORD`, `G12_POWER_RECORD`) |
 | `make ci` | the checks run on every landing |
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It runs the
