@@ -353,9 +353,9 @@ release 1.2 the function checks of the ECO's configuration (lock, design,
 bench, coverage, mutants), the patched report-count bench and the patched
 model's tests, and for release 1.3 the grade's flow through placement, the
 equivalence proof of its placed netlist, the early sign-off on its placed DEF
-and its floorplan check. The steps run in three lanes side by side, and took
-6 min 57 s on a clean clone of `cddce11` with an empty HOME. `build/`
-should be a link to a folder outside the checkout.
+and its floorplan check. The steps run in three lanes side by side. All 15
+passed in 7 min 35 s on a clean clone of `42bdba6` with an empty HOME.
+`build/` should be a link to a folder outside the checkout.
 
 The project needs the machine's sign-off command `signoff`, which judges the
 design against `signoff/cactus_hcd.toml` (release 1.1),
