@@ -21,11 +21,26 @@ set_dont_use $dont_use
 # The tree builder would give the nine bank clock pins a tree of their own, balanced against
 # their model's insertion delay and far from the flops beside them. They are taken off while
 # the register tree is built and hung on it afterwards.
+# With bank clock gates (flow/lowpower.tcl), each bank's pin hangs on its gate's output, and the
+# gate's clock pin is taken off instead, so that the tree builder sees neither.
+set bank_gates_on [expr {[info exists bank_gates] && $bank_gates}]
+if {![info exists bank_gate_stages]} { set bank_gate_stages 2 }
 set block [ord::get_db_block]
 set bank_clocks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $macro_master} { continue }
   set pin [$inst findITerm clk]
+  if {$bank_gates_on} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      error "cts: [$inst getName] has no clock gate on its clock pin"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    lappend bank_clocks [list $inst [$gate_clock getNet] $gate]
+    $gate_clock disconnect
+    continue
+  }
   lappend bank_clocks [list $inst [$pin getNet]]
   $pin disconnect
 }
@@ -72,7 +87,7 @@ set bank_clock_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
 set dbu [$block getDefUnits]
 set bank_index 0
 foreach entry $bank_clocks {
-  lassign $entry bank root_net
+  lassign $entry bank root_net gate
   set leaves [leaf_buffers $root_net]
   set pin [[$bank findITerm clk] getBBox]
   set best ""
@@ -89,7 +104,11 @@ foreach entry $bank_clocks {
   if {$best eq ""} {
     error "cts: no leaf buffer under [$root_net getName] for [$bank getName]"
   }
-  set source_net [upper_net $best]
+  # bank_gate_stages buffers above the leaf buffer: the leaf's input net is the first
+  set source_net $best
+  for {set stage 1} {$stage < $bank_gate_stages} {incr stage} {
+    set source_net [upper_net $source_net]
+  }
   set buffer [odb::dbInst_create $block $bank_clock_master "bank_clock_buffer_$bank_index"]
   set clock_net [odb::dbNet_create $block "bank_clock_$bank_index"]
   $clock_net setSigType CLOCK
@@ -102,7 +121,25 @@ foreach entry $bank_clocks {
   }
   $buffer setLocation $x [$pin yMin]
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $source_net
+  if {$bank_gates_on} {
+    # The gate drives the buffer, and its clock pin takes the buffer's place on the tree. It
+    # stands beside the buffer, on the side away from the bank.
+    set gated_net [[$gate findITerm GCLK] getNet]
+    $gated_net setSigType CLOCK
+    [$bank findITerm clk] disconnect
+    if {$x < [$bank_box xMin]} {
+      set gate_x [expr {$x - round(0.5 * $dbu) - [[$gate getMaster] getWidth]}]
+    } else {
+      set gate_x [expr {$x + [$bank_clock_master getWidth] + round(0.5 * $dbu)}]
+    }
+    $gate setLocation $gate_x [$pin yMin]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $source_net
+    [$buffer findITerm A] connect $gated_net
+    puts "cts: [$bank getName] gated by [$gate getName]"
+  } else {
+    [$buffer findITerm A] connect $source_net
+  }
   [$buffer findITerm Y] connect $clock_net
   [$bank findITerm clk] connect $clock_net
   puts [format "cts: %s clocked by its own buffer from %s, %.1f um from the nearest leaf buffer" \

@@ -1,0 +1,11 @@
+# Low-power build at 1.0 GHz: release 1.1's outline and pins, a clock gate in front of every bank
+
+# Outline and pins, written from release 1.1's placed DEF
+source $::env(GRADE_PINS)
+
+# Bank clock gates
+# Each bank's clock comes from the gate in its wrapper, which drives the bank's own clock buffer
+# beside the pin. The tree step hangs the gate's clock pin where the buffer's input would hang
+# without the gate: bank_gate_stages buffers above the nearest leaf buffer of the register tree.
+set bank_gates 1
+set bank_gate_stages 2
