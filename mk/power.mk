@@ -19,6 +19,29 @@ POWER_LIMITS_g1200 = signoff/cactus_hcd_1200.limits.toml
 POWER_LABEL_g1200 = 1.2 GHz grade
 POWER_REFERENCE_g1200 = --reference $(POWER_DIR)/eco1/breakdown.json
 
+# The low-power build is compared with release 1.2 and, where LP_STEP1_POWER_RECORD names a sign-off
+# folder of the build with the bank gates alone (the layout of commit 3e8052d), with that too. By
+# default it is empty, which leaves the step-1 columns out.
+LP_POWER_RECORD ?= $(BUILD)/signoff/lp-release
+LP_STEP1_POWER_RECORD ?=
+POWER_RECORD_lp = $(LP_POWER_RECORD)
+POWER_DESIGN_lp = $(LP_DESIGN)
+POWER_PERIOD_lp = 1
+POWER_LIMITS_lp = signoff/cactus_hcd_lp.limits.toml
+POWER_LABEL_lp = low-power build
+POWER_GATES_lp = bank,decode
+POWER_REFERENCE_lp = --before $(POWER_DIR)/eco1 $(if $(LP_STEP1_POWER_RECORD),--step1 $(POWER_DIR)/lp_step1)
+
+# The step-1 RTL is not kept. Its banks see the same commands in every cycle as the build's, so the
+# monitored run is on the build's RTL.
+POWER_RECORD_lp_step1 = $(LP_STEP1_POWER_RECORD)
+POWER_DESIGN_lp_step1 = $(LP_DESIGN)
+POWER_PERIOD_lp_step1 = 1
+POWER_LIMITS_lp_step1 = signoff/cactus_hcd_lp.limits.toml
+POWER_LABEL_lp_step1 = step 1
+POWER_GATES_lp_step1 = bank
+POWER_REFERENCE_lp_step1 = --before $(POWER_DIR)/eco1
+
 # The RTL of a design file with the bench and models beside it, and the bank monitor
 power_sources = $(if $(wildcard $(1)),$(shell python3 -c 'import json; print(" ".join(json.load(open("$(1)"))["files"]))') \
   $(patsubst tb/%,$(dir $(1))tb/%,$(BENCH_MODELS) $(BENCH_FILES)) scripts/bank_activity.sv)
@@ -26,9 +49,11 @@ power_sources = $(if $(wildcard $(1)),$(shell python3 -c 'import json; print(" "
 # X reads as zero, as in sign-off's activity run, so that an SRAM output without a read toggles alike
 POWER_BENCH_FLAGS = $(VERILATOR_FLAGS) --x-initial unique --x-assign unique
 
-.PHONY: eco1-power-breakdown g1200-power-breakdown
+.PHONY: eco1-power-breakdown g1200-power-breakdown lp-power-breakdown lp-step1-power-breakdown
 eco1-power-breakdown: $(POWER_DIR)/eco1/breakdown.txt
 g1200-power-breakdown: $(POWER_DIR)/g1200/breakdown.txt
+lp-power-breakdown: $(POWER_DIR)/lp/breakdown.txt
+lp-step1-power-breakdown: $(POWER_DIR)/lp_step1/breakdown.txt
 
 # Monitored workload
 $(POWER_DIR)/%/sources.sum: FORCE
@@ -70,10 +95,13 @@ $(POWER_DIR)/%/parts.tsv: $(POWER_DIR)/%/inputs.sum
 
 # Tables. They are judged again on every call, since the folder may hold a new run.
 $(POWER_DIR)/g1200/breakdown.txt: $(POWER_DIR)/eco1/breakdown.txt
+$(POWER_DIR)/lp/breakdown.txt: $(POWER_DIR)/eco1/breakdown.txt $(if $(LP_STEP1_POWER_RECORD),$(POWER_DIR)/lp_step1/breakdown.txt)
+$(POWER_DIR)/lp_step1/breakdown.txt: $(POWER_DIR)/eco1/breakdown.txt
 
 $(POWER_DIR)/%/breakdown.txt: $(POWER_DIR)/%/workload.log $(POWER_DIR)/%/parts.tsv FORCE
 	@rm -f $@ $(@D)/tables.rst $(@D)/breakdown.json
 	$(PYTHON) scripts/power_breakdown.py --record $(POWER_RECORD_$*) --parts $(@D)/parts.tsv --flops $(@D)/flops.tsv \
-	  --monitor $(@D)/workload.log --limits $(POWER_LIMITS_$*) --label "$(POWER_LABEL_$*)" --out $(@D) $(POWER_REFERENCE_$*) > $(@D)/breakdown.log \
+	  --monitor $(@D)/workload.log --limits $(POWER_LIMITS_$*) --label "$(POWER_LABEL_$*)" --out $(@D) $(POWER_REFERENCE_$*) \
+	  $(if $(POWER_GATES_$*),--gates $(POWER_GATES_$*)) > $(@D)/breakdown.log \
 	  || { cat $(@D)/breakdown.log; exit 1; }
 	@cat $@

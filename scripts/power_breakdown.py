@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Power of a sign-off run broken down by bank pin, unit and clock tree, with the banks' activity."""
+"""Power of a sign-off run broken down by bank pin, unit and clock tree, with the banks' activity.
+For the low-power build it also sets the run against release 1.2 and takes its clock gates apart."""
 
 import argparse
 import json
@@ -12,7 +13,28 @@ from pathlib import Path
 
 BANK_CELL = "fakeram7_256x256"
 BANK_COUNT = 9
+ROW_COUNT = 3
 BANK_NAME = re.compile(r"^u_sketch\.u_row(\d)\.u_bank(\d)\.u_sram\.u_ram$")
+
+# Clock gates of the low-power build, by the name of their cell instance
+GATE_KINDS = {
+    "bank": (re.compile(r"^u_sketch\.u_row(\d)\.u_bank(\d)\.u_sram\.u_bank_gate\.u_icg$"), BANK_COUNT),
+    "decode": (re.compile(r"^u_sketch\.u_row(\d)\.u_decode_gate\.u_icg$"), ROW_COUNT),
+}
+
+# Registers behind each row's decode gate, with their widths
+DECODE_GROUPS = (
+    ("recheck", {"recheck": 256}),
+    ("scan_pointer", {"scan_pointer": 9}),
+    ("subtract_key", {"subtract_key": 24}),
+    ("subtract_index", {"subtract_index": 8}),
+    ("purity candidate", {"u_purity.candidate_key": 24, "u_purity.candidate_count": 16,
+                          "u_purity.candidate_report": 1, "u_purity.stage2_bucket": 8}),
+)
+ROW_FLOP = re.compile(r"^u_sketch\.u_row(\d)\.((?:u_purity\.)?\w+?)(?:\[(\d+)\])?\$\w+$")
+DECODE_EXTRA_FLOP = "decode_active_last"
+# The edges of a gated clock against its enable's high share, both over the workload
+GATE_SHARE_TOLERANCE = 1e-3
 PIN_GROUPS = ("clk", "wd_in", "addr_in", "ce_in", "we_in", "rd_out")
 ROLES = ("accumulate", "forecast", "decode")
 
@@ -282,6 +304,34 @@ def read_monitor(path):
     return banks, epoch_start.pop()
 
 
+DROP_ITEM = re.compile(r"^([\d.]+) % \(at most [\d.]+\), ([\d.]+) mV at (\S+) \(([\d.]+), ([\d.]+)\)$")
+
+
+def read_drop(record):
+    """Static drop of each rail and the figures, as sign-off's report gives them."""
+    path = need(record / "report.json")
+    report = json.loads(path.read_text())
+    try:
+        check = report["checks"]["ir"]
+        items = check["items"]
+        figures = {name: float(check["figures"][name]["value"]) for name in ("ir_drop_pct", "ir_drop_mv")}
+    except (KeyError, TypeError, ValueError):
+        raise BreakdownError(f"{path}: no ir check with its items and figures") from None
+    rails = {}
+    for item in items:
+        rail = item.get("name", "").removeprefix("drop/")
+        match = DROP_ITEM.match(item.get("text", ""))
+        if not item.get("name", "").startswith("drop/") or not match:
+            raise BreakdownError(f"{path}: unparsed ir item {item}")
+        rails[rail] = {"pct": float(match.group(1)), "mv": float(match.group(2)), "at": match.group(3)}
+    if set(rails) != {"VDD", "VSS"}:
+        raise BreakdownError(f"{path}: ir items for {sorted(rails)}, VDD and VSS expected")
+    worst = max(rails.values(), key=lambda rail: rail["pct"])
+    if not close(worst["pct"], figures["ir_drop_pct"], 1e-4) or not close(worst["mv"], figures["ir_drop_mv"], 1e-2):
+        raise BreakdownError(f"{path}: ir figures {figures} are not the worst rail's {worst}")
+    return {"rails": rails, **figures}
+
+
 def read_drop_watts(record):
     """Power that the drop analysis gave each bank, from its own session scripts."""
     watts = {}
@@ -458,6 +508,97 @@ def units(instances, flops):
     return table, clock_pins, flop_count
 
 
+def gates_of(instances, expected):
+    """Clock gate cells by kind. Every gate of an expected kind must be there, and none of another."""
+    found = {kind: {} for kind in (*GATE_KINDS, "other")}
+    for name, cell, *values in instances:
+        kind = next((kind for kind, (pattern, _) in GATE_KINDS.items() if pattern.match(name)), None)
+        if kind and not cell.startswith("ICG"):
+            raise BreakdownError(f"{name} is a {cell}, not a clock gate")
+        if kind is None and cell.startswith("ICG"):
+            kind = "other"
+        if kind:
+            found[kind][name] = values
+    for kind, (_, count) in GATE_KINDS.items():
+        want = count if kind in expected else 0
+        if len(found[kind]) != want:
+            raise BreakdownError(f"{len(found[kind])} {kind} gates in instances.tsv, {want} expected")
+    return found
+
+
+def decode_registers(flops, where):
+    """Clock pin power and flop count of every decode-gated register group in each row."""
+    wanted = {register: (group, width) for group, registers in DECODE_GROUPS for register, width in registers.items()}
+    bits = defaultdict(set)
+    power = defaultdict(float)
+    for name, clock in flops.items():
+        match = ROW_FLOP.match(name)
+        if not match or match.group(2) not in wanted:
+            continue
+        row, register = int(match.group(1)), match.group(2)
+        bit = int(match.group(3)) if match.group(3) is not None else 0
+        if bit in bits[row, register]:
+            raise BreakdownError(f"{where}: two flops for bit {bit} of {register} in row {row}")
+        bits[row, register].add(bit)
+        power[row, wanted[register][0]] += clock
+    counts = defaultdict(int)
+    for row in range(ROW_COUNT):
+        for register, (group, width) in wanted.items():
+            if bits[row, register] != set(range(width)):
+                raise BreakdownError(f"{where}: row {row} has {len(bits[row, register])} flops of {register}, "
+                                     f"bits 0 to {width - 1} expected")
+            counts[row, group] += width
+    return power, counts
+
+
+def decode_gate_costs(instances, gates):
+    """Per row: the gate cell, and the enable's own cells and flop, each as the timer counts them."""
+    costs = {}
+    for name, values in gates["decode"].items():
+        row = int(GATE_KINDS["decode"][0].match(name).group(1))
+        costs[row] = {"gate": values[3], "enable": 0.0, "enable_cells": 0, "flops": 0}
+    enable = re.compile(r"^u_sketch\.u_row(\d)\.(?:u_decode_gate\.(?!u_icg$)|(" + DECODE_EXTRA_FLOP + r")\$)")
+    for name, cell, *values in instances:
+        match = enable.match(name)
+        if not match:
+            continue
+        row = int(match.group(1))
+        if row not in costs:
+            raise BreakdownError(f"{name}: decode gate logic in a row without a decode gate")
+        costs[row]["enable"] += values[3]
+        costs[row]["enable_cells"] += 1
+        costs[row]["flops"] += match.group(2) is not None
+    for row, cost in costs.items():
+        if cost["flops"] != 1:
+            raise BreakdownError(f"row {row}: {cost['flops']} flops {DECODE_EXTRA_FLOP}, 1 expected")
+    return costs
+
+
+def clock_tree_parts(instances, gates):
+    parts = {"buffers and inverters": [0, 0.0, 0.0, 0.0, 0.0]}
+    names = {name: kind for kind, found in gates.items() for name in found}
+    for name, cell, *values in instances:
+        if unit_of(name, cell) != "clock tree":
+            continue
+        part = f"{names[name]} gates" if name in names else "buffers and inverters"
+        entry = parts.setdefault(part, [0, 0.0, 0.0, 0.0, 0.0])
+        entry[0] += 1
+        for index, value in enumerate(values):
+            entry[index + 1] += value
+    return parts
+
+
+def read_before(folder):
+    """Summary, drop and flops of an earlier breakdown written by this script."""
+    folder = Path(folder)
+    before = json.loads(need(folder / "breakdown.json").read_text())
+    for key in ("summary", "drop", "ir", "banks"):
+        if key not in before:
+            raise BreakdownError(f"{folder}/breakdown.json has no {key}; write it again with this script")
+    before["flops"] = read_flops(folder / "flops.tsv")
+    return before
+
+
 # Output
 
 def mw(watts, digits=3):
@@ -494,6 +635,9 @@ def main():
     parser.add_argument("--epoch-cycles", type=int, default=16384)
     parser.add_argument("--label", required=True, help="name of the release in the tables")
     parser.add_argument("--reference", type=Path, help="breakdown.json of the 1.0 GHz release, for the grade")
+    parser.add_argument("--gates", default="", help="kinds of clock gate that the build adds: bank, decode")
+    parser.add_argument("--before", type=Path, help="breakdown folder of release 1.2, for the low-power build")
+    parser.add_argument("--step1", type=Path, help="breakdown folder of the bank gates alone")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
@@ -502,12 +646,21 @@ def main():
     instances = read_instances(record / "power" / "instances.tsv")
     liberty = read_macro_liberty(record / "power" / "macro0.lib")
     activity, clock_density = read_activity(record / "activity" / "activity.tcl",
-                                            lambda name: name.startswith("u_sketch.") and ".u_sram.u_ram." in name)
+                                            lambda name: name.startswith("u_sketch.")
+                                            and (".u_sram.u_ram." in name or ".u_icg." in name))
     run = read_run_log(record / "activity" / "run.log")
     parts = read_parts(args.parts)
     flops = read_flops(args.flops)
     monitor, epoch_start = read_monitor(args.monitor)
     drop_watts = read_drop_watts(record)
+    drop = read_drop(record)
+    expected_gates = {kind for kind in args.gates.split(",") if kind}
+    if expected_gates - set(GATE_KINDS):
+        raise BreakdownError(f"--gates {args.gates}: kinds are {', '.join(GATE_KINDS)}")
+    if args.step1 and not args.before:
+        raise BreakdownError("--step1 needs --before")
+    before = read_before(args.before) if args.before else None
+    step1 = read_before(args.step1) if args.step1 else None
     limits = tomllib.loads(need(args.limits).read_text())
     try:
         adder_w = float(limits["power"]["macro_mw"][BANK_CELL]) * 1e-3
@@ -538,6 +691,7 @@ def main():
     monitored = monitor_figures(monitor, run["cycles"], args.epoch_cycles)
     cross_rows, cross_worst = cross_check(banks, monitored)
     unit_table, clock_pins_w, flop_count = units(instances, flops)
+    gates = gates_of(instances, expected_gates)
 
     clock_tree = unit_table["clock tree"]
     clock_difference = clock_tree[4] * 1e3 - report["clock_power_mw"]
@@ -581,6 +735,34 @@ def main():
            uw(row["internal"]["ce_in"] + row["internal"]["we_in"], 2), uw(row["switching"]["rd_out"]),
            uw(row["leakage"]), uw(row["total"]), f"{row['sum_difference'] * 1e12:.3f}"]
           for bank, row in sorted(banks.items())])
+
+    edge_worst = None
+    if "bank" in expected_gates:
+        edge_rows = []
+        edge_worst = 0.0
+        for bank in sorted(banks):
+            gate_output = bank.removesuffix(".u_ram") + ".u_bank_gate.u_icg.GCLK"
+            for name in (f"{bank}.clk", gate_output):
+                if name not in activity:
+                    raise BreakdownError(f"activity.tcl has no activity for {name}")
+            density = activity[f"{bank}.clk"][0]
+            if not close(density, activity[gate_output][0], 1e-5):
+                raise BreakdownError(f"{bank}: clock pin density {density} differs from its gate's "
+                                     f"{activity[gate_output][0]}")
+            edges = density * workload_s / 2
+            per_cycle = edges / run["cycles"]
+            counted = monitored[bank]["total"]
+            ce_share = counted["ce_high"] / counted["cycles"]
+            edge_worst = max(edge_worst, abs(per_cycle - ce_share))
+            if abs(per_cycle - ce_share) > GATE_SHARE_TOLERANCE:
+                raise BreakdownError(f"{bank}: {per_cycle:.5f} clock edges a cycle against ce_in high in "
+                                     f"{ce_share:.5f} of the cycles")
+            edge_rows.append([short(bank), f"{2 * edges:,.0f}", f"{per_cycle:.4f}", f"{ce_share:.4f}",
+                              f"{activity[f'{bank}.ce_in'][1]:.4f}", f"{round(edges - counted['ce_high']):+,d}",
+                              uw(banks[bank]["internal"]["clk"])])
+        emit("Bank clock edges against ce_in (activity file and monitor)",
+             ["Bank", "clk toggles", "Edges per cycle", "ce_in high (monitor)", "ce_in high (activity file)",
+              "Edges - ce_in cycles", "clk (uW)"], edge_rows)
 
     emit("Banks by pin group (uW), plain Liberty reading of every pin",
          ["Bank", "clk", "wd_in", "addr_in", "ce_in, we_in", "Internal", "Timer", "Not counted"],
@@ -636,8 +818,17 @@ def main():
             continue
         cells, internal, switching, leakage, total = unit_table[unit]
         unit_rows.append([unit, f"{cells:,}", mw(internal), mw(switching), mw(leakage), mw(total)])
-    cells, internal, switching, leakage, total = clock_tree
-    unit_rows.append(["clock tree: buffers and gates", f"{cells:,}", mw(internal), mw(switching), mw(leakage), mw(total)])
+    tree_parts = clock_tree_parts(instances, gates)
+    if expected_gates:
+        for part in ("buffers and inverters", "bank gates", "decode gates", "other gates"):
+            if part in tree_parts:
+                cells, internal, switching, leakage, total = tree_parts[part]
+                unit_rows.append([f"clock tree: {part}", f"{cells:,}", mw(internal), mw(switching), mw(leakage),
+                                  mw(total)])
+    else:
+        cells, internal, switching, leakage, total = clock_tree
+        unit_rows.append(["clock tree: buffers and gates", f"{cells:,}", mw(internal), mw(switching), mw(leakage),
+                          mw(total)])
     unit_rows.append(["clock tree: flop clock pins", f"{flop_count:,}", mw(clock_pins_w), "-", "-", mw(clock_pins_w)])
     cells, internal, switching, leakage, total = unit_table["banks"]
     unit_rows.append(["banks, Liberty", f"{cells:,}", mw(internal), mw(switching), mw(leakage), mw(total)])
@@ -651,10 +842,15 @@ def main():
          f"{report['clock_power_mw']:.4f} mW ({clock_difference:+.4f})")
 
     bank_clock_share = bank_clock_w / (bank_w + adders_w)
+    if expected_gates:
+        gate_rows = [[part, mw(tree_parts[part][4])] for part in ("bank gates", "decode gates", "other gates")
+                     if part in tree_parts]
+    else:
+        gate_rows = [["clock gates", mw(sum(row[5] for row in instances if row[1].startswith("ICG")))]]
     emit("Clock power (mW)", ["Part", "Power"],
          [["buffers and inverters", mw(sum(row[5] for row in instances if unit_of(row[0], row[1]) == "clock tree"
                                           and not row[1].startswith("ICG")))],
-          ["clock gates", mw(sum(row[5] for row in instances if row[1].startswith("ICG")))],
+          *gate_rows,
           ["flop clock pins (internal)", mw(clock_pins_w)],
           ["bank clock pins (Liberty)", mw(bank_clock_w)],
           ["total", mw(clock_tree[4] + clock_pins_w + bank_clock_w)]],
@@ -695,6 +891,113 @@ def main():
              f"{reference['power_mw']:.2f} mW; fixed + scaled dynamic = "
              f"{summary['adders_mw'] + summary['leakage_mw'] + scaled:.2f} mW against {summary['power_mw']:.2f} mW")
 
+    if before:
+        columns = [before] + ([step1] if step1 else [])
+        labels = [column["summary"]["label"] for column in columns] + [args.label]
+        summaries = [column["summary"] for column in columns] + [summary]
+        summary_parts = (
+            ("bank clock pins (dynamic)", lambda entry: entry["bank_clock_pins_mw"]),
+            ("other bank pins (dynamic)", lambda entry: entry["bank_other_mw"]),
+            ("tree buffers and gates (dynamic)", lambda entry: entry["clock_dynamic_mw"] - entry["flop_clock_pins_mw"]),
+            ("flop clock pins (dynamic)", lambda entry: entry["flop_clock_pins_mw"]),
+            ("logic (dynamic)", lambda entry: entry["logic_dynamic_mw"]),
+            ("leakage", lambda entry: entry["leakage_mw"]),
+            ("sign-off adders", lambda entry: entry["adders_mw"]))
+        for label, entry in zip(labels, summaries):
+            if not close(sum(part(entry) for _, part in summary_parts), entry["power_mw"], REPORT_TOLERANCE):
+                raise BreakdownError(f"{label}: the parts of the summary do not add up to power_mw {entry['power_mw']}")
+
+        def changes(values):
+            return [f"{values[-1] - value:+.3f}" for value in values[:-1]]
+
+        change_header = [f"Change from {label}" for label in labels[:-1]]
+        rows = []
+        for name, part in (*summary_parts, ("total", lambda entry: entry["power_mw"])):
+            values = [part(entry) for entry in summaries]
+            rows.append([name, *(f"{value:.3f}" for value in values), *changes(values)])
+        emit(f"Against {labels[0]} (mW)", ["Part", *labels, *change_header], rows)
+
+        drops = [column["ir"] for column in columns] + [drop]
+        drop_rows = [["ir_drop_pct", *(f"{entry['ir_drop_pct']:.3f}" for entry in drops),
+                      *changes([entry["ir_drop_pct"] for entry in drops])],
+                     ["ir_drop_mv", *(f"{entry['ir_drop_mv']:.2f}" for entry in drops),
+                      *changes([entry["ir_drop_mv"] for entry in drops])]]
+        for rail in ("VDD", "VSS"):
+            drop_rows.append([f"{rail} drop (%)", *(f"{entry['rails'][rail]['pct']:.3f}" for entry in drops),
+                              *changes([entry["rails"][rail]["pct"] for entry in drops])])
+            drop_rows.append([f"{rail} worst at", *(short(entry["rails"][rail]["at"])
+                                                    if BANK_NAME.match(entry["rails"][rail]["at"])
+                                                    else entry["rails"][rail]["at"] for entry in drops),
+                              *["-"] * (len(drops) - 1)])
+        emit("Static drop (sign-off ir)", ["Figure", *labels, *change_header], drop_rows)
+
+        bank_drops = [column["drop"] for column in columns] + [drop_watts]
+        for label, entry in zip(labels, bank_drops):
+            if set(entry) != set(banks):
+                raise BreakdownError(f"{label}: the drop analysis lists other banks")
+        emit("Bank power in the drop analysis (mW)", ["Bank", *labels, *change_header],
+             [[short(bank), *(mw(entry[bank]["VDD"]) for entry in bank_drops),
+               *changes([entry[bank]["VDD"] * 1e3 for entry in bank_drops])] for bank in sorted(banks)])
+
+        registers = [decode_registers(column["flops"], f"{label} flops.tsv") for column, label in zip(columns, labels)]
+        registers.append(decode_registers(flops, f"{args.label} flops.tsv"))
+        counts = registers[-1][1]
+        group_rows = []
+        for row in (*range(ROW_COUNT), None):
+            for group, _ in DECODE_GROUPS:
+                keys = [(row, group)] if row is not None else [(each, group) for each in range(ROW_COUNT)]
+                values = [sum(power[key] for key in keys) for power, _ in registers]
+                group_rows.append(["all" if row is None else str(row), group, f"{sum(counts[key] for key in keys):,}",
+                                   *(uw(value) for value in values),
+                                   *(f"{(values[-1] - value) * 1e6:+,.1f}" for value in values[:-1])])
+        values = [sum(power.values()) for power, _ in registers]
+        group_rows.append(["all", "all", f"{sum(counts.values()):,}", *(uw(value) for value in values),
+                           *(f"{(values[-1] - value) * 1e6:+,.1f}" for value in values[:-1])])
+        emit("Decode-gated register groups, flop clock pins (uW)",
+             ["Row", "Group", "Flops", *labels, *change_header], group_rows)
+
+        if "decode" in expected_gates:
+            costs = decode_gate_costs(instances, gates)
+            gate_rows = []
+            sums = defaultdict(float)
+            share_worst = 0.0
+            for row in range(ROW_COUNT):
+                gate = f"u_sketch.u_row{row}.u_decode_gate.u_icg"
+                for pin in ("GCLK", "ENA"):
+                    if f"{gate}.{pin}" not in activity:
+                        raise BreakdownError(f"activity.tcl has no activity for {gate}.{pin}")
+                edges = activity[f"{gate}.GCLK"][0] * workload_s / 2
+                open_share = edges / run["cycles"]
+                enable_share = activity[f"{gate}.ENA"][1]
+                share_worst = max(share_worst, abs(open_share - enable_share))
+                if abs(open_share - enable_share) > GATE_SHARE_TOLERANCE:
+                    raise BreakdownError(f"row {row}: the decode gate passes {open_share:.5f} edges a cycle, its "
+                                         f"enable is high in {enable_share:.5f} of the time")
+                pins = [sum(power[row, group] for group, _ in DECODE_GROUPS) for power, _ in registers]
+                cost = costs[row]["gate"] + costs[row]["enable"]
+                savings = [value - (pins[-1] + cost) for value in pins[:-1]]
+                for index, value in enumerate(pins):
+                    sums[f"pins{index}"] += value
+                for index, value in enumerate(savings):
+                    sums[f"saving{index}"] += value
+                sums["gate"] += costs[row]["gate"]
+                sums["enable"] += costs[row]["enable"]
+                sums["flops"] += sum(counts[row, group] for group, _ in DECODE_GROUPS)
+                sums["edges"] += edges
+                gate_rows.append([str(row), f"{sum(counts[row, group] for group, _ in DECODE_GROUPS):,}",
+                                  f"{open_share:.2%}", f"{enable_share:.2%}", *(uw(value) for value in pins),
+                                  uw(costs[row]["gate"]), uw(costs[row]["enable"]), *(uw(value) for value in savings)])
+            gate_rows.append(["all", f"{sums['flops']:,.0f}", f"{sums['edges'] / (ROW_COUNT * run['cycles']):.2%}", "-",
+                              *(uw(sums[f"pins{index}"]) for index in range(len(registers))), uw(sums["gate"]),
+                              uw(sums["enable"]), *(uw(sums[f"saving{index}"]) for index in range(len(registers) - 1))])
+            emit("Decode gates: open share, clock pins of their registers, cost and saving (uW)",
+                 ["Row", "Flops", "Gate open (GCLK)", "ENA high", *(f"Clock pins, {label}" for label in labels),
+                  "Gate cell", f"Enable cells and {DECODE_EXTRA_FLOP}",
+                  *(f"Saving against {label}" for label in labels[:-1])],
+                 gate_rows,
+                 f"gate open share from the activity file's GCLK rate; worst difference to ENA high {share_worst:.2e}; "
+                 f"enable cells a row {sorted({cost['enable_cells'] for cost in costs.values()})}")
+
     checks_text = [
         f"report.json against instances.tsv and {len(bank_rows)} adders of {adder_w * 1e3:g} mW: "
         + ", ".join(f"{label} {got:.4f}/{want:.4f}" for label, got, want in checks),
@@ -704,7 +1007,11 @@ def main():
         f"(limit {CROSS_CHECK_TOLERANCE:.0%})",
         f"flops {flop_count}, sequential {sequential_w * 1e3:.4f} mW against report.json {report['sequential_power_mw']:.4f} mW",
         f"epoch 0 starts at monitor cycle {epoch_start}",
+        f"clock gates: " + ", ".join(f"{kind} {len(found)}" for kind, found in gates.items()),
     ]
+    if edge_worst is not None:
+        checks_text.append(f"bank clock edges per cycle against ce_in high (monitor): worst {edge_worst:.2e} "
+                           f"(limit {GATE_SHARE_TOLERANCE:g})")
     text[:0] = checks_text + [""]
 
     args.out.mkdir(parents=True, exist_ok=True)
@@ -716,6 +1023,8 @@ def main():
         "banks": {bank: {key: value for key, value in row.items()} for bank, row in banks.items()},
         "monitor": monitored,
         "units": {unit: entry for unit, entry in unit_table.items()},
+        "drop": drop_watts,
+        "ir": drop,
     }, indent=1) + "\n")
     print("\n".join(text))
     return 0
