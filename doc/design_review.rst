@@ -429,3 +429,74 @@ the table says which.
        (8.66 mV), given in the run record.
      - Sign-off ``power`` and ``ir`` of the grade's configuration. Run record
        Speed grade at 1.2 GHz, section Sign-off of the grade's first layout.
+
+Low-power build at 1.0 GHz
+==========================
+
+The plan of the low-power build (specification, section Low-power build at
+1.0 GHz) was reviewed in the same way before its RTL was written. The review
+read the requirements, the plan, the build's proposed locked limits, the power
+breakdown of release 1.2 and release 1.2's RTL, tree script and timing records,
+and found three faults. The power arithmetic, ``ram_ce`` as a superset of the
+chip enable in every kind of cycle (read, write, read-modify-write, turnover,
+peel, clear, init, reset, the first cycle after reset and scan capture), the
+held SRAM output, scan shift and the ``[frozen]`` table held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LP-1
+     - The plan put the gate on the bank's clock pin. An ``ICGx1`` driving
+       the 25 fF pin (about 30 fF with wire) takes 76 ps at FF and 165 ps at
+       SS, with a 159 ps output slew, where the ``BUFx6f`` that drives the pin
+       in release 1.2 takes 22 ps, 42 ps and 31 ps. The bank clock then
+       arrives about 54 ps later at FF. Release 1.2's lead is only 3.1 to
+       17.6 ps and the hold slack at ``addr_in`` and ``ce_in`` 11.5 and
+       14.9 ps at FF, so those inputs miss hold by about 40 ps, and the slew
+       is far over the 60 ps limit. The released tree step also takes the
+       SRAM clock pin off and looks for leaf buffers under its net, which
+       would now be the gate's output.
+     - high
+     - The gate drives the bank's own clock buffer, not the pin, and sees
+       about 1.4 fF (about 11 ps at FF). The tree step hangs the gate's clock
+       pin where the buffer's input hung, two buffers above the nearest leaf
+       buffer, and one stage earlier if the lead falls short, as it did on
+       the build's first layout (three stages up now). The lead budget
+       starts from the measured 3.1 to 17.6 ps.
+     - The lead and worst SRAM input hold slack of each bank at FF and the
+       gating check of each gate at SS (``make lp-bank-clocks``, in the
+       build's run record). Sign-off ``slack`` and ``clocks`` of
+       ``cactus_hcd_lp``.
+   * - LP-2
+     - The locked power table held only the 4 mW adder, and the project's
+       configuration could choose the power run. On a run without
+       descriptors (``test=reg_reset,seed=4``) the gated banks idle and the
+       figure falls to about 43 mW, so the goal would pass with too wide an
+       enable, or on a build that gives 56 mW on the real workload.
+     - medium
+     - The locked limits fix the power run to ``test=workload,seed=1``, mode
+       ``func``, corner TT, with no window.
+     - The locked ``[power]`` table. Sign-off ``power`` and ``goals`` of
+       ``cactus_hcd_lp``.
+   * - LP-3
+     - The plan allowed a registered superset of the chip enable in case
+       the chip enable came too late. It is ``ram_ce``, a flop loaded a
+       cycle ahead with about 750 ps for the gate's setup at SS, so it is
+       never late. The only earlier signal is the combinational
+       ``command``. A gate fed from it opens one edge early, so a single read
+       in cycle t gets no edge at the end of t + 1, and the write of a
+       read-modify-write, which comes from ``write_next``, is in no
+       ``command`` at all.
+     - low
+     - The gate's enable is the wrapper's ``ce`` (``ram_ce``), with no
+       fallback.
+     - ``make lp-lockstep`` on every testbench run, which asserts that each
+       bank's ``ce_in`` implies its gate's enable, and ``make
+       lp-lockstep-bad``, which must fail on a copy gated by ``command``. The
+       locked testbench on the build's RTL.

@@ -410,3 +410,31 @@ paths into and out of the banks, the power of the banks (the model's own
 figure with 4 mW added to each) and the static drop that follows from that power. The slack, power and drop of
 the signed-off layout are given with the other sign-off results in the README,
 section Targets and results.
+
+Low-power build
+===============
+
+The low-power build ``cactus_hcd_lp`` (Cactus-HCD specification, section
+Low-power build at 1.0 GHz) takes release 1.2's place on the chip. It has the
+same outline, pins, pin order and feed points, so the sections above hold for
+it unchanged. Sign-off of the build checks this itself, since its ``[frozen]``
+table compares the final DEF with release 1.2's and keeps ports, pins, pin
+order and outline. ``make lp-check-abstract`` compares the two abstracts as
+well. The ports behave as release 1.2's, cycle by cycle, as the Cactus-HCD
+interface specification states. The cells, clock tree and wiring are new, so
+the netlist, the timing models, the insertion delay and the reference pins of
+the port budgets are the build's own. ``make lp-views`` writes its views into
+``build/lp/views``.
+
+The build's power figure is sign-off's figure on the workload at TT, as for
+release 1.2. It is the timer's figure from Liberty plus the 4 mW that sign-off
+adds for each bank, 36 mW of the total. The 4 mW is the specification's
+allowance for an SRAM, and it is added to the SRAM model's own figure rather
+than replacing it. The drop analysis takes each bank the same way, at its
+Liberty figure plus 4 mW, so the static drop that it gives is an upper bound.
+The timer counts no internal power on the SRAM's ``wd_in`` and ``addr_in``
+bus pins, because the Liberty file puts it on the buses and the timer applies
+it to no bit. A reading of every bit adds 195 to 260 uW a bank in release 1.2
+(run record Power breakdown of release 1.2, section Banks). A chip estimate
+that counts those pins, or that takes each bank at 4 mW alone, will therefore
+differ from the block's figure.

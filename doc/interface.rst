@@ -6,6 +6,12 @@ This document gives what is seen at the ports and registers of ``cactus_hcd``,
 closely enough to verify the block from its ports alone. The design behind the
 ports is in the Cactus-HCD specification.
 
+The low-power build ``cactus_hcd_lp`` (Cactus-HCD specification, section
+Low-power build at 1.0 GHz) behaves at every port exactly as release 1.2 does,
+cycle by cycle, for the same inputs, and its register map is release 1.2's.
+Its clock gates change nothing that is described here, so this document holds
+for it as written.
+
 Cycles are counted in rising edges of the port's clock. "Edge n" is the edge at
 which a signal is sampled, and a flop output that changes at edge n is seen by
 the receiver at edge n + 1.

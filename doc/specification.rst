@@ -1325,3 +1325,198 @@ pins hold the outline, so it is not enlarged. The banks may move inside it
 where the data flow gains. Release 1.1 started at 51.94%, and release 1.2's
 layout fills 53.3% with its repair buffers, so a larger netlist at 833 ps is
 placed above the 52% starting utilization rather than in a larger outline.
+
+Low-power build at 1.0 GHz
+==========================
+
+The low-power build, ``cactus_hcd_lp``, is release 1.2 at 1.0 GHz with clock
+gates on the banks and on the registers that only a decode loads. At the ports
+it behaves as release 1.2 does, cycle by cycle, and its outline, pins, pin
+order and feed points are those of release 1.1, which release 1.2 kept, so
+the chip floorplan takes it in place of release 1.2. The clocks, modes,
+constraints and targets are release 1.2's. Its sign-off configuration adds one
+goal, at most 55.0 mW of power on the workload (section Power goal below).
+
+The gates are RTL changes, in one patch (``lp/design.patch``) that the build
+applies after the ECO 1 patches to a copy under ``build/lp``. ``rtl/``,
+``eco/`` and ``tb/`` stay as they are, so that releases 1.1 and 1.2 and the
+1.2 GHz grade rebuild to the same databases, and the locked testbench must
+pass on the patched RTL unchanged. The layout is new from synthesis, with
+release 1.2's floorplan, bank placement, grid and pins. The figures in this
+section are designed values and estimates from release 1.2. The results of
+the build's layout go in its run record.
+
+Bank clock gates
+----------------
+
+Each bank's wrapper ``hcd_sram`` contains a gate ``u_bank_gate``, an
+``hcd_clock_gate`` (``ICGx1``) like every other gate in the block. Its enable
+is the wrapper's ``ce``, which is ``ram_ce`` of ``hcd_bank``. That flop is
+loaded a whole cycle before the edge that it enables, from the arbitrated
+command, or from ``write_next`` for the write of a read-modify-write. At SS
+it leaves about 750 ps for the gate's setup, so no earlier or wider enable is
+needed. The bank then sees an edge in exactly the cycles in which ``ce_in`` is
+high. On the workload that is 36.1% of the cycles on average. The gate's
+reset input is tied low, because there is no flop behind it and ``ram_ce`` is
+low during a core reset.
+
+The bank's combinational ``command`` must never be the enable. It is high one
+cycle before ``ram_ce``, so a gate fed from it passes the edge at the end of
+the command's cycle and not the one that the access needs. A single read in
+cycle t would get no edge at the end of t + 1. The write of a read-modify-write
+comes from ``write_next`` and appears in no ``command`` at all (design review,
+LP-3).
+
+Held SRAM output
+----------------
+
+Between enabled edges a gated bank gets no edge and holds ``rd_out``. In
+release 1.2 every bank is clocked in every cycle, and the SRAM model drives
+``rd_out`` to X after an edge with ``ce_in`` low, so the read data of an idle
+cycle differs between the two. No port sees it, because the logic uses
+``rd_out`` only in the cycle after a read (under ``read_valid`` or the forecast
+gate) and under a write (``ram_we``). Purity stage 1 takes the read word in
+every cycle but acts on it only when ``read_valid`` was set. ``wd_in`` is
+formed from ``rd_out`` and holds with it in idle cycles, so the write data
+needs no isolation. A real macro holds its output as well.
+
+Register groups
+---------------
+
+Each row has a second gate, ``u_decode_gate`` in ``hcd_row``, whose gated
+clock ``decode_clk`` runs the registers that only a decode loads. Its enable
+is ``decode_active || decode_active_last``, where ``decode_active_last`` is a
+new flop on the row clock that holds ``decode_active`` of the previous cycle
+and resets to 0. The reset input is ``rst`` and the test enable ``scan_en``.
+``hcd_purity`` takes ``decode_clk`` on a new input, ``candidate_clk``.
+
+==================== ============== =========== =====================================================
+Register             Module         Flops a row Loaded
+==================== ============== =========== =====================================================
+``recheck``          ``hcd_row``    256         during a decode, cleared in the cycle after it
+``scan_pointer``     ``hcd_row``    9           during a decode, cleared in the cycle after it
+``subtract_key``     ``hcd_row``    24          on ``peel_present``, which needs ``decode_active``
+``subtract_index``   ``hcd_row``    8           on ``peel_present``
+``candidate_key``    ``hcd_purity`` 24          on ``enter``, which needs ``stage1_valid``
+``candidate_count``  ``hcd_purity`` 16          on ``enter``
+``candidate_report`` ``hcd_purity`` 1           on ``enter``
+``stage2_bucket``    ``hcd_purity`` 8           on ``enter``
+total                               346         1,038 in the three rows
+==================== ============== =========== =====================================================
+
+With this enable each gated register holds the same value as release 1.2's in
+every cycle. When the gate is closed at an edge, ``decode_active`` was low in
+that cycle and in the one before. ``stage1_valid`` is then low, because it is
+flushed while ``decode_active`` is low, so ``peel_present`` and ``enter`` are
+low and release 1.2 keeps those registers as they are. The recheck mask and
+the scan pointer load zero in release 1.2, which they already hold since the
+cycle after the decode, when the gate was still open. A synchronous reset
+opens the gate through its reset input, as in release 1.2's gates.
+
+The decode takes 420 to 459 cycles of a 16,384-cycle epoch on the workload, so
+the gate is open in about 3% of the cycles. The clock-pin figure of each flop,
+which ``make eco1-power-breakdown`` writes beside its tables, puts most of the
+gain in the recheck mask, with 768 flops and 0.96 mW in release 1.2, about
+1.25 uW a flop.
+
+Two kinds of register are left on the free-running clock:
+
+* The operand and address registers of the bank engines (``ram_addr``,
+  ``operand_key``, ``operand_count``, ``op_subtract``, ``op_turnover`` and
+  ``op_zero``, 51 flops a bank and 459 in all, with 0.55 mW of clock pins in
+  release 1.2). They load the bank's command inputs in every cycle without
+  a write, whether a command is present or not. A gate enabled by the
+  command would leave other values in them in idle cycles, so they would no
+  longer equal release 1.2's registers. Gating them needs an argument at the
+  ports, which this build does not attempt.
+* The candidate read stages and purity stage 1, which load in every cycle.
+
+Bank clock tree
+---------------
+
+The gate must not drive the bank's clock pin. That pin is 25 fF, and an
+``ICGx1`` with about 30 fF of load takes 76 ps at FF and 165 ps at SS, with an
+output slew of 159 ps against sign-off's clock slew limit of 60 ps. The gate
+therefore drives the bank's own ``BUFx6f`` beside the pin (section SRAM hold)
+and sees only that buffer's input, about 1.4 fF, where it takes about 11 ps at
+FF (design review, LP-1).
+
+The tree step takes the gates' clock pins off while it builds the register
+tree, finds the leaf buffers under each gate's clock net, and hangs the gate's
+clock pin on the net three buffers above the nearest leaf buffer
+(``bank_gate_stages`` in the build's settings). The gate is placed beside the
+bank's buffer, on the side away from the bank.
+
+Release 1.2 hangs each bank's buffer two buffers above the nearest leaf, which
+clocks the bank 3.8 to 15.8 ps before the mean of its launching flops at FF,
+and the SRAM inputs keep 11.5 to 23.4 ps of hold slack there (both from ``make
+bank-clocks`` on release 1.2's sign-off parasitics). The gate's delay uses up
+most of that lead. With the gate hung where release 1.2's buffer hangs, the
+first layout of the build clocked the banks -3.0 to 6.2 ps before their flops,
+and hold repair put a buffer on 105 SRAM inputs against release 1.2's 26. The
+gate is therefore driven one stage earlier, and only the SRAM inputs that then
+lack hold get delay cells. ``make lp-bank-clocks`` reports the lead and the
+worst hold slack at the SRAM inputs for each bank at FF, and the gating check
+of each gate's enable at SS. The read-modify-write and the zero test start and
+end at the same bank clock pin, so the gate does not change them.
+
+Scan and test enable
+--------------------
+
+Both kinds of gate take ``scan_en`` as their test enable, so they are open
+while the chains shift. A bank is then clocked as in release 1.2, with its
+``ce_in`` forced off, and the decode registers shift like every other scan
+flop. In capture the gates follow their enables. ``decode_active_last`` is a
+scan flop on the row clock, and the gates' test enable pins join the scan
+enable tree that the ``shift`` mode times.
+
+Lockstep run
+------------
+
+``make lp-lockstep`` runs release 1.2's RTL and the build's RTL side by side
+on the same inputs, for every run of the testbench. It compares every output
+port at every rising edge of ``clk_core`` and ``clk_reg`` and each gated
+register at every edge of ``clk_core``, and it asserts at every ``clk_core``
+edge that each bank's ``ce_in`` implies its gate's enable. A run passes only
+with no mismatch and no failed assertion. ``make lp-lockstep-bad`` runs the
+workload on a copy whose bank gates take ``command`` as their enable, and
+passes only if the lockstep run fails on it.
+
+Power goal
+----------
+
+The goal of 55.0 mW comes from the power breakdown of release 1.2 (run record
+Power breakdown of release 1.2). Sign-off gives release 1.2 69.67 mW on the
+workload at TT, which is the timer's 33.67 mW from Liberty plus the 4.0 mW
+that sign-off adds for each of the nine banks. The banks' clock pins take
+24.21 mW of it, 2.690 mW a bank, because Liberty charges 1.345 pJ for every
+edge of ``clk`` whether ``ce_in`` is high or not. A bank's ``ce_in`` is high
+in 36.1% of the cycles on average (29.3 to 41.5%).
+
+With the bank gates the clock pins are charged only in those cycles. That
+saves 24.21 x (1 - 0.361) = 15.5 mW and leaves about 54.2 mW, only 0.8 mW
+under the goal. The register groups give the margin. Their 1,038 flops take
+1.28 mW of clock pins in release 1.2, and with the gate open in about 460
+of 16,384 cycles they save about 1.25 mW. The table takes release 1.2's parts
+and changes only these two.
+
+================================== =========== ================
+Part (mW)                          Release 1.2 Low-power build
+================================== =========== ================
+sign-off adders, 9 x 4.0 mW        36.000      36.000
+bank clock pins                    24.210      8.740
+other bank pins and bank leakage   1.713       1.713
+clock tree buffers and gates       2.383       2.383
+flop clock pins                    3.148       1.901
+logic and cell leakage             2.212       2.212
+total                              69.666      52.949
+================================== =========== ================
+
+The estimate leaves out the new gates' own clock pins, which are small (all of
+release 1.2's clock gates take 0.056 mW), and the tree buffers behind a closed
+gate, which also stop. Like release 1.2's figures it rests on the
+typical-only SRAM model and the 4 mW adder.
+
+The locked limits fix the power run to the testbench's ``test=workload,seed=1``
+in mode ``func`` at TT, so the goal is met on the full-rate traffic and not on
+a quieter run (design review, LP-2).
