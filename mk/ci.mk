@@ -2,17 +2,21 @@
 
 CI_DIR := $(BUILD)/ci
 
-# Three lanes run side by side, each lane's steps in order. The patched copies of the RTL are made
+# Five lanes run side by side, each lane's steps in order. The patched copies of the RTL are made
 # once before the lanes start, and every step takes them as they stand, so that no two lanes write
 # the same files.
 CI_LANE_function := signoff-function epoch-wrap report-count model-test
 CI_LANE_layout := place equiv-placed signoff-early check-floorplan \
   g1200-place g1200-equiv-placed g1200-signoff-early g1200-check-floorplan
 CI_LANE_eco1 := eco1-signoff-function eco1-report-count eco1-model-test
-CI_LANES := function layout eco1
+CI_LANE_lp_function := lp-signoff-function lp-lockstep
+CI_LANE_lp_layout := lp-place lp-equiv-placed lp-signoff-early lp-check-floorplan
+CI_LANES := function layout eco1 lp_function lp_layout
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
-CI_SOURCES = $(ECO1_DESIGN) $(G12_DESIGN)
-CI_OLD = $(addprefix -o ,$(CI_SOURCES) $(ECO1_DIR)/src.sum $(G12_DIR)/src.sum)
+# The low-power build takes release 1.1's pins from its placement, which is therefore made before the
+# lanes too, so that the two layout lanes never build it side by side.
+CI_SOURCES = $(ECO1_DESIGN) $(G12_DESIGN) $(LP_DESIGN) $(LP_PINS)
+CI_OLD = $(addprefix -o ,$(CI_SOURCES) $(ECO1_DIR)/src.sum $(G12_DIR)/src.sum $(LP_DIR)/src.sum)
 
 .PHONY: ci model-test $(addprefix ci-lane-,$(CI_LANES))
 ci:

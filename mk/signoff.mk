@@ -22,34 +22,35 @@ signoff-record:
 signoff-release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release
 
-# Everything from the checkout to the GDS and views of release 1.1, of its ECO and of the 1.2 GHz
-# grade, then for each layout the sign-off command at the release bars, the hand-off views against
-# its figures and the own checks, and the module-level mutant proofs and the long benches that
-# answer the mutants' survivors; all of them always run, and the target fails when any fails.
+# Everything from the checkout to the GDS and views of release 1.1, of its ECO, of the 1.2 GHz
+# grade and of the low-power build, then for each layout the sign-off command at the release bars,
+# the hand-off views against its figures and the own checks, and the module-level mutant proofs and
+# the long benches that answer the mutants' survivors. All of them always run, and the target fails
+# when any fails. The layouts are built one after the other. The checks then run in two chains side
+# by side, releases 1.1 and 1.2 in one and the grade and the low-power build in the other, each
+# sign-off run with SIGNOFF_CHAIN_JOBS workers, since a single run keeps only part of the machine busy.
+SIGNOFF_CHAIN_JOBS ?= 7
+SIGNOFF_CHAIN_releases := signoff-release check-handoff-timing own-checks mutant-proofs \
+  eco1-signoff-release eco1-check-handoff-timing eco1-own-checks eco1-check-abstract eco1-mutant-proofs \
+  eco1-epoch-wrap eco1-frozen-except
+SIGNOFF_CHAIN_builds := g1200-signoff-release g1200-check-handoff-timing g1200-own-checks g1200-check-abstract \
+  g1200-mutant-proofs g1200-check-floorplan g1200-epoch-wrap g1200-report-count \
+  lp-signoff-release lp-check-handoff-timing lp-own-checks lp-check-abstract lp-mutant-proofs \
+  lp-check-floorplan lp-epoch-wrap lp-lockstep lp-lockstep-bad lp-bank-clocks
+
+.PHONY: $(addprefix signoff-chain-,releases builds)
 signoff:
 	$(MAKE) kit synth finish gds views check-views equiv-final
 	$(MAKE) eco1 eco1-check-views
 	$(MAKE) g1200 g1200-check-views
-	status=0; \
-	$(MAKE) signoff-release || status=1; \
-	$(MAKE) check-handoff-timing || status=1; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) mutant-proofs || status=1; \
-	$(MAKE) eco1-signoff-release || status=1; \
-	$(MAKE) eco1-check-handoff-timing || status=1; \
-	$(MAKE) eco1-own-checks || status=1; \
-	$(MAKE) eco1-check-abstract || status=1; \
-	$(MAKE) eco1-mutant-proofs || status=1; \
-	$(MAKE) eco1-epoch-wrap || status=1; \
-	$(MAKE) eco1-frozen-except || status=1; \
-	$(MAKE) g1200-signoff-release || status=1; \
-	$(MAKE) g1200-check-handoff-timing || status=1; \
-	$(MAKE) g1200-own-checks || status=1; \
-	$(MAKE) g1200-check-abstract || status=1; \
-	$(MAKE) g1200-mutant-proofs || status=1; \
-	$(MAKE) g1200-check-floorplan || status=1; \
-	$(MAKE) g1200-epoch-wrap || status=1; \
-	$(MAKE) g1200-report-count || status=1; \
+	$(MAKE) lp lp-check-views
+	$(MAKE) -k -j2 $(addprefix signoff-chain-,releases builds)
+
+$(addprefix signoff-chain-,releases builds): signoff-chain-%:
+	@status=0; \
+	for step in $(SIGNOFF_CHAIN_$*); do \
+	  $(MAKE) -j1 SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS) $$step || { status=1; echo "signoff: $$step FAILED"; }; \
+	done; \
 	exit $$status
 
 # Further DRC draws: sign-off's deck judges a fifth of the die's windows a run, and --seed draws
