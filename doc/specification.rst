@@ -1474,13 +1474,21 @@ Lockstep run
 ------------
 
 ``make lp-lockstep`` runs release 1.2's RTL and the build's RTL side by side
-on the same inputs, for every run of the testbench. It compares every output
-port at every rising edge of ``clk_core`` and ``clk_reg`` and each gated
-register at every edge of ``clk_core``, and it asserts at every ``clk_core``
-edge that each bank's ``ce_in`` implies its gate's enable. A run passes only
-with no mismatch and no failed assertion. ``make lp-lockstep-bad`` runs the
-workload on a copy whose bank gates take ``command`` as their enable, and
-passes only if the lockstep run fails on it.
+on the same inputs, for every run of the testbench. At every rising edge of
+``clk_core`` and ``clk_reg`` it compares every output port. At every rising
+edge of ``clk_core`` it also compares each bank's SRAM accesses, since the
+gates change only clocks: ``ce_in`` in every cycle, ``we_in`` and ``addr_in``
+when ``ce_in`` is high, and ``wd_in`` on a write. ``rd_out`` is left out,
+because it differs in idle cycles. Two assertions are checked at the same
+edges: each bank's ``ce_in`` implies its gate's enable, and release 1.2's
+decode-only registers change only while the row's decode gate is open. A run
+passes only with no mismatch and no failed assertion.
+
+``make lp-lockstep-bad`` runs the workload on three faulty copies and passes
+only if the lockstep run fails on each: bank gates enabled by ``command``,
+decode gates that close with the decode, and a row 1 bank 0 that is also read
+in every forecast-read cycle of the turnover. The last one is a mutant of
+sign-off's draw that changes no port, and only the access comparison sees it.
 
 Power goal
 ----------

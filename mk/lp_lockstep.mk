@@ -18,17 +18,18 @@ lockstep_runs = $(shell python3 -c 'import json; \
   print(" ".join(run["test"] + ":" + run["seed"] for run in runs))')
 
 # A run passes when the simulator exits 0, its last two lines are the testbench's BENCH PASS and
-# the lockstep summary, no line says BENCH FAIL, and the summary counts no mismatch and no load
-# without its gate's enable over a non-empty run. Lines that start with "- " are the simulator's
-# closing report.
+# the lockstep summary, no line says BENCH FAIL, and the summary counts no port or SRAM access
+# mismatch and no load without its gate's enable, over a run with bank loads, SRAM accesses and
+# writes. Lines that start with "- " are the simulator's closing report.
 define lockstep_verdict
 summary=$$(sed -n 's/^LOCKSTEP SUMMARY //p' $(1) | tail -n 1); \
 closing=$$(grep -v "^- " $(1) | tail -n 2 | tr '\n' '|'); \
 if [ $$code -eq 0 ] && [ -n "$$summary" ] && [ "$$closing" = "BENCH PASS|LOCKSTEP SUMMARY $$summary|" ] && \
   ! grep -q "BENCH FAIL" $(1) && \
   echo "$$summary" | tr ' ' '\n' | awk -F= '{ count[$$1] = $$2 } \
-    END { exit !(count["mismatches"] == "0" && count["enable_failures"] == "0" && \
-                 count["core_cycles"] > 0 && count["reg_cycles"] > 0 && count["bank_loads"] > 0) }'; then \
+    END { exit !(count["mismatches"] == "0" && count["access_mismatches"] == "0" && count["enable_failures"] == "0" && \
+                 count["core_cycles"] > 0 && count["reg_cycles"] > 0 && count["bank_loads"] > 0 && \
+                 count["accesses"] > 0 && count["writes"] > 0) }'; then \
   verdict=pass; else verdict=FAIL; failed=1; fi
 endef
 
@@ -44,7 +45,7 @@ $(LOCKSTEP_DIR)/good/design.json: $(LP_DESIGN) $(ECO1_DESIGN) $(LOCKSTEP_HARNESS
 	rm -rf $(@D)
 	$(LOCKSTEP_SOURCES) --out $(@D)
 
-# Copies of the low-power build with a fault in one clock gate's enable, one for each case
+# Faulty copies of the low-power build, one for each case
 $(LOCKSTEP_DIR)/%/design.json: tests/cases/%.patch $(LP_DESIGN) $(ECO1_DESIGN) $(LOCKSTEP_HARNESS) scripts/lockstep_sources.py
 	rm -rf $(@D)
 	mkdir -p $(@D)/source
@@ -72,11 +73,13 @@ lp-lockstep: $(LOCKSTEP_DIR)/good/verilator/$(BENCH_TOP)
 	done; \
 	exit $$failed
 
-# Each faulty copy must fail the lockstep run with a mismatch or a load without its gate's enable.
-# A copy whose run passes, or ends without the summary, fails the target.
+# Each faulty copy must fail the lockstep run with a port or SRAM access mismatch or a load without
+# its gate's enable. A copy whose run passes, or ends without the summary, fails the target.
 # lp_command_gate: the bank gates take the bank's combinational command, one edge early
 # lp_decode_gate: the decode gates close with the decode, one edge before the last clear
-LOCKSTEP_BAD_CASES ?= lp_command_gate lp_decode_gate
+# lp_forecast_read_mutant: bank 0 of row 1 reads in every forecast read of a turnover, whatever
+#   its role, which no port shows
+LOCKSTEP_BAD_CASES ?= lp_command_gate lp_decode_gate lp_forecast_read_mutant
 LOCKSTEP_BAD_RUN ?= workload:1
 
 lp-lockstep-bad: $(foreach case,$(LOCKSTEP_BAD_CASES),$(LOCKSTEP_DIR)/$(case)/verilator/$(BENCH_TOP))
@@ -88,8 +91,8 @@ lp-lockstep-bad: $(foreach case,$(LOCKSTEP_BAD_CASES),$(LOCKSTEP_DIR)/$(case)/ve
 	  code=$$?; failed=0; \
 	  $(call lockstep_verdict,$$log); \
 	  echo "$$case:"; $(lockstep_line); \
-	  grep -m 3 "^LOCKSTEP \(MISMATCH\|GATE\)" $$log; \
-	  if [ $$code -le 1 ] && [ -n "$$summary" ] && [ $$failed -eq 1 ] && grep -q "^LOCKSTEP \(MISMATCH\|GATE\)" $$log; then \
+	  grep -m 3 "^LOCKSTEP \(MISMATCH\|ACCESS\|GATE\)" $$log; \
+	  if [ $$code -le 1 ] && [ -n "$$summary" ] && [ $$failed -eq 1 ] && grep -q "^LOCKSTEP \(MISMATCH\|ACCESS\|GATE\)" $$log; then \
 	    caught=$$((caught + 1)); else echo "lp-lockstep-bad: $$case was not caught by the lockstep run"; fi; \
 	done; \
 	[ $$caught -eq $(words $(LOCKSTEP_BAD_CASES)) ] && echo "lp-lockstep-bad: $$caught of $(words $(LOCKSTEP_BAD_CASES)) faulty copies caught"
