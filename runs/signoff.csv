@@ -49,3 +49,20 @@ cactus_hcd_eco1,setup_slack_ns,0.086746
 cactus_hcd_eco1,synth_cells,45527
 cactus_hcd_eco1,timed_endpoints,50669
 cactus_hcd_eco1,wire_length_um,703145
+cactus_hcd_lp,bench_decode_cycles,459
+cactus_hcd_lp,bench_descriptors_per_kcycle,500
+cactus_hcd_lp,bench_false_key_reports,2
+cactus_hcd_lp,bench_passthrough_latency_cycles,3
+cactus_hcd_lp,cell_area_um2,8167.82
+cactus_hcd_lp,core_area_um2,62925.8
+cactus_hcd_lp,die_area_um2,65143.6
+cactus_hcd_lp,excepted_endpoints,232
+cactus_hcd_lp,exceptions,14
+cactus_hcd_lp,hold_slack_ns,0.010162
+cactus_hcd_lp,max_delays_ns,1
+cactus_hcd_lp,period_ns,1
+cactus_hcd_lp,power_mw,51.9739
+cactus_hcd_lp,setup_slack_ns,0.075314
+cactus_hcd_lp,synth_cells,44965
+cactus_hcd_lp,timed_endpoints,50720
+cactus_hcd_lp,wire_length_um,691085
