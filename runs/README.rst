@@ -318,6 +318,55 @@ was not kept.
      - \-
      - Power breakdown of release 1.2
 
+   * - Low-power build, step 1: bank gates two stages up (commit 3e8052d)
+     - sign-off preview (c2)
+     - +39.5
+     - 0
+     - +8.5
+     - \-
+     - 0
+     - \-
+     - Low-power build at 1.0 GHz
+   * - Low-power build, step 2: decode gates (commit 6c23048)
+     - sign-off at the release bars, record missing
+     - +70.5
+     - 0
+     - +9.7
+     - \-
+     - 0
+     - 8,188 (49,809 placed cells)
+     - Low-power build at 1.0 GHz
+   * - Low-power build, bank gates three stages up (commit 9a01515), record
+       run
+     - SIGNOFF PASS
+     - +75.3
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 8,168 (49,483 placed cells)
+     - Low-power build at 1.0 GHz
+   * - Release run of release 1.4 on commit eff8a82 (``make signoff``, all
+       four configurations)
+     - SIGNOFF PASS, four of four
+     - +75.3
+     - 0
+     - +10.2
+     - \-
+     - 0
+     - 8,168 (49,483 placed cells)
+     - Low-power build at 1.0 GHz
+   * - Power breakdown of the low-power build against release 1.2 (``make
+       lp-power-breakdown``)
+     - analysis, tables check against the power report
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Power recovery at 1.0 GHz
+
 Notes on the table:
 
 (a) From a sign-off preview on that routed layout (slack, clocks, routing and
@@ -362,3 +411,8 @@ built again from the floorplan with the SLVT fill. Only the rebuild's logs
 were kept, so the figures are those of its routing stage. The fill list is
 read by the finish and ECO stages alone. The speed grade's rows time
 ``clk_core`` at 833 ps.
+
+(c2) The flow's own figures after its timing ECO stage; sign-off ran
+``frozen``, ``electrical``, ``slack``, ``power``, ``clocks`` and ``ir`` only,
+all passed, with power 53.645 mW and a static drop of 0.862%. The other
+low-power rows give sign-off's slack.

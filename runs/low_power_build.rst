@@ -1,6 +1,6 @@
-=========================
+==========================
 Low-power build at 1.0 GHz
-=========================
+==========================
 
 The low-power build ``cactus_hcd_lp`` is release 1.2's function with a clock
 gate in front of every bank and, in each row, a gate on the registers that
@@ -163,6 +163,39 @@ its data is never selected, so no port-level test can catch it. The lockstep
 run now compares every bank's SRAM accesses with release 1.2's, and a copy
 with this change fails it on 11 of the 12 runs (``reset_min`` has no
 turnover). Sign-off's draw still counts it as a survivor.
+
+Release run
+===========
+
+``make signoff`` in a fresh clone of commit eff8a82 with an empty build folder
+took 7,695 s (128 minutes) and exited 0. It builds the four layouts one after
+the other, then runs the checks in two chains side by side::
+
+   SIGNOFF PASS cactus_hcd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cactus_hcd_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS cactus_hcd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS cactus_hcd_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The four sign-off runs took 40, 42, 41 and 42 minutes. The final DEFs have
+these SHA-256 sums, the first three as in the release run on 7c0fec4 and the
+build's as in its working build:
+
+============ ================================================================
+Layout       SHA-256 of the final DEF
+============ ================================================================
+release 1.1  bb5233a96abc4af1094072772ca3cdfc66ac379e1eeb18933e807502a9b9f7dc
+release 1.2  af1a98b53b634ad1e3cc5199b9757c7b35ab09d94f5310f430866ca41c63d21e
+release 1.3  35ffcd1cc5f64f2774cdfec23251fd84026f528da36430cf0f44953237e7e66a
+release 1.4  251ea87bebb53fe54b1665a8ecf8e9fcab6737bfefd308b6f0b5e61c334fe6bf
+============ ================================================================
+
+For the build, the run's own checks all passed: the hand-off views within
+0.26 ps of sign-off in all twelve figures, the seven own checks, the abstract
+against release 1.2's (340 pins, 557 shapes, no difference), the floorplan
+check, the seven proof cases, ``lp-epoch-wrap``, ``lp-lockstep`` (12 of 12
+runs, no mismatch) and ``lp-lockstep-bad`` (3 of 3 faulty copies caught).
+``lp-bank-clocks`` on the run's parasitics gave the table above line for
+line. The sign-off figures equal those of the record run.
 
 What was not checked
 ====================

@@ -734,3 +734,37 @@ The bench runs on the mutant copy were made once, by hand in a scratch
 folder, and no make target repeats them. The decode start rule rests on the
 rows' ``turnover_done`` being free, so it says nothing about when a row ends
 its turnover, which ``row_turnover_end`` covers for row 1.
+
+The low-power build
+===================
+
+Sign-off's default draw on the low-power build's RTL (release 1.2's with
+``lp/design.patch``) catches all 30 of 30 and 17 of 20 control mutants, the
+same on the working runs and the record run. The new lines of the patch move
+the draw, so its numbers are not release 1.2's:
+
+========= ============================================ ==========================================
+Mutant    Change                                       Answer
+========= ============================================ ==========================================
+0: 91     reset term of row 2's peel-queue entry 9     proved, ``peel_queue_gate`` (entry 9), as
+          clock gate stuck at 0                        in release 1.2
+0: 97     epoch tag loaded in every cycle but the      proved at the interface,
+          decode start                                 ``epoch_tag_load`` and ``report_fifo_word``
+0: 109    row 1's bank 0 also read in every            caught by the lockstep run's SRAM access
+          forecast-read cycle of the turnover          comparison (``make lp-lockstep-bad``)
+========= ============================================ ==========================================
+
+``make lp-mutant-proofs`` runs release 1.2's seven cases on the build's copy
+under ``build/lp``, and every task ends as its file expects, so the two new
+gates in ``hcd_row`` and ``hcd_purity`` leave the proved behaviour as it was.
+
+0:109 changes no port. The extra read of bank 0 is dropped when it meets the
+write of a read-modify-write, and otherwise its word is never selected, so the
+testbench cannot see it. Since the build's gates change only clocks, every
+bank access must be release 1.2's, and the lockstep run now compares ``ce_in``,
+``we_in``, ``addr_in`` and the write data of all nine banks with release 1.2's
+at every edge. A copy with the mutant (``tests/cases/lp_forecast_read_mutant.patch``)
+fails that comparison on 11 of the 12 runs, with no port mismatch on any; the
+run ``reset_min`` has no turnover. ``make lp-lockstep-bad`` runs it on the
+workload, where it shows two extra reads, at two turnovers. Sign-off's draw
+still counts it as a survivor.

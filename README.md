@@ -11,7 +11,9 @@ level, `cactus_hcd`, on ASAP7 with the metal stack cut to M1 to M7, at 1.0 GHz,
 with about 45,000 cells and nine `fakeram7_256x256` banks. It is placed four
 times on the chip.
 A second grade, release 1.3, runs the same function at 1.2 GHz in the same
-outline and pins (section Release 1.3).
+outline and pins (section Release 1.3), and release 1.4, the low-power build
+`cactus_hcd_lp`, runs it at 1.0 GHz with clock gates on the banks and on the
+decode's registers, in release 1.2's place on the chip (section Release 1.4).
 
 <img src="doc/images/cactus_hcd_layout.png" width="450" alt="Routed layout: nine banks in two tiers, logic coloured by row">
 
@@ -23,15 +25,20 @@ It is drawn by `scripts/layout_picture.py` from the final DEF.
 ## Targets and results
 
 Release 1.2 is release 1.1 with functional ECO 1 on its routed layout (section
-Release 1.2), and release 1.3 is the 1.2 GHz grade of release 1.2's function in
-release 1.1's outline and pins (section Release 1.3). Each has its own
-configuration, `signoff/cactus_hcd.toml`, `signoff/cactus_hcd_eco1.toml` and
-`signoff/cactus_hcd_1200.toml`, and the first two include the same locked
-limits, the third the locked 1.2 GHz limits. Release 1.1's and 1.2's figures
-are from their own release runs on commits `c491a8f` and `9438fdb`
-(runs/release_1_1.rst, runs/release_1_2.rst), and release 1.3's from the
-release run on commit `7c0fec4` (runs/release_1_3.rst), which rebuilt and
-signed off all three with the same results for 1.1 and 1.2. Each release
+Release 1.2), release 1.3 is the 1.2 GHz grade of release 1.2's function in
+release 1.1's outline and pins (section Release 1.3), and release 1.4 is the
+low-power build of release 1.2's function at 1.0 GHz in the same outline and
+pins (section Release 1.4). Each has its own configuration,
+`signoff/cactus_hcd.toml`, `signoff/cactus_hcd_eco1.toml`,
+`signoff/cactus_hcd_1200.toml` and `signoff/cactus_hcd_lp.toml`. The first two
+include the same locked limits, the third the locked 1.2 GHz limits and the
+fourth the locked limits of the low-power build, which add a power goal.
+Release 1.1's and 1.2's figures are from their own release runs on commits
+`c491a8f` and `9438fdb` (runs/release_1_1.rst, runs/release_1_2.rst),
+release 1.3's from the release run on commit `7c0fec4` (runs/release_1_3.rst)
+and release 1.4's from the release run on commit `eff8a82`
+(runs/low_power_build.rst), which rebuilt and signed off all four with the
+same results for 1.1 to 1.3. Each release
 run is `make signoff` in a fresh clone with an empty build folder, which
 rebuilds the kit, synthesis, every layout stage, the ECO, the GDS and the
 views, and then runs `signoff run --release` with each configuration, the
@@ -39,62 +46,78 @@ check of each layout's hand-off views against its figures, the own checks on
 each layout and the module-level mutant proofs. SS is 0.63 V and 100 C, FF
 0.77 V and 25 C, both with 5% OCV.
 
-| Target | Limit | Release 1.1 | Release 1.2 | Release 1.3, 1.2 GHz | Source |
-|---|---|---|---|---|---|
-| Function, testbench (12 runs) | all pass | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass at 833 ps | sign-off `bench` |
-| Descriptors per kcycle | at least 500 | 500 | 500 | 500 | bench workload |
-| Longest decode | at most 8,192 cycles | 459 | 459, false-pure epochs included | 460 | bench workload |
-| Reports of one mixed key in one decode | at most 2 (release 1.2) | 2,659 (report-count bench, budget stop) | 2 | 2 | bench workload (`false_key_reports`) |
-| Pass-through latency | at most 3 cycles | 3 | 3 | 3 | bench workload |
-| Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | 100% (510), 100% (225) at 833 ps | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 at 833 ps | sign-off `mutants` |
-| Setup, clk_core (1.0 GHz, 1.2 GHz for 1.3), SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | +86.7 ps (func); shift +809.9 ps | +33.6 ps at 833 ps (func); shift +658.0 ps | sign-off `slack` |
-| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | +9.3 ps at FF, +26.5 ps at SS | sign-off `slack` |
-| Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | setup +4,265.3 ps at SS, hold +17.8 ps at FF; chain 8 +4,834.9 / +172.1 ps | setup +3,270.3 ps at SS, hold +25.2 ps at FF; chain 8 +3,997.9 / +550.8 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
-| Port registers near mean clock arrival | within 50 ps | 23.0 ps | 23.0 ps | 13.2 ps | sign-off `clocks` |
-| Clock slew | at most 60 ps | 23.9 ps | 25.7 ps | 27.0 ps | sign-off `clocks` |
-| Hand-off views timed in a plain timer against sign-off | within 5 ps | 0.43 ps at most (12 figures) | 0.88 ps at most (12 figures) | 0.59 ps at most (12 figures) | `make check-handoff-timing` |
-| SLVT share of instances | at most 28% | 0% (0 of 49,467) | 0% (0 of 50,492) | 15.0% (7,534 of 50,201) | `make slvt-share` |
-| Die ratio west to east over north to south | 1.4 | 1.3997 | 1.3997 (outline frozen) | 1.3997 (outline of 1.1) | `make check-floorplan` |
-| Die area (outline at RTL freeze) | at most 65,150 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | sign-off `goals` |
-| Cells | about 50,000 (at most 75,000) | 44,641 at synthesis, 49,467 placed | 45,527 at synthesis, 50,492 placed | 45,612 at synthesis, 50,201 placed | sign-off `size` |
-| Starting utilization | 52% | 51.94% | 51.94% (floorplan of 1.1) | 52.16% (outline of 1.1) | `make utilization` |
-| Static IR drop per rail, SRAMs at 4 mW | at most 3% | 1.13% (7.9 mV, estimate) | 1.14% (8.0 mV, estimate) | 1.24% (8.7 mV, estimate) | sign-off `ir` |
-| Strap share of M6 tracks | at most 25% | 23.1% | 23.1% | 23.1% | `make strap-share` |
-| Strap share of M7 tracks | at most 25% | 17.0% | 17.0% | 17.0% | `make strap-share` |
-| Shapes on M8, M9, V7, V8 in the GDS | none | 0 | 0 | 0 | `make removed-layers` |
-| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 in nine more draws, which cover 273 of the 354 windows that the ECO changed | 0 in the run's 137 of 682 windows; 0 in two more draws, 35.1% of the die with it | sign-off `drc`, `make eco1-drc-windows` |
-| LVS | clean | pass (metal and vias traced, no device extracted) | pass (the same) | pass (the same) | sign-off `lvs` |
-| Router violations | 0 | 0 | 0 | 0 | sign-off `routing` |
-| Frozen against release 1.1 | ports, pins, pin order, outline, placement, clock tree | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | \- (new layout; pins, pin order and outline of 1.1) | sign-off `frozen` |
-| Scan shift through all nine chains | every chain | pass (8,942 flops) | pass (9,047 flops) | pass (9,047 flops) | `make scan-shift` |
-| No unknown control output after reset | none | pass | pass | pass (harness copy at 833 ps) | `make reset-x` |
+| Target | Limit | Release 1.1 | Release 1.2 | Release 1.3, 1.2 GHz | Release 1.4, low-power | Source |
+|---|---|---|---|---|---|---|
+| Function, testbench (12 runs) | all pass | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass at 833 ps | 12 of 12 pass | sign-off `bench` |
+| Descriptors per kcycle | at least 500 | 500 | 500 | 500 | 500 | bench workload |
+| Longest decode | at most 8,192 cycles | 459 | 459, false-pure epochs included | 460 | 459 | bench workload |
+| Reports of one mixed key in one decode | at most 2 (release 1.2) | 2,659 (report-count bench, budget stop) | 2 | 2 | 2 | bench workload (`false_key_reports`) |
+| Pass-through latency | at most 3 cycles | 3 | 3 | 3 | 3 | bench workload |
+| Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | 100% (510), 100% (225) at 833 ps | 100% (515), 100% (227) | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 at 833 ps | 30 of 30, 17 of 20 | sign-off `mutants` |
+| Setup, clk_core (1.0 GHz, 1.2 GHz for 1.3), SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | +86.7 ps (func); shift +809.9 ps | +33.6 ps at 833 ps (func); shift +658.0 ps | +75.3 ps (func); shift +827.4 ps | sign-off `slack` |
+| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | +9.3 ps at FF, +26.5 ps at SS | +10.2 ps at FF, +28.0 ps at SS | sign-off `slack` |
+| Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | setup +4,265.3 ps at SS, hold +17.8 ps at FF; chain 8 +4,834.9 / +172.1 ps | setup +3,270.3 ps at SS, hold +25.2 ps at FF; chain 8 +3,997.9 / +550.8 ps | setup +4,496.7 ps at SS, hold +35.3 ps at FF; chain 8 +4,952.4 / +167.2 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
+| Port registers near mean clock arrival | within 50 ps | 23.0 ps | 23.0 ps | 13.2 ps | 18.8 ps | sign-off `clocks` |
+| Clock slew | at most 60 ps | 23.9 ps | 25.7 ps | 27.0 ps | 30.6 ps | sign-off `clocks` |
+| Hand-off views timed in a plain timer against sign-off | within 5 ps | 0.43 ps at most (12 figures) | 0.88 ps at most (12 figures) | 0.59 ps at most (12 figures) | 0.26 ps at most (12 figures) | `make check-handoff-timing` |
+| SLVT share of instances | at most 28% | 0% (0 of 49,467) | 0% (0 of 50,492) | 15.0% (7,534 of 50,201) | 0% (0 of 49,483) | `make slvt-share` |
+| Die ratio west to east over north to south | 1.4 | 1.3997 | 1.3997 (outline frozen) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | `make check-floorplan` |
+| Die area (outline at RTL freeze) | at most 65,150 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | sign-off `goals` |
+| Cells | about 50,000 (at most 75,000) | 44,641 at synthesis, 49,467 placed | 45,527 at synthesis, 50,492 placed | 45,612 at synthesis, 50,201 placed | 44,965 at synthesis, 49,483 placed | sign-off `size` |
+| Starting utilization | 52% | 51.94% | 51.94% (floorplan of 1.1) | 52.16% (outline of 1.1) | 52.17% (outline of 1.1) | `make utilization` |
+| Power on the workload at TT | at most 55.0 mW (release 1.4) | 69.4 mW | 69.7 mW | 76.1 mW at 1.2 GHz | 51.97 mW | sign-off `power` |
+| Static IR drop per rail, SRAMs at 4 mW | at most 3% | 1.13% (7.9 mV, estimate) | 1.14% (8.0 mV, estimate) | 1.24% (8.7 mV, estimate) | 0.83% (5.8 mV, estimate) | sign-off `ir` |
+| Strap share of M6 tracks | at most 25% | 23.1% | 23.1% | 23.1% | 23.1% | `make strap-share` |
+| Strap share of M7 tracks | at most 25% | 17.0% | 17.0% | 17.0% | 17.0% | `make strap-share` |
+| Shapes on M8, M9, V7, V8 in the GDS | none | 0 | 0 | 0 | 0 | `make removed-layers` |
+| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 in nine more draws, which cover 273 of the 354 windows that the ECO changed | 0 in the run's 137 of 682 windows; 0 in two more draws, 35.1% of the die with it | 0 in the run's 137 of 682 windows | sign-off `drc`, `make eco1-drc-windows` |
+| LVS | clean | pass (metal and vias traced, no device extracted) | pass (the same) | pass (the same) | pass (the same) | sign-off `lvs` |
+| Router violations | 0 | 0 | 0 | 0 | 0 | sign-off `routing` |
+| Frozen against release 1.1 (release 1.4: against release 1.2) | ports, pins, pin order, outline, placement, clock tree (release 1.4: ports, pins, pin order, outline) | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | \- (new layout; pins, pin order and outline of 1.1) | 0 changes (new layout) | sign-off `frozen` |
+| Scan shift through all nine chains | every chain | pass (8,942 flops) | pass (9,047 flops) | pass (9,047 flops) | pass (9,050 flops) | `make scan-shift` |
+| No unknown control output after reset | none | pass | pass | pass (harness copy at 833 ps) | pass | `make reset-x` |
 
-The release run on `7c0fec4` took 134 minutes (8,018 s) and rebuilt the three
-final DEFs with the SHA-256 sums of the earlier runs (release 1.1 bb5233a9...,
-release 1.2 af1a98b5..., the grade 35ffcd1c...). Its three sign-off runs ended with **SIGNOFF PASS** at the release bars: release 1.1
-with 29 checks passed after 36 minutes, release 1.2 with 30 after 35 minutes
-and release 1.3 with 29 after 33 minutes. Every hand-off check, own check,
-abstract compare, mutant proof and long bench of the three passed. An earlier
-release run on `e2c6509` ended FAIL for release 1.3 only, because the
-testbench of that commit placed run `limits`' timed register accesses on a
-grid of exactly ten core cycles a `clk_reg` cycle. The testbench now runs
-`clk_reg` at the whole number of core cycles nearest 10 ns, twelve at 833 ps.
-Power on the bench workload at TT is 69.4 mW for release 1.1, 69.7 mW for
-release 1.2 and 76.1 mW for release 1.3 at 1.2 GHz, of which the nine banks
-take 61.8, 61.9 and 66.8 mW with the 4 mW that sign-off adds to each bank's
-own model (runs/power_release_1_2.rst).
+The release run on `eff8a82` took 128 minutes (7,695 s) and rebuilt the
+three earlier final DEFs with the SHA-256 sums of their earlier runs (release
+1.1 bb5233a9..., release 1.2 af1a98b5..., the grade 35ffcd1c...) and release
+1.4's with the sum of its working build (251ea87b...). Its four sign-off runs
+ended with **SIGNOFF PASS** at the release bars, two at a time: release 1.1
+with 29 checks passed after 40 minutes, release 1.2 with 30 after 41 minutes,
+release 1.3 with 29 after 42 minutes and release 1.4 with 30 after 42 minutes.
+Every hand-off check, own check, abstract compare, mutant proof, long bench
+and lockstep run of the four passed, and the lockstep run failed on each of
+its three faulty copies, as it must. The figures of releases 1.1 to 1.3 are
+those of their earlier release runs on `c491a8f`, `9438fdb` and `7c0fec4`
+(runs/release_1_1.rst, runs/release_1_2.rst, runs/release_1_3.rst), which
+this run repeated. Power on the bench workload at TT is 69.4 mW for release
+1.1, 69.7 mW for release 1.2, 76.1 mW for release 1.3 at 1.2 GHz and 52.0 mW
+for release 1.4, of which the nine banks take 61.8, 61.9, 66.8 and 46.4 mW
+with the 4 mW that sign-off adds to each bank's own model
+(runs/power_release_1_2.rst, runs/power_recovery.rst).
 
 ## What is signed off, what is open
 
-Signed off: every target in the table above for all three releases, on one
-clean rebuild at the release bars with nothing pending (commit `7c0fec4`).
+Signed off: every target in the table above for all four releases, on one
+clean rebuild at the release bars with nothing pending (commit `eff8a82`).
 Both acceptance reports come from the project's own scripts: `make
 removed-layers` (no shape on M8, M9, V7, V8) and `make strap-share`. The RTL
 of release 1.1 is frozen at commit `dccb88d`, and release 1.2 changes it only
 through the patches in `eco/`.
 
 Open, with figure and cause (none of them is a sign-off item):
+
+- Release 1.4's control mutant 109 of sign-off's default draw (row 1's bank 0
+  also read in every forecast-read cycle of the turnover) changes no port, so
+  the testbench cannot catch it. The lockstep run against release 1.2, which
+  compares every bank's SRAM accesses, fails on it in 11 of the 12 runs
+  (runs/mutants.rst, section The low-power build). Sign-off's draw still
+  counts it as a survivor. The other two survivors are release 1.2's, with
+  the same proofs.
+- Release 1.4 leaves the bank engines' operand and address registers (459
+  flops, 0.55 mW of clock pins in release 1.2) on the free clock, because
+  they load in every cycle without a write and a gate would change their
+  value in idle cycles (runs/power_recovery.rst).
 
 - Release 1.3's mutant 18 of sign-off's default draw (row 2's turnover flag
   inverted in the decode start) survives the testbench at 833 ps, which
@@ -169,7 +192,62 @@ Not checked, and why:
   pins (`wd_in`, `addr_in`), whose Liberty groups sit on the bus. A plain
   reading of the model gives 195 to 260 uW a bank at 1.0 GHz, about 2.1 mW for
   the nine, which the 4 mW added to each bank covers many times over
-  (runs/power_release_1_2.rst).
+  (runs/power_release_1_2.rst). In release 1.4 it is 182 to 242 uW a bank,
+  about 1.9 mW, so the build's 51.97 mW would read about 53.9 mW with them,
+  still under the 55.0 mW goal (runs/power_recovery.rst).
+- Release 1.4's step-1 power figures (53.645 mW with the bank gates alone)
+  come from a working sign-off run on the layout of commit 3e8052d, which
+  `make` no longer builds.
+
+## Release 1.4: low-power build at 1.0 GHz
+
+Release 1.4 is the low-power build `cactus_hcd_lp`. It has release 1.2's
+function at 1.0 GHz, cycle by cycle at every port, and release 1.2's outline
+(301.968 x 215.730 um), pin positions, pin shapes, pin order and feed points,
+so the chip floorplan takes it in release 1.2's place. It is a new layout,
+made by `make lp` from a synthesis at 1.0 GHz with release 1.2's settings, and
+is signed off by `signoff/cactus_hcd_lp.toml`, whose locked limits add a goal
+of at most 55.0 mW on the workload at TT. Its figures are from the release run
+on commit `eff8a82` (runs/low_power_build.rst, runs/power_recovery.rst). For
+a chip team:
+
+- RTL. One patch, `lp/design.patch`, applied after the ECO 1 patches to a copy
+  under `build/lp`, adds a clock gate in front of every bank, enabled by the
+  bank's chip-enable flop, and in each row a gate on the 346 registers that
+  only a decode loads, open during a decode and the cycle after it. Both take
+  `scan_en` as test enable, so shift behaves as in release 1.2. A gated bank
+  holds its read data between accesses, where the SRAM model reads out X, and
+  no port sees either. `make lp-lockstep` runs release 1.2's RTL beside the
+  build's on all twelve testbench runs and finds no difference at any port or
+  SRAM access.
+- Clocks and constraints. Release 1.2's, unchanged
+  (`constraints/cactus_hcd_func.sdc` and `_shift.sdc`). Each bank gate drives
+  the bank's own clock buffer and hangs three buffers above the nearest leaf of
+  the tree, which clocks the banks 13.4 to 21.3 ps ahead of their launching
+  flops at FF (release 1.2: 3.8 to 15.8 ps). Every gate's enable has 678 ps or
+  more of setup at SS.
+- Timing. Setup +75.3 ps at SS and hold +10.2 ps at FF (+28.0 at SS), clock
+  slew 30.6 ps, ports within 18.8 ps of the mean clock arrival.
+- Power on the workload at TT is 51.97 mW against release 1.2's 69.67 mW. The
+  nine banks' clock pins fall from 24.21 to 8.74 mW, because a bank is now
+  clocked only in the 36.1% of cycles in which it is accessed, and the gated
+  decode registers and the tree under them save 1.65 mW more. 36 mW of the
+  figure is still the 4 mW that sign-off adds to each bank. The static drop
+  falls from 1.14% to 0.83% (5.8 mV), an estimate like release 1.2's.
+- Views. `make lp-views` writes the same set as release 1.1 into
+  `build/lp/views`. `make lp-check-abstract` finds the same 340 pins, 557
+  shapes and outline as release 1.2's abstract, sign-off's `frozen` check
+  holds ports, pins, pin order and outline to release 1.2's final DEF, and
+  `make lp-check-handoff-timing` times the views within 0.26 ps of sign-off.
+  The netlist, Liberty and SPEF views are the build's own, since its cells and
+  tree are new.
+
+<img src="doc/images/cactus_hcd_lp.png" width="450" alt="Routed layout of the low-power build: nine banks in two tiers, logic coloured by row">
+
+The picture shows the build's routed layout, coloured as release 1.1's, with
+the banks where release 1.1 has them. It is drawn by `make lp-picture`. The
+specification's section Low-power build at 1.0 GHz describes the gates, and
+doc/design_review.rst keeps the findings LP-1 to LP-3 of the build's review.
 
 ## Release 1.3: speed grade at 1.2 GHz
 
@@ -325,7 +403,7 @@ Everything is rebuilt from this checkout and the installed tools by make:
 | `make views`, `make check-views` | GDS, abstract LEF, Liberty and SPEF per corner, netlist and the SDC of each mode under `build/views`, and their read-back |
 | `make check-handoff-timing` | the views timed in plain sessions against a sign-off report (`HANDOFF_REPORT`) |
 | `make own-checks` | the project's own sign-off scripts (scan shift, reset, SLVT share, utilization, strap share, removed layers, scan enable) |
-| `make signoff` | all of the above, then the sign-off command at the release bars, the hand-off check, the own checks and the mutant proofs |
+| `make signoff` | all of the above for the four configurations, then the sign-off command at the release bars, the hand-off check, the own checks and the mutant proofs of each, in two chains side by side |
 | `make worst-paths` | the worst paths of the layout with a sign-off run's parasitics (`runs/worst_paths.rst`) |
 | `make signoff-record` | a full sign-off run that renews `runs/signoff.csv` |
 | `make drc-seed-N`, `make drc-windows` | a further DRC draw, and the share of the die that the draws covered |
@@ -341,6 +419,12 @@ Everything is rebuilt from this checkout and the installed tools by make:
 | `make g1200-own-checks`, `make g1200-check-handoff-timing`, `make g1200-slvt-by-unit`, `make g1200-worst-paths` | the own checks, the hand-off timing check, the SLVT share by unit and the worst paths of the grade's layout |
 | `make g1200-signoff-release`, `make g1200-signoff-record`, `make g1200-signoff-early`, `make g1200-equiv-placed` | sign-off of the grade's configuration at the release bars, a run that renews its rows of `runs/signoff.csv`, the early run on its placed DEF and the proof of its placed netlist |
 | `make g1200-report-count`, `make g1200-epoch-wrap`, `make g1200-bench4`, `make g1200-gate-bench`, `make g1200-mutant-proofs` | the long benches at 833 ps, the twelve runs in the four-state simulator and on the routed netlist, and the module-level proofs of the mutants that the grade's draw leaves |
+| `make lp` | release 1.4: the patched copy under `build/lp`, synthesis at 1.0 GHz, every layout stage on release 1.1's outline and pins with the bank gates on the tree, the timing ECO stage and the GDS |
+| `make lp-views`, `make lp-check-views`, `make lp-check-abstract`, `make lp-check-floorplan`, `make lp-picture` | the build's hand-off views under `build/lp/views`, their read-back, the abstract against release 1.2's, the floorplan check and the picture |
+| `make lp-own-checks`, `make lp-check-handoff-timing`, `make lp-bank-clocks` | the own checks, the hand-off timing check, and the lead, SRAM input hold and gate checks of each bank (`LP_BANK_CLOCKS_RECORD`) |
+| `make lp-signoff-release`, `make lp-signoff-record`, `make lp-signoff-early`, `make lp-signoff-function`, `make lp-equiv-placed` | sign-off of the build's configuration at the release bars, a run that renews its rows of `runs/signoff.csv`, the early run on its placed DEF, the function checks and the proof of its placed netlist |
+| `make lp-lockstep`, `make lp-lockstep-bad`, `make lp-lockstep4` | release 1.2's RTL against the build's on the twelve runs, the same on three faulty copies, which must fail, and the four-state runs |
+| `make lp-epoch-wrap`, `make lp-bench4`, `make lp-gate-bench`, `make lp-mutant-proofs`, `make lp-power-breakdown` | the long bench, the twelve runs in the four-state simulator and on the routed netlist, the module-level mutant proofs, and the power breakdown against release 1.2 (`LP_POWER_RECORD`, `LP_STEP1_POWER_RECORD`) |
 | `make eco1-frozen-except`, `make eco1-bench4`, `make eco1-gate-bench` | release 1.2's frozen table against its two layouts, and its twelve runs in the four-state simulator and on its routed netlist |
 | `make eco1-power-breakdown`, `make g1200-power-breakdown` | the power of release 1.2 and of the grade by bank pin, unit and clock tree, and the banks' activity, from the sign-off folders of a release run (`ECO1_POWER_RECORD`, `G12_POWER_RECORD`) |
 | `make ci` | the checks run on every landing |
@@ -353,14 +437,19 @@ release 1.2 the function checks of the ECO's configuration (lock, design,
 bench, coverage, mutants), the patched report-count bench and the patched
 model's tests, and for release 1.3 the grade's flow through placement, the
 equivalence proof of its placed netlist, the early sign-off on its placed DEF
-and its floorplan check. The steps run in three lanes side by side. All 15
-passed in 7 min 35 s on a clean clone of `42bdba6` with an empty HOME.
+and its floorplan check, and for release 1.4 the function checks of its
+configuration, the lockstep run against release 1.2, its flow through
+placement, the equivalence proof of its placed netlist, the early sign-off
+and its floorplan check. The steps run in five lanes side by side, after
+release 1.1's placement, from which release 1.4 takes its pins. All 21 passed
+in 11 min 55 s on a clean clone of `373a7dd` with an empty HOME.
 `build/` should be a link to a folder outside the checkout.
 
 The project needs the machine's sign-off command `signoff`, which judges the
 design against `signoff/cactus_hcd.toml` (release 1.1),
-`signoff/cactus_hcd_eco1.toml` (release 1.2) and
-`signoff/cactus_hcd_1200.toml` (release 1.3) and the locked limits that they
+`signoff/cactus_hcd_eco1.toml` (release 1.2),
+`signoff/cactus_hcd_1200.toml` (release 1.3) and
+`signoff/cactus_hcd_lp.toml` (release 1.4) and the locked limits that they
 include; only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
 equivalence tools are named only in `tools/`, whose README gives their versions
 and the step each one runs. The open tools used beside them are OpenROAD and
