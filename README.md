@@ -442,7 +442,7 @@ configuration, the lockstep run against release 1.2, its flow through
 placement, the equivalence proof of its placed netlist, the early sign-off
 and its floorplan check. The steps run in five lanes side by side, after
 release 1.1's placement, from which release 1.4 takes its pins. All 21 passed
-in 11 min 55 s on a clean clone of `373a7dd` with an empty HOME.
+in 10 min 43 s on a clean clone of `9c28c84` with an empty HOME.
 `build/` should be a link to a folder outside the checkout.
 
 The project needs the machine's sign-off command `signoff`, which judges the
