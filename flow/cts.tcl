@@ -45,6 +45,15 @@ foreach inst [$block getInsts] {
   $pin disconnect
 }
 
+# Spare flops join the tree and the new chain order, and are held again before the repair
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_*_flop_* [$inst getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
+
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $clock_sink_cluster
 
@@ -149,6 +158,7 @@ foreach entry $bank_clocks {
 detailed_placement
 
 source flow/scan_reorder.tcl
+foreach inst $spare_flops { $inst setDoNotTouch 1 }
 
 # Timing with the built tree
 set ::clock_tree_built 1

@@ -21,8 +21,18 @@ set_dont_use $dont_use
 # Global placement
 global_placement -timing_driven -routability_driven -density $place_density -random_seed $place_seed
 
+# Spare cells, where the settings ask for them
+if {[info exists spare_bin]} {
+  source flow/spares.tcl
+}
+
 # Scan
 source flow/scan_stitch.tcl
+if {[info exists spare_bin]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_*_flop_* [$inst getName]]} { $inst setDoNotTouch 1 }
+  }
+}
 
 # Repair and legalization
 estimate_parasitics -placement

@@ -16,7 +16,9 @@ FLOW_COMMON := flow/settings.tcl flow/timing_checks.tcl tools/pnr_hooks.tcl $(KI
 # A speed grade's settings and the pins that it keeps (mk/grade.mk)
 GRADE_SETTINGS ?=
 GRADE_PINS ?=
-FLOW_COMMON += $(GRADE_SETTINGS) $(GRADE_PINS)
+# Settings and steps that a grade's settings file sources in turn
+FLOW_EXTRA ?=
+FLOW_COMMON += $(GRADE_SETTINGS) $(GRADE_PINS) $(FLOW_EXTRA)
 INPUTS_1_floorplan := flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(NETLIST) $(PNR_SDC)
 INPUTS_2_pdn := flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
 INPUTS_3_place := flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/2_pdn.odb
