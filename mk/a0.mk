@@ -82,3 +82,11 @@ a0-signoff-release: $(A0_LAYOUT_FILES) $(LP_NETLIST)
 
 a0-signoff-record: $(A0_LAYOUT_FILES) $(LP_NETLIST)
 	signoff run $(A0_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/a0-record
+
+# The untimed-end check of the layout stages still fails on a real untimed end beside the spares
+.PHONY: a0-untimed-bad
+a0-untimed-bad: $(A0_PNR)/3_place.odb scripts/untimed_ends_bad.tcl
+	@mkdir -p $(A0_DIR)/untimed
+	ODB=$< SDC=$(LP_SDC) WORK=$(A0_DIR)/untimed KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
+	  $(call pnr_stage,scripts/untimed_ends_bad.tcl,$(A0_DIR)/untimed/untimed_ends_bad.log)
+	@grep '^untimed ends' $(A0_DIR)/untimed/untimed_ends_bad.log

@@ -26,6 +26,11 @@ UNITS = [
 ]
 # With --new-from, the cells that the earlier layout already had are drawn in this grey
 EARLIER = ("earlier", 0x3a3a3a)
+# With --spares, the spare cells, and those that a metal fix took into use, over the rest in grey
+SPARES = [("spares", 0x30a0ff), ("spares in use", 0xff3030)]
+SPARE_NAME = re.compile(r"^spare_\d+_")
+# Spare cells are drawn larger than they are, so that a cluster shows at the picture's scale (um)
+SPARE_MARGIN = {"spares": 1.0, "spares in use": 2.5}
 SKIPPED = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
@@ -49,6 +54,8 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--new-from", help="earlier DEF; only cells that it lacks keep their unit's colour")
+    parser.add_argument("--spares", action="store_true", help="draw the spare cells over the rest in grey")
+    parser.add_argument("--used", help="file naming the spare cells in use, one a line")
     args = parser.parse_args()
 
     lefs = [os.path.join(PLATFORM, "lef", name) for name in CELL_LEFS]
@@ -72,8 +79,17 @@ def main():
         if not before:
             sys.exit(f"layout_picture: no components in {args.new_from}")
         earlier = set(re.findall(r"^\s*- (\S+) ", before.group(1), re.M))
+    used = set()
+    if args.used:
+        if not os.path.isfile(args.used):
+            sys.exit(f"layout_picture: missing {args.used}")
+        with open(args.used) as handle:
+            used = {line.split()[0] for line in handle if line.strip()}
     layers = {unit: layout.layer(index, 0) for index, (unit, pattern, colour) in enumerate(UNITS)}
     layers[EARLIER[0]] = layout.layer(len(UNITS), 0)
+    for offset, (unit, colour) in enumerate(SPARES):
+        layers[unit] = layout.layer(len(UNITS) + 1 + offset, 0)
+    spare_count = 0
     outline = layout.layer(100, 0)
     top.shapes(outline).insert(db.Box(*die))
     placed = 0
@@ -87,10 +103,22 @@ def main():
         unit = next(unit for unit, pattern, colour in UNITS if re.search(pattern, name.replace("\\", "")))
         if earlier is not None and name in earlier and unit != "banks":
             unit = EARLIER[0]
-        top.shapes(layers[unit]).insert(db.Box(int(x), int(y), int(x) + width, int(y) + height))
+        margin = 0
+        if args.spares and unit != "banks":
+            unit = EARLIER[0]
+            if SPARE_NAME.match(name):
+                unit = "spares in use" if name in used else "spares"
+                margin = round(SPARE_MARGIN[unit] * scale)
+                spare_count += 1
+        top.shapes(layers[unit]).insert(db.Box(int(x) - margin, int(y) - margin, int(x) + width + margin, int(y) + height + margin))
         placed += 1
     if placed == 0:
         sys.exit(f"layout_picture: no placed cells in {args.def_file}")
+    if args.spares and spare_count == 0:
+        sys.exit(f"layout_picture: no spare cells in {args.def_file}")
+    missing = used - {name for name in re.findall(r"^\s*- (\S+) ", components, re.M)}
+    if missing:
+        sys.exit(f"layout_picture: spare cells in use not in the layout: {sorted(missing)[:5]}")
 
     view = lay.LayoutView()
     view.set_config("background-color", "#101010")
@@ -102,7 +130,7 @@ def main():
     props.fill_color = 0x101010
     props.dither_pattern = 0
     view.insert_layer(view.end_layers(), props)
-    drawn = [(unit, colour) for unit, pattern, colour in UNITS] + [EARLIER]
+    drawn = [(unit, colour) for unit, pattern, colour in UNITS] + [EARLIER] + SPARES
     for unit, colour in reversed(drawn):
         props = lay.LayerPropertiesNode()
         props.source = f"{drawn.index((unit, colour))}/0@{index + 1}"
