@@ -10,6 +10,8 @@ BANK_CLOCKS_FLAVOURS ?= R L
 # 1 where every bank must have its clock gate
 BANK_CLOCKS_GATED ?= 0
 BANK_CLOCKS_THREADS ?= 4
+# 1 to report the spare flops' clock arrivals beside the others'
+BANK_CLOCKS_SPARES ?= 0
 BANK_CLOCKS_CORNERS := FF SS
 BANK_CLOCKS_LEFS = $(KIT_TECH_LEF) $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x256.lef
@@ -26,14 +28,14 @@ BANK_CLOCKS_INPUTS = $(BANK_CLOCKS_LAYOUT) $(BANK_CLOCKS_RECORD)/report.json $(B
 
 $(BANK_CLOCKS_DIR)/inputs.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo "flavours $(BANK_CLOCKS_FLAVOURS), gated $(BANK_CLOCKS_GATED)"; sha256sum $(BANK_CLOCKS_INPUTS); } > $@.new \
+	@{ echo "flavours $(BANK_CLOCKS_FLAVOURS), gated $(BANK_CLOCKS_GATED)$(if $(filter 1,$(BANK_CLOCKS_SPARES)),$(comma) spares)"; sha256sum $(BANK_CLOCKS_INPUTS); } > $@.new \
 	  || { rm -f $@.new; echo "bank clocks: an input is missing"; exit 1; }
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # One session for each corner, about two minutes. make -j2 runs both side by side. A session that
 # stops early, hangs or leaves a bank out of its table fails the target.
 $(addprefix $(BANK_CLOCKS_DIR)/,$(addsuffix .txt,$(BANK_CLOCKS_CORNERS))): $(BANK_CLOCKS_DIR)/%.txt: scripts/bank_clocks.tcl $(BANK_CLOCKS_DIR)/inputs.sum
-	CORNER=$* SDC=$(BANK_CLOCKS_SDC) FLAVOURS="$(BANK_CLOCKS_FLAVOURS)" GATED=$(BANK_CLOCKS_GATED) \
+	CORNER=$* SDC=$(BANK_CLOCKS_SDC) FLAVOURS="$(BANK_CLOCKS_FLAVOURS)" GATED=$(BANK_CLOCKS_GATED) SPARES=$(BANK_CLOCKS_SPARES) \
 	  DEF=$(BANK_CLOCKS_LAYOUT) LEFS="$(BANK_CLOCKS_LEFS)" SIGNOFF_RECORD=$(BANK_CLOCKS_RECORD) \
 	  REPORT=$@ THREADS=$(BANK_CLOCKS_THREADS) \
 	  timeout 900 openroad -no_splash -no_init -exit scripts/bank_clocks.tcl > $(BANK_CLOCKS_DIR)/$*.log 2>&1 \
@@ -49,3 +51,18 @@ lp-bank-clocks:
 	$(MAKE) --no-print-directory BANK_CLOCKS_DIR=$(BUILD)/bank_clocks/lp BANK_CLOCKS_LAYOUT=$(LP_PNR)/7_eco.def \
 	  BANK_CLOCKS_RECORD=$(LP_BANK_CLOCKS_RECORD) BANK_CLOCKS_FLAVOURS="$(LP_BANK_CLOCKS_FLAVOURS)" \
 	  BANK_CLOCKS_GATED=1 bank-clocks
+
+# Revisions A0 and A1, with the spare flops' clock arrivals
+A0_BANK_CLOCKS_RECORD ?= $(BUILD)/signoff/a0-release
+A1_BANK_CLOCKS_RECORD ?= $(BUILD)/signoff/a1-release
+
+.PHONY: a0-bank-clocks a1-bank-clocks
+a0-bank-clocks:
+	$(MAKE) --no-print-directory BANK_CLOCKS_DIR=$(BUILD)/bank_clocks/a0 BANK_CLOCKS_LAYOUT=$(A0_PNR)/7_eco.def \
+	  BANK_CLOCKS_RECORD=$(A0_BANK_CLOCKS_RECORD) BANK_CLOCKS_FLAVOURS="$(LP_BANK_CLOCKS_FLAVOURS)" \
+	  BANK_CLOCKS_GATED=1 BANK_CLOCKS_SPARES=1 bank-clocks
+
+a1-bank-clocks:
+	$(MAKE) --no-print-directory BANK_CLOCKS_DIR=$(BUILD)/bank_clocks/a1 BANK_CLOCKS_LAYOUT=$(A1_PNR)/7_eco.def \
+	  BANK_CLOCKS_RECORD=$(A1_BANK_CLOCKS_RECORD) BANK_CLOCKS_FLAVOURS="$(LP_BANK_CLOCKS_FLAVOURS)" \
+	  BANK_CLOCKS_GATED=1 BANK_CLOCKS_SPARES=1 bank-clocks

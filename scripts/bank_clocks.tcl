@@ -202,6 +202,31 @@ foreach bank $banks {
     gate_arrival $gate_arrival]
 }
 
+# Register clock arrivals, with the spare flops apart, where SPARES is 1
+set spare_lines {}
+if {[info exists ::env(SPARES)] && $::env(SPARES) eq "1"} {
+  set spare_times {}
+  set other_times {}
+  foreach cell [all_registers -cells -edge_triggered] {
+    set pin [clock_pin $cell]
+    if {[lsearch -exact [lmap clock [get_property $pin clocks] { get_name $clock }] clk_core] < 0} { continue }
+    if {[string match spare_* [get_full_name $cell]]} {
+      lappend spare_times [arrival $pin $side]
+    } else {
+      lappend other_times [arrival $pin $side]
+    }
+  }
+  if {[llength $spare_times] == 0} {
+    error "bank clocks: no spare flop on clk_core"
+  }
+  foreach label {"spare flops" "other flops" "all flops"} times [list $spare_times $other_times [concat $spare_times $other_times]] {
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    lappend spare_lines [format "%-12s %5d  arrival %.1f to %.1f ps, mean %.1f ps, spread %.1f ps" $label [llength $times] \
+      $low $high [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] [expr {$high - $low}]]
+  }
+}
+
 # Path searches
 set path_report [file rootname $::env(REPORT)].rpt
 set paths [open $path_report.new w]
@@ -311,6 +336,10 @@ set earliest_leads [lmap line $rows { lindex $line 6 }]
 puts $report [format "Lead %.1f to %.1f ps, from the earliest flop %.1f to %.1f ps, over %d banks." \
   [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads] \
   [tcl::mathfunc::min {*}$earliest_leads] [tcl::mathfunc::max {*}$earliest_leads] [llength $rows]]
+if {[llength $spare_lines] > 0} {
+  puts $report "\nClock arrivals at the clk_core flops, [expr {$side eq "min" ? "early" : "late"}]:"
+  foreach line $spare_lines { puts $report $line }
+}
 close $report
 
 # The report stands only once every bank has every figure
