@@ -500,3 +500,81 @@ held SRAM output, scan shift and the ``[frozen]`` table held.
        bank's ``ce_in`` implies its gate's enable, and ``make
        lp-lockstep-bad``, which must fail on a copy gated by ``command``. The
        locked testbench on the build's RTL.
+
+Metal-fix revision
+==================
+
+The plan of revisions A0 and A1 (specification, sections Spare-cell array and
+Functional ECO 2) was reviewed against the requirements before the spare step
+and the fix were written. The review read the requirements and the plan only,
+and found four faults. Each fix below is in the plan and in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MF-1
+     - The plan took the fix gate by gate from a synthesized netlist of the
+       patched RTL. Synthesis folds the rise-only terms into the arbiter's
+       request logic, so existing cells of A0 come out as other kinds, some
+       of which have no spare. A spare flop has no enable and no reset and
+       sits on the ungated tree. Mapped one for one from a netlist in which
+       bit 16 sits behind its register group's enable, the spare flop loads
+       on every access, and a write of 0x10000 to EPOCH_LEN sets RISE_ONLY.
+       The plan's eight gates were also too few: in spare kinds the change
+       is two flops and about 13 gates, across at least two clusters.
+     - high
+     - The patched RTL writes both new registers as ungated flops with an
+       explicit load multiplexer and a synchronous reset. The change is a
+       gate-level patch against A0's netlist in spare kinds only
+       (``a1/eco2.netlist``), mapped onto spares by the ECO stage, and A1's
+       final netlist is proved equal to the patched RTL. The timing of the
+       chosen point is judged on the spares that the patch uses.
+     - Sign-off ``equiv``, ``rtl`` and ``frozen`` of ``cactus_hcd_a1``, and
+       ``make a1-equiv-final``. The testbench writes 0x10000 to EPOCH_LEN
+       and checks that RISE_ONLY stays clear.
+   * - MF-2
+     - A run writes THRESHOLD = 0x0001_0040. The next read of THRESHOLD
+       returns bit 16 set in A1 and clear in A0, and in the next decode a
+       falling key of magnitude 0x40 or more is reported by A0 only. A
+       lockstep run on such runs fails by design, and without one nothing
+       shows that A1 equals A0 with RISE_ONLY clear.
+     - medium
+     - The lockstep run of A0's RTL against A1's runs on the runs of A0's
+       testbench, with bit 16 of every THRESHOLD write cleared for both
+       copies.
+     - ``make a1-lockstep`` on all twelve runs, and ``make a1-lockstep-bad``,
+       which must fail on a faulty copy.
+   * - MF-3
+     - In a rise-only decode, key A rises by 1,024 and key B falls by 3 in
+       one bucket of row 0. The count is 1,021 and every sum is 0 or 1,021,
+       so B reads as pure with +1,021 and is reported. A goal counted
+       against the true change would fail on a known limit of the sketch,
+       and one counted from the report's field alone would test only the
+       gate.
+     - medium
+     - The specification states what aliasing does under RISE_ONLY, and
+       such reports count with the false key reports of ECO 1.
+       ``rise_only_falling_reports`` counts the reports with a negative
+       change field among decodes that started with RISE_ONLY set, so it
+       fails on a wrong gate or on one that follows the live bit instead of
+       its sampled copy.
+     - The pair +1,024/-3 in an existing run under RISE_ONLY. The locked
+       goals ``bench_max_rise_only_falling_reports`` and
+       ``bench_min_rise_only_reports``.
+   * - MF-4
+     - A cluster goes into every 30 um bin that holds logic, and the
+       channels between banks touch bins that they do not fill. The middle
+       band gives 30 bins and the tiers at least 24 more, so there are at
+       least 54 clusters and about 970 cells, against the plan's 40 and 700.
+     - low
+     - The spare step counts the bins by query on A0's floorplan, the
+       specification states the count, and the cell count, area and the
+       spare flops' clock load are measured against the 55.0 mW goal.
+     - ``make a0-spares`` (count by kind, clusters, utilization before and
+       after, reach of each kind). Sign-off ``power`` of ``cactus_hcd_a0``.

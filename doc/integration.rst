@@ -438,3 +438,32 @@ it to no bit. A reading of every bit adds 195 to 260 uW a bank in release 1.2
 (run record Power breakdown of release 1.2, section Banks). A chip estimate
 that counts those pins, or that takes each bank at 4 mW alone, will therefore
 differ from the block's figure.
+
+Revision A0
+===========
+
+Revision A0 ``cactus_hcd_a0`` (Cactus-HCD specification, section Spare-cell
+array of revision A0) is the chip's tapeout database and takes the low-power
+build's place. It has the low-power build's RTL, constraints, pins, pin order,
+outline and feed points, and its abstract is the same. Its cells, tree and
+wiring are its own, so the netlist, parasitics and timing models of the
+hand-off are A0's. The spare cells stand in the netlist with their inputs tied
+low and their outputs open, and the spare flops lie in the scan chains, so a
+chain is as much longer as its strip has spare flops (9,118 flops in nine
+chains, against 9,050).
+
+Revision A1
+===========
+
+Revision A1 ``cactus_hcd_a1`` (Cactus-HCD specification, section Functional
+ECO 2: rise-only reports) takes revision A0's place on the chip. It is a metal
+fix of A0, so it has the same pins, pin order, outline and feed points, and
+its abstract is A0's. Its sign-off keeps A0's base layers, clock tree, ports,
+pins and outline against A0's final DEF. The wiring and the spare cells that
+it connects are new, so the netlist, parasitics and timing models are A1's
+own.
+
+Software must change in one place. Bit 16 of THRESHOLD was ignored until now
+and becomes RISE_ONLY, so software that writes ones into the upper bits of
+THRESHOLD must clear bit 16 unless it wants rise-only reports. A read of
+THRESHOLD then returns bit 16 as written, where earlier builds read 0.

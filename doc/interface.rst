@@ -10,7 +10,10 @@ The low-power build ``cactus_hcd_lp`` (Cactus-HCD specification, section
 Low-power build at 1.0 GHz) behaves at every port exactly as release 1.2 does,
 cycle by cycle, for the same inputs, and its register map is release 1.2's.
 Its clock gates change nothing that is described here, so this document holds
-for it as written.
+for it as written. So does revision A0 ``cactus_hcd_a0``, which has the
+low-power build's RTL. Revision A1 ``cactus_hcd_a1`` adds RISE_ONLY in bit 16
+of THRESHOLD (section Rise-only reports) and behaves as A0 at every port while
+the bit is clear.
 
 Cycles are counted in rising edges of the port's clock. "Edge n" is the edge at
 which a signal is sampled, and a flop output that changes at edge n is seen by
@@ -106,7 +109,9 @@ The decode that runs in epoch e reports the change of epoch e - 1 against
 epoch e - 2, so its reports carry e - 1. The first decode after a core reset,
 in epoch 1, reports nothing, and the first reports carry epoch 1. A key is
 reported when the magnitude of its change is at least THRESHOLD, the magnitude
-of 0x8000 being 32,768. The order of the reports within one decode is free.
+of 0x8000 being 32,768. In a decode that started with RISE_ONLY set, a key
+whose change is negative is not reported (section Rise-only reports). The
+order of the reports within one decode is free.
 
 Registers
 =========
@@ -117,7 +122,8 @@ registers sit in the core domain and are reset by the core reset only.
 ======= ================= ======= ============= =====================================================
 Addr    Name              Access  Reset value   Fields
 ======= ================= ======= ============= =====================================================
-0x0     THRESHOLD         RW      0x0000_0100   [15:0] report threshold, unsigned
+0x0     THRESHOLD         RW      0x0000_0100   [15:0] report threshold, unsigned,
+                                                [16] RISE_ONLY (revision A1)
 0x1     EPOCH_LEN         RW      0x0000_4000   [16:0] epoch length in cycles, 16,384 to 65,536
 0x2     STATUS            RW1C    0x0000_0000   [0] contract break, [1] decode budget reached,
                                                 [2] alias (a word that the decode could not
@@ -136,8 +142,10 @@ Addr    Name              Access  Reset value   Fields
 
 Bits not listed read as 0 and ignore writes. ``reg_rdata[31:17]`` is always 0.
 
-* THRESHOLD ignores ``reg_wdata[31:16]``. The value is sampled when a decode
-  starts.
+* THRESHOLD ignores ``reg_wdata[31:17]``, and a read returns bits 16:0 as
+  written. The value, RISE_ONLY included, is sampled when a decode starts.
+  On revision A0 and earlier builds THRESHOLD ignores ``reg_wdata[31:16]`` and
+  bit 16 reads 0.
 * EPOCH_LEN compares all 32 bits of ``reg_wdata``. A value below 16,384 is
   written as 16,384, and a value above 65,536 as 65,536. The register reads
   back the value it holds.
@@ -279,7 +287,26 @@ THRESHOLD written during an epoch or a decode
 
 THRESHOLD is sampled when a decode starts. A write during a decode acts from the
 next decode, and a write between decodes acts from the next one. The running
-decode never mixes two thresholds.
+decode never mixes two thresholds. RISE_ONLY is sampled with bits 15:0, so a
+decode is either rise-only from its start to its end or not at all.
+
+Rise-only reports
+-----------------
+
+From revision A1, bit 16 of THRESHOLD is RISE_ONLY (reset 0, read and write).
+It loads only on a write to THRESHOLD, so a write of 0x10000 to EPOCH_LEN
+leaves it clear. While the value sampled at the start of a decode is set, a
+pure key whose change is negative (bit 15 of the change set) is peeled as
+before and counted in DECODE_PEELS, but it is not reported and not counted in
+DECODE_REPORTS. It also needs no report slot, so it is peeled while the report
+FIFO is full. The magnitude test against bits 15:0 is unchanged.
+
+The sign is the one that the sketch gives. A falling key that shares a bucket
+with a larger rise can read as a rise and be reported, and a small rise beside
+a larger fall can read as a fall and be dropped. For example +1,024 and -3 in
+one row 0 bucket give a report of the falling key with +1,021 when row 0 reads
+that bucket first (Cactus-HCD specification, section Functional ECO 2:
+rise-only reports).
 
 EPOCH_LEN written during an epoch or a decode
 ---------------------------------------------

@@ -1528,3 +1528,148 @@ typical-only SRAM model and the 4 mW adder.
 The locked limits fix the power run to the testbench's ``test=workload,seed=1``
 in mode ``func`` at TT, so the goal is met on the full-rate traffic and not on
 a quieter run (design review, LP-2).
+
+Spare-cell array of revision A0
+===============================
+
+Revision A0, ``cactus_hcd_a0``, is the chip's tapeout database. It is the
+low-power build's RTL, netlist and constraints, laid out again with the
+low-power build's floorplan, grid, pins and tree step, and with an array of
+spare cells, so that a later fix can be made in metal alone. Its ports, pin
+shapes, pin order and outline are the low-power build's, which its sign-off
+``[frozen]`` table checks, and its abstract is the low-power build's, so the
+chip floorplan takes it in the low-power build's place. A0 meets the low-power
+build's limits, the 55.0 mW power goal included.
+
+The spare step (``flow/spares.tcl``) runs inside the placement stage, after
+global placement and before the scan chains are stitched and the tree is
+built. It finds the core, the rows and the banks with their halos by query,
+cuts the core into 30 um bins from its lower-left corner, and puts one cluster
+into every bin that holds standard-cell area. A bin that a channel between
+banks only touches counts too, since logic can be placed in it. On A0's
+floorplan that gives 68 of the 80 bins. The middle band holds 30 of them, and
+the channels of the two tiers touch the other 38. Global placement puts logic
+into 49 of the 68, and the rest lie at the ends of the channels, where later
+repair and tree buffers can still be placed. The cluster stands at the bin's
+centre, or where that falls on a bank or its halo, at the nearest place where
+the cluster fits, and the legalizer then puts it on the rows. A logic cell
+is then at most half a bin's diagonal, about 21 um, from the centre of its
+bin's cluster where that stands at the centre. Clusters moved off a bank
+reach a little farther, and on A0's final layout no logic cell is more than
+23.4 um from a spare of any kind, centre to centre.
+
+Each cluster holds 17 spares and a tie cell, all LVT:
+
+============================ ===== ==============================================
+Cell                         Count Use in a fix
+============================ ===== ==============================================
+``INVx2``                    2     polarity, and the inverse of a flop's ``QN``
+``BUFx2``                    2     repeaters and delay on a long or early net
+``NAND2x1``, ``NOR2x1``      2, 2  any function, and the gates most fixes need
+``AND2x2``, ``OR2x2``        1, 1  a qualifier without an inverter
+``AOI21x1``, ``OAI21x1``     1, 1  an enable or a clear on an existing term
+``AOI22x1``, ``OAI22x1``     1, 1  a two-input multiplexer, a load select
+``XOR2x1``, ``XNOR2x1``      1, 1  compares and parity
+``SDFHx1``                   1     a new state bit, the scan flop of the chains
+``TIELOx1``                  1     holds every spare input low
+============================ ===== ==============================================
+
+The mix follows the gates that a small functional fix takes. A new register
+bit needs a flop, a load select (an ``AOI22`` or two ``NAND2``) and a reset
+term, and a changed condition needs two or three two-input gates and an
+inverter, so the inverters and the two-input gates come in pairs. The flop
+has no enable and no reset, like every scan flop of the kit, so a fix writes
+its registers with an explicit load multiplexer and a synchronous reset.
+
+The spare flops are sinks of the ungated ``clk_core`` tree and stand in the
+scan chain of their strip, so that a flop taken into use changes neither the
+tree nor the chains. The tie cell drives every spare input, the flop's ``D``
+among them, and the outputs stay open. The timer takes the tied inputs as
+constants, so no spare pin is an untimed end, and the placement stage's check
+of untimed ends still fails on a real one (``make a0-untimed-bad``). The step
+holds the spares FIRM and dont_touch once they are legalized, the flops once
+the chains are stitched and again after the tree, so that no repair, resizing
+or buffer removal changes them.
+
+The array is 1,224 cells, 2.4% of A0's placed instances, and 141 um2. It
+raises the utilization from 52.94% to 53.16% (cells and macros over the core),
+or from 21.64% to 22.01% for the standard cells over the core outside the
+banks. After the tree and repair, logic stands in 59 of the 68 bins. The
+array's cost on the workload is
+0.40 mW: 0.087 mW in the spare cells, nearly all of it the flops' clock pins,
+and 0.31 mW in the 60 tree buffers more that reach the spare flops in the
+empty bins. The spare flops' clock arrives within the range of the other flops
+at both corners, with the same mean, so the array adds no skew between flops.
+The measured figures are in the run record Spare-cell array of revision A0,
+and ``make a0-spares`` reports the count by kind, the clusters, the
+utilization before and after and the reach of each kind.
+
+Functional ECO 2: rise-only reports
+===================================
+
+Revision A1, ``cactus_hcd_a1``, adds a rise-only option to the reports of
+revision A0, which has the low-power build's RTL. Bit 16 of THRESHOLD is
+RISE_ONLY. It resets to 0 with the core reset, a read of THRESHOLD returns it
+with bits 15:0, and it is sampled when a decode starts, exactly like bits 15:0.
+A write during a decode therefore acts from the next decode.
+
+While the sampled bit is set, a pure key whose change is negative (bit 15 of
+its 16-bit change set) is peeled as before. It is committed, broadcast and
+subtracted in all three rows, and DECODE_PEELS counts it, but it is neither
+reported nor counted in DECODE_REPORTS. The magnitude test against THRESHOLD
+is unchanged, so a rising key is reported under the same rule as in A0. With
+RISE_ONLY clear, A1 behaves exactly as A0 at every port, cycle by cycle.
+
+The RTL change is one patch, ``a1/design.patch``, which the build applies after
+the low-power build's patch to a copy under ``build/a1``, with patches for the
+model and the testbench beside it. The RTL of A0 stays as it is.
+
+Point of the change
+-------------------
+
+The change sits in the commit unit, where the report flags of the three rows
+meet. The sketch keeps a sampled copy of the bit, loaded at the decode start
+beside the sampled threshold, and the commit unit clears a row's report flag
+when the bit is set and its candidate's change is negative::
+
+  report_wanted[r] = candidate_report[r] & ~(rise_only & candidate_count[r][15])
+
+``report_wanted`` takes the place of ``candidate_report`` both in the test for
+a free report slot and in the report of the granted row. A falling key under
+RISE_ONLY therefore needs no report slot. It commits while the report FIFO is
+full, where a candidate that needs a report waits in stage 2 (section
+Structure). DECODE_REPORTS counts the pushes into the FIFO, so a dropped key is
+never counted.
+
+================== ================ ========================================= =====
+Register           Module           Loads                                     Reset
+================== ================ ========================================= =====
+rise_only          hcd_regfile      ``wdata[16]`` on a write to THRESHOLD     0
+rise_only_sampled  hcd_sketch       ``rise_only`` at ``decode_start``         0
+================== ================ ========================================= =====
+
+Both registers are ungated flops with an explicit load multiplexer and a
+synchronous reset, each in its own ``always_ff``, as in
+``rise_only <= rst ? 1'b0 : (threshold_write ? wdata[16] : rise_only)``. The
+fix is made in metal from A0's spare cells, and a spare flop has no enable and
+no reset and sits on the ungated ``clk_core`` tree. The hold and the reset must
+therefore be gates in front of the flop's D input, which the fix can build from
+spare gates. The load condition is exactly the one that loads the threshold, a
+register write carried out with address THRESHOLD. A flop that loaded on every
+access would take bit 16 of any write, so that a write of 0x10000 to EPOCH_LEN
+would set RISE_ONLY.
+
+Aliasing under RISE_ONLY
+------------------------
+
+The commit unit sees only the sign of the change that the bucket gives, so
+aliasing acts under RISE_ONLY as it does without it (section Limits of the
+decoder). Suppose that in a rise-only decode key A rises by 1,024 and key B
+falls by 3, and that they share a bucket of row 0. The count there is 1,021 and
+every sum is 0 or 1,021, so the bucket reads as pure for B with +1,021, and if
+row 0 finds it before B's buckets in rows 1 and 2 are read, B is reported as a
+rise of 1,021. The other way round, a small rise beside a larger fall (+3
+beside -1,024) reads as -1,021 and is dropped. Such reports count with the
+false key reports of functional ECO 1. A check that no report of a rise-only
+decode is negative is therefore taken from the change field of the report and
+not from the true change of the key.
