@@ -10,13 +10,16 @@ CI_LANE_layout := place equiv-placed signoff-early check-floorplan \
   g1200-place g1200-equiv-placed g1200-signoff-early g1200-check-floorplan
 CI_LANE_eco1 := eco1-signoff-function eco1-report-count eco1-model-test
 CI_LANE_lp_function := lp-signoff-function lp-lockstep
-CI_LANE_lp_layout := lp-place lp-equiv-placed lp-signoff-early lp-check-floorplan
-CI_LANES := function layout eco1 lp_function lp_layout
+CI_LANE_lp_layout := lp-place lp-equiv-placed lp-signoff-early lp-check-floorplan \
+  a0-place a0-equiv-placed a0-signoff-early a0-check-floorplan a0-spares-placed a0-spares-placed-bad a0-untimed-bad
+CI_LANE_a1_function := a1-signoff-function a1-lockstep a1-model-test a1-bench-live-bad
+CI_LANES := function layout eco1 lp_function lp_layout a1_function
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 # The low-power build takes release 1.1's pins from its placement, which is therefore made before the
-# lanes too, so that the two layout lanes never build it side by side.
-CI_SOURCES = $(ECO1_DESIGN) $(G12_DESIGN) $(LP_DESIGN) $(LP_PINS)
-CI_OLD = $(addprefix -o ,$(CI_SOURCES) $(ECO1_DIR)/src.sum $(G12_DIR)/src.sum $(LP_DIR)/src.sum)
+# lanes too, so that the two layout lanes never build it side by side. Revision A0 is placed after
+# the low-power build in the same lane, from the same netlist.
+CI_SOURCES = $(ECO1_DESIGN) $(G12_DESIGN) $(LP_DESIGN) $(A1_DESIGN) $(LP_PINS)
+CI_OLD = $(addprefix -o ,$(CI_SOURCES) $(ECO1_DIR)/src.sum $(G12_DIR)/src.sum $(LP_DIR)/src.sum $(A1_DIR)/src.sum)
 
 .PHONY: ci model-test $(addprefix ci-lane-,$(CI_LANES))
 ci:

@@ -104,7 +104,7 @@ g1200-check-handoff-timing: g1200-views
 	$(G12_CHECK_MAKE) check-handoff-timing
 
 # The grade keeps the block's boundary: same pins, shapes and outline in the abstract as release 1.1
-g1200-check-abstract: g1200-views views
+g1200-check-abstract: g1200-views $(VIEWS_DIR)/cactus_hcd.lef
 	$(PYTHON) scripts/compare_abstract.py $(VIEWS_DIR)/cactus_hcd.lef $(G12_VIEWS)/cactus_hcd.lef
 
 g1200-check-floorplan: $(G12_PNR)/3_place.def

@@ -103,7 +103,7 @@ lp-check-handoff-timing: lp-views
 	$(LP_CHECK_MAKE) check-handoff-timing
 
 # The build takes release 1.2's place on the chip: same pins, shapes and outline in the abstract
-lp-check-abstract: lp-views eco1-views
+lp-check-abstract: lp-views $(ECO1_VIEWS)/cactus_hcd.lef
 	$(PYTHON) scripts/compare_abstract.py $(ECO1_VIEWS)/cactus_hcd.lef $(LP_VIEWS)/cactus_hcd.lef
 
 lp-check-floorplan: $(LP_PNR)/3_place.def

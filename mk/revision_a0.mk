@@ -56,7 +56,7 @@ a0-check-handoff-timing: a0-views
 	$(A0_CHECK_MAKE) check-handoff-timing
 
 # A0 takes the low-power build's place on the chip: same pins, shapes and outline in the abstract
-a0-check-abstract: a0-views lp-views
+a0-check-abstract: a0-views $(LP_VIEWS)/cactus_hcd.lef
 	$(PYTHON) scripts/compare_abstract.py $(LP_VIEWS)/cactus_hcd.lef $(A0_VIEWS)/cactus_hcd.lef
 
 a0-check-floorplan: $(A0_PNR)/3_place.def
@@ -90,3 +90,11 @@ a0-untimed-bad: $(A0_PNR)/3_place.odb scripts/untimed_ends_bad.tcl
 	ODB=$< SDC=$(LP_SDC) WORK=$(A0_DIR)/untimed KIT_DIR=$(KIT_DIR) THREADS=$(THREADS) \
 	  $(call pnr_stage,scripts/untimed_ends_bad.tcl,$(A0_DIR)/untimed/untimed_ends_bad.log)
 	@grep '^untimed ends' $(A0_DIR)/untimed/untimed_ends_bad.log
+
+# The spare report on the placement, before the tree and the repair
+.PHONY: a0-spares-placed a0-spares-placed-bad
+a0-spares-placed:
+	$(MAKE) --no-print-directory A0_SPARES_DEF=$(A0_PNR)/3_place.def A0_SPARES_DIR=$(A0_DIR)/spares_placed a0-spares
+
+a0-spares-placed-bad:
+	$(MAKE) --no-print-directory A0_SPARES_DEF=$(A0_PNR)/3_place.def A0_SPARES_DIR=$(A0_DIR)/spares_placed a0-spares-bad

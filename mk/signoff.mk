@@ -23,13 +23,18 @@ signoff-release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release
 
 # Everything from the checkout to the GDS and views of release 1.1, of its ECO, of the 1.2 GHz
-# grade and of the low-power build, then for each layout the sign-off command at the release bars,
-# the hand-off views against its figures and the own checks, and the module-level mutant proofs and
-# the long benches that answer the mutants' survivors. All of them always run, and the target fails
-# when any fails. The layouts are built one after the other. The checks then run in two chains side
-# by side, releases 1.1 and 1.2 in one and the grade and the low-power build in the other, each
-# sign-off run with SIGNOFF_CHAIN_JOBS workers, since a single run keeps only part of the machine busy.
-SIGNOFF_CHAIN_JOBS ?= 7
+# grade, of the low-power build and of revisions A0 and A1, then for each layout the sign-off
+# command at the release bars, the hand-off views against its figures and the own checks, and the
+# module-level mutant proofs and the long benches that answer the mutants' survivors. All of them
+# always run, and the target fails when any fails. Release 1.1's placement, whose pins the later
+# layouts keep, and the low-power build, which A0 starts from, come first. The other layouts are
+# then built in two groups side by side, and the checks run in three chains, each sign-off run with
+# SIGNOFF_CHAIN_JOBS workers, since a single run keeps only part of the machine busy. Revision A0
+# has the low-power build's RTL, so the low-power build's mutant proofs, wrap bench and lockstep
+# run serve it too.
+SIGNOFF_CHAIN_JOBS ?= 5
+SIGNOFF_BUILD_releases := finish gds views check-views equiv-final eco1 eco1-check-views g1200 g1200-check-views
+SIGNOFF_BUILD_revisions := a0 a0-check-views a1-synth a1-eco a1-check-views
 SIGNOFF_CHAIN_releases := signoff-release check-handoff-timing own-checks mutant-proofs \
   eco1-signoff-release eco1-check-handoff-timing eco1-own-checks eco1-check-abstract eco1-mutant-proofs \
   eco1-epoch-wrap eco1-frozen-except
@@ -37,19 +42,31 @@ SIGNOFF_CHAIN_builds := g1200-signoff-release g1200-check-handoff-timing g1200-o
   g1200-mutant-proofs g1200-check-floorplan g1200-epoch-wrap g1200-report-count \
   lp-signoff-release lp-check-handoff-timing lp-own-checks lp-check-abstract lp-mutant-proofs \
   lp-check-floorplan lp-epoch-wrap lp-lockstep lp-lockstep-bad lp-bank-clocks
+SIGNOFF_CHAIN_revisions := a0-signoff-release a0-check-handoff-timing a0-own-checks a0-check-abstract \
+  a0-check-floorplan a0-spares a0-spares-bad a0-untimed-bad a0-bank-clocks \
+  a1-signoff-release a1-check-handoff-timing a1-own-checks a1-check-abstract a1-equiv-final \
+  a1-drc-touched a1-masks a1-masks-bad a1-bank-clocks a1-mutant-proofs a1-epoch-wrap a1-model-test \
+  a1-lockstep a1-lockstep-bad a1-bench-live-bad
 
-.PHONY: $(addprefix signoff-chain-,releases builds)
+# What the groups and chains share is made first and then marked old for them, so that no two of
+# them ever write the same file
+SIGNOFF_OLD = $(addprefix -o ,$(ECO1_DESIGN) $(G12_DESIGN) $(LP_DESIGN) $(A1_DESIGN) $(ECO1_DIR)/src.sum \
+  $(G12_DIR)/src.sum $(LP_DIR)/src.sum $(A1_DIR)/src.sum $(LP_PINS) $(G12_PINS) $(LP_NETLIST) $(LP_SYN)/synth.sum)
+
+.PHONY: $(addprefix signoff-chain-,releases builds revisions) $(addprefix signoff-build-,releases revisions)
 signoff:
-	$(MAKE) kit synth finish gds views check-views equiv-final
-	$(MAKE) eco1 eco1-check-views
-	$(MAKE) g1200 g1200-check-views
+	$(MAKE) kit synth place $(ECO1_DESIGN) $(G12_DESIGN) $(LP_DESIGN) $(A1_DESIGN) $(LP_PINS) $(G12_PINS)
 	$(MAKE) lp lp-check-views
-	$(MAKE) -k -j2 $(addprefix signoff-chain-,releases builds)
+	$(MAKE) -j2 $(addprefix signoff-build-,releases revisions)
+	$(MAKE) -k -j3 $(addprefix signoff-chain-,releases builds revisions)
 
-$(addprefix signoff-chain-,releases builds): signoff-chain-%:
+$(addprefix signoff-build-,releases revisions): signoff-build-%:
+	$(MAKE) $(SIGNOFF_OLD) $(SIGNOFF_BUILD_$*)
+
+$(addprefix signoff-chain-,releases builds revisions): signoff-chain-%:
 	@status=0; \
 	for step in $(SIGNOFF_CHAIN_$*); do \
-	  $(MAKE) -j1 SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS) $$step || { status=1; echo "signoff: $$step FAILED"; }; \
+	  $(MAKE) -j1 $(SIGNOFF_OLD) SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS) $$step || { status=1; echo "signoff: $$step FAILED"; }; \
 	done; \
 	exit $$status
 

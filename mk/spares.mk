@@ -1,7 +1,7 @@
 # Spare-cell report of revision A0
 
 A0_PNR ?= $(BUILD)/a0/pnr
-A0_SPARES_DIR := $(BUILD)/a0/spares
+A0_SPARES_DIR ?= $(BUILD)/a0/spares
 A0_SPARES_DEF ?= $(A0_PNR)/7_eco.def
 # A placed DEF goes with the chains of placement, a later one with those of the tree
 A0_SPARES_CHAINS ?= $(if $(findstring 3_place,$(notdir $(A0_SPARES_DEF))),$(A0_PNR)/scan_chains.txt,$(A0_PNR)/scan_chains_cts.txt)
