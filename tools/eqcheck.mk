@@ -62,3 +62,12 @@ equiv-placed: $(EQ_REF) $(EQ_PLACED_NETLIST)
 # The final routed netlist, with fill and decap beside the taps
 equiv-final: $(EQ_REF) $(BUILD)/pnr/6_final.v
 	$(call eq_job,$(EQ_DIR)/final,$(BUILD)/pnr/6_final.v,$(SYN_DIR)/stages,TAPCELL* FILLER* DECAP*)
+
+# The final netlist of a metal fix. Its cells are those of the layout that it starts from, not of
+# a synthesis of its RTL, so it runs without hints unless given some.
+EQ_ECO_NETLIST ?= $(BUILD)/pnr/7_eco.v
+EQ_ECO_HINTS ?=
+
+.PHONY: equiv-eco
+equiv-eco: $(EQ_REF) $(EQ_ECO_NETLIST)
+	$(call eq_job,$(EQ_DIR)/eco,$(EQ_ECO_NETLIST),$(EQ_ECO_HINTS),TAPCELL* FILLER* DECAP*)
