@@ -12,7 +12,7 @@ CI_LANE_eco1 := eco1-signoff-function eco1-report-count eco1-model-test
 CI_LANE_lp_function := lp-signoff-function lp-lockstep
 CI_LANE_lp_layout := lp-place lp-equiv-placed lp-signoff-early lp-check-floorplan \
   a0-place a0-equiv-placed a0-signoff-early a0-check-floorplan a0-spares-placed a0-spares-placed-bad a0-untimed-bad
-CI_LANE_a1_function := a1-signoff-function a1-lockstep a1-model-test a1-bench-live-bad
+CI_LANE_a1_function := a1-signoff-bench a1-lockstep a1-model-test a1-bench-live-bad
 CI_LANES := function layout eco1 lp_function lp_layout a1_function
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 # The low-power build takes release 1.1's pins from its placement, which is therefore made before the

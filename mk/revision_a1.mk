@@ -108,3 +108,8 @@ a1-bench-live-bad: $(A1_LIVE_BINARY)
 	else \
 	  tail -5 $$log; echo "a1-bench-live-bad: the live-bit copy was not caught (falling reports '$$falling')"; exit 1; \
 	fi
+
+# The testbench alone through sign-off, for continuous integration
+.PHONY: a1-signoff-bench
+a1-signoff-bench: $(A1_DESIGN)
+	signoff run $(A1_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/a1-bench

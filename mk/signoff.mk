@@ -28,8 +28,9 @@ signoff-release:
 # module-level mutant proofs and the long benches that answer the mutants' survivors. All of them
 # always run, and the target fails when any fails. Release 1.1's placement, whose pins the later
 # layouts keep, and the low-power build, which A0 starts from, come first. The other layouts are
-# then built in two groups side by side, and the checks run in three chains, each sign-off run with
-# SIGNOFF_CHAIN_JOBS workers, since a single run keeps only part of the machine busy. Revision A0
+# then built in two groups side by side, and the checks run in four chains, each sign-off run with
+# SIGNOFF_CHAIN_JOBS workers, since a single run keeps only part of the machine busy. The fourth
+# chain holds A1's own checks of the metal fix, which run on one or two threads each. Revision A0
 # has the low-power build's RTL, so the low-power build's mutant proofs, wrap bench and lockstep
 # run serve it too.
 SIGNOFF_CHAIN_JOBS ?= 5
@@ -44,26 +45,29 @@ SIGNOFF_CHAIN_builds := g1200-signoff-release g1200-check-handoff-timing g1200-o
   lp-check-floorplan lp-epoch-wrap lp-lockstep lp-lockstep-bad lp-bank-clocks
 SIGNOFF_CHAIN_revisions := a0-signoff-release a0-check-handoff-timing a0-own-checks a0-check-abstract \
   a0-check-floorplan a0-spares a0-spares-bad a0-untimed-bad a0-bank-clocks \
-  a1-signoff-release a1-check-handoff-timing a1-own-checks a1-check-abstract a1-equiv-final \
-  a1-drc-touched a1-masks a1-masks-bad a1-bank-clocks a1-mutant-proofs a1-epoch-wrap a1-model-test \
-  a1-lockstep a1-lockstep-bad a1-bench-live-bad
+  a1-signoff-release a1-check-handoff-timing a1-own-checks a1-check-abstract a1-bank-clocks
+SIGNOFF_CHAIN_metal := a1-drc-touched a1-equiv-final a1-masks a1-masks-bad a1-mutant-proofs a1-epoch-wrap \
+  a1-model-test a1-lockstep a1-lockstep-bad a1-bench-live-bad
+SIGNOFF_CHAINS := releases builds revisions metal
 
 # What the groups and chains share is made first and then marked old for them, so that no two of
 # them ever write the same file
-SIGNOFF_OLD = $(addprefix -o ,$(ECO1_DESIGN) $(G12_DESIGN) $(LP_DESIGN) $(A1_DESIGN) $(ECO1_DIR)/src.sum \
+SIGNOFF_OLD_BUILD = $(addprefix -o ,$(ECO1_DESIGN) $(G12_DESIGN) $(LP_DESIGN) $(A1_DESIGN) $(ECO1_DIR)/src.sum \
   $(G12_DIR)/src.sum $(LP_DIR)/src.sum $(A1_DIR)/src.sum $(LP_PINS) $(G12_PINS) $(LP_NETLIST) $(LP_SYN)/synth.sum)
+SIGNOFF_OLD = $(SIGNOFF_OLD_BUILD) $(addprefix -o ,$(A1_NETLIST) $(A1_SYN)/synth.sum $(A1_LAYOUT_FILES) \
+  $(A1_PNR)/7_eco.sum $(A1_PNR)/7_eco.rpt $(A1_PNR)/7_eco_spares.txt)
 
-.PHONY: $(addprefix signoff-chain-,releases builds revisions) $(addprefix signoff-build-,releases revisions)
+.PHONY: $(addprefix signoff-chain-,$(SIGNOFF_CHAINS)) $(addprefix signoff-build-,releases revisions)
 signoff:
 	$(MAKE) kit synth place $(ECO1_DESIGN) $(G12_DESIGN) $(LP_DESIGN) $(A1_DESIGN) $(LP_PINS) $(G12_PINS)
 	$(MAKE) lp lp-check-views
 	$(MAKE) -j2 $(addprefix signoff-build-,releases revisions)
-	$(MAKE) -k -j3 $(addprefix signoff-chain-,releases builds revisions)
+	$(MAKE) -k -j4 $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
 
 $(addprefix signoff-build-,releases revisions): signoff-build-%:
-	$(MAKE) $(SIGNOFF_OLD) $(SIGNOFF_BUILD_$*)
+	$(MAKE) $(SIGNOFF_OLD_BUILD) $(SIGNOFF_BUILD_$*)
 
-$(addprefix signoff-chain-,releases builds revisions): signoff-chain-%:
+$(addprefix signoff-chain-,$(SIGNOFF_CHAINS)): signoff-chain-%:
 	@status=0; \
 	for step in $(SIGNOFF_CHAIN_$*); do \
 	  $(MAKE) -j1 $(SIGNOFF_OLD) SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS) $$step || { status=1; echo "signoff: $$step FAILED"; }; \

@@ -32,6 +32,42 @@ cactus_hcd_1200,setup_slack_ns,0.033606
 cactus_hcd_1200,synth_cells,45612
 cactus_hcd_1200,timed_endpoints,50669
 cactus_hcd_1200,wire_length_um,697400
+cactus_hcd_a0,bench_decode_cycles,459
+cactus_hcd_a0,bench_descriptors_per_kcycle,500
+cactus_hcd_a0,bench_false_key_reports,2
+cactus_hcd_a0,bench_passthrough_latency_cycles,3
+cactus_hcd_a0,cell_area_um2,8317.02
+cactus_hcd_a0,core_area_um2,62925.8
+cactus_hcd_a0,die_area_um2,65143.6
+cactus_hcd_a0,excepted_endpoints,232
+cactus_hcd_a0,exceptions,14
+cactus_hcd_a0,hold_slack_ns,0.008012
+cactus_hcd_a0,max_delays_ns,1
+cactus_hcd_a0,period_ns,1
+cactus_hcd_a0,power_mw,52.3685
+cactus_hcd_a0,setup_slack_ns,0.072289
+cactus_hcd_a0,synth_cells,44965
+cactus_hcd_a0,timed_endpoints,50924
+cactus_hcd_a0,wire_length_um,698554
+cactus_hcd_a1,bench_decode_cycles,459
+cactus_hcd_a1,bench_descriptors_per_kcycle,500
+cactus_hcd_a1,bench_false_key_reports,2
+cactus_hcd_a1,bench_passthrough_latency_cycles,3
+cactus_hcd_a1,bench_rise_only_falling_reports,0
+cactus_hcd_a1,bench_rise_only_reports,21
+cactus_hcd_a1,cell_area_um2,8317.02
+cactus_hcd_a1,core_area_um2,62925.8
+cactus_hcd_a1,die_area_um2,65143.6
+cactus_hcd_a1,excepted_endpoints,232
+cactus_hcd_a1,exceptions,14
+cactus_hcd_a1,hold_slack_ns,0.008012
+cactus_hcd_a1,max_delays_ns,1
+cactus_hcd_a1,period_ns,1
+cactus_hcd_a1,power_mw,52.3691
+cactus_hcd_a1,setup_slack_ns,0.07234
+cactus_hcd_a1,synth_cells,46143
+cactus_hcd_a1,timed_endpoints,50928
+cactus_hcd_a1,wire_length_um,698992
 cactus_hcd_eco1,bench_decode_cycles,459
 cactus_hcd_eco1,bench_descriptors_per_kcycle,500
 cactus_hcd_eco1,bench_false_key_reports,2
