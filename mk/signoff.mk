@@ -64,8 +64,12 @@ signoff:
 	$(MAKE) -j2 $(addprefix signoff-build-,releases revisions)
 	$(MAKE) -k -j4 $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
 
+# One target after another, each with the whole job count of a layout stage, since a view or check
+# target names the layout's files and must wait for them
 $(addprefix signoff-build-,releases revisions): signoff-build-%:
-	$(MAKE) $(SIGNOFF_OLD_BUILD) $(SIGNOFF_BUILD_$*)
+	@for step in $(SIGNOFF_BUILD_$*); do \
+	  $(MAKE) -j1 $(SIGNOFF_OLD_BUILD) $$step || exit 1; \
+	done
 
 $(addprefix signoff-chain-,$(SIGNOFF_CHAINS)): signoff-chain-%:
 	@status=0; \
