@@ -96,8 +96,14 @@ $(A1_EQ_NETLIST): $(A1_PNR)/7_eco.v $(A1_PNR)/7_eco_spares.txt scripts/spare_reg
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/spare_register_names.py $(A1_PNR)/7_eco.v $(A1_PNR)/7_eco_spares.txt -o $@
 
+# The checker's search for a relation between the registers does not always end on this netlist.
+# It ended undecided at 8 threads and, once, at 6 while the release run's chains loaded the machine,
+# and proved the netlists equal at 6 threads in about a minute on a quieter machine, so the count
+# is that of the proof runs. An undecided end fails the target.
+A1_EQ_THREADS := 6
+
 a1-equiv-final: $(A1_EQ_NETLIST) $(A1_DESIGN)
-	$(MAKE) --no-print-directory -o $(A1_DESIGN) -o $(A1_EQ_NETLIST) EQ_DIR=$(A1_DIR)/eq RTL_FILES="$(A1_RTL)" \
+	$(MAKE) --no-print-directory -o $(A1_DESIGN) -o $(A1_EQ_NETLIST) EQ_DIR=$(A1_DIR)/eq RTL_FILES="$(A1_RTL)" THREADS=$(A1_EQ_THREADS) \
 	  SYN_LIBS="$(SYN_LIBS)" EQ_ECO_NETLIST=$(A1_EQ_NETLIST) equiv-eco
 
 # DRC of the windows that the ECO touched
@@ -119,3 +125,10 @@ a1-signoff-release: $(A1_LAYOUT_FILES) $(A1_NETLIST)
 
 a1-signoff-record: $(A1_LAYOUT_FILES) $(A1_NETLIST)
 	signoff run $(A1_CONFIG) --record -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/a1-record
+
+# Picture of A1's layout with the spare clusters, and the spares in use in red
+.PHONY: a1-picture
+a1-picture: $(A1_PNR)/7_eco.png
+$(A1_PNR)/7_eco.png: $(A1_PNR)/7_eco.def $(A1_PNR)/7_eco_spares.txt scripts/layout_picture.py
+	awk '{ print $$3 }' $(A1_PNR)/7_eco_spares.txt > $(A1_PNR)/spares_in_use.txt
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@ --spares --used $(A1_PNR)/spares_in_use.txt
