@@ -1673,3 +1673,26 @@ beside -1,024) reads as -1,021 and is dropped. Such reports count with the
 false key reports of functional ECO 1. A check that no report of a rise-only
 decode is negative is therefore taken from the change field of the report and
 not from the true change of the key.
+
+Metal fix on revision A0
+------------------------
+
+A1 is made from A0's routed database by ``flow/eco2.tcl``, which adds,
+removes, moves and resizes no cell. The change is written as a gate-level
+patch against A0's final netlist in spare kinds only (``a1/eco2.netlist``),
+since synthesis of the patched RTL would fold the new terms into existing
+gates of other kinds. The stage maps each gate onto the nearest free spare of
+its kind, found by query, wires it, leaves the cells that lose a load where
+they are, and routes again only the nets whose connections changed, with their
+global routes on M2 to M5. Setup and hold may be repaired only with spare
+buffers and by routing. A1's sign-off configuration freezes A0's base layers,
+clock tree, ports, pins, pin order and outline with no exception, and proves
+A1's final netlist equal to the patched RTL.
+
+The patch takes two flops and 14 gates from clusters 002, 009, 018, 028 and
+029. The commit gate costs about 120 ps on the report flags' paths, which kept
+over 300 ps at SS in A0, so the commit unit takes it and no gate goes after the
+grant. Six of the 40 changed nets rise to M6 and M7 in detailed routing, where
+the router finds no room for them lower, so the masks of M2 to M7 and V1 to V6
+are remade and no layer under M1 changes. The run record Metal fix of revision
+A1 gives the spares, nets, slacks and masks.

@@ -366,6 +366,37 @@ was not kept.
      - \-
      - \-
      - Power recovery at 1.0 GHz
+   * - Revision A0, spare array, record run (layout of commit 8493d0e,
+       ``build/signoff/a0-record``)
+     - sign-off with ``--record``, all checks
+     - +72.3
+     - 0
+     - +8.0
+     - \-
+     - 0
+     - 8,317 (50,685 placed cells)
+     - Spare-cell array of revision A0
+   * - Revision A1, ECO 2 in metal, full sign-off of the working layout
+       (``build/signoff/a1-full``)
+     - sign-off, all checks, record missing
+     - +72.3
+     - 0
+     - +8.0
+     - \-
+     - 0
+     - 8,317 (50,685 placed cells)
+     - Metal fix of revision A1
+   * - Revision A1, sign-off with ``--record`` of the checks that give the
+       main figures (``build/signoff/a1-record``)
+     - sign-off, part (lock, design, bench, size, placement, routing, power,
+       slack, constrained, exceptions, goals)
+     - +72.3
+     - 0
+     - +8.0
+     - \-
+     - \-
+     - 8,317
+     - Metal fix of revision A1
 
 Notes on the table:
 

@@ -768,3 +768,35 @@ fails that comparison on 11 of the 12 runs, with no port mismatch on any; the
 run ``reset_min`` has no turnover. ``make lp-lockstep-bad`` runs it on the
 workload, where it shows two extra reads, at two turnovers. Sign-off's draw
 still counts it as a survivor.
+
+Revision A1
+===========
+
+Revision A0 has the low-power build's RTL, so its draw is the low-power
+build's, with the same answers. Sign-off's default draw on A1's RTL (the
+low-power build's with ``a1/design.patch``) catches all 30 of 30 and 17 of 20
+control mutants. The new lines move the draw by one or two, and none of the
+drawn mutants falls in the rise-only logic. The three survivors are the
+low-power build's:
+
+========= ============================================ ==========================================
+Mutant    Change                                       Answer
+========= ============================================ ==========================================
+0: 91     reset term of a peel-queue entry's clock     proved, ``peel_queue_gate``, as in the
+          gate stuck at 0                              low-power build (``make a1-mutant-proofs``)
+0: 96     epoch tag loaded in every cycle but the      proved at the interface,
+          decode start                                 ``epoch_tag_load`` and ``report_fifo_word``
+0: 108    row 1's bank 0 also read in every            the low-power build's 0:109, caught by the
+          forecast-read cycle of the turnover          lockstep run's SRAM access comparison
+========= ============================================ ==========================================
+
+The rise-only logic is tested by faulty copies instead, each of which fails at
+least one run of the testbench: the commit gate removed (runs alias and
+budget), the gate after the grant (budget, where the decode runs into its
+budget with the report FIFO full), the bit loaded on any write (epoch_len,
+alias), no reset of the bit (core_reset, reset_min), bit 16 missing from the
+read (alias, core_reset) and the gate following the live bit instead of its
+sampled copy (alias, with 3 falling reports in rise-only decodes). The last
+one is kept as ``make a1-bench-live-bad``. The lockstep run against A0 fails on
+a copy whose bit also loads on a write to EPOCH_LEN and on one with the gate's
+polarity inverted (``make a1-lockstep-bad``).
