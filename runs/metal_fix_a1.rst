@@ -190,3 +190,29 @@ parasitics loaded in the stage, for the report's column of sign-off slack. The
 router then times its nets with them and routes a few nets differently. The
 stage now reads them only when ``A1_START_PARASITICS`` names them, and the
 release run's layout, made without them, is the one signed off below.
+
+Release run
+===========
+
+``make signoff`` from a clean clone of commit 3db984d rebuilt A1 on the
+rebuilt A0 (DEF SHA-256 7e6b589a...) and signed it off at the release bars::
+
+   SIGNOFF PASS cactus_hcd_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   power_mw 52.369  setup +72.3 ps at SS  hold +8.0 ps at FF
+   bench_max_rise_only_falling_reports 0  bench_min_rise_only_reports 17
+   cells added 0, removed 0, moved 0, resized 0, nets rerouted 49
+
+Sign-off's ``equiv`` and ``rtl`` proved A1's final netlist. In the same run
+``a1-drc-touched`` found no new marker of a rule that A0 keeps clean in the
+134 windows of the fix (6 new markers of M4.S.5, a rule that A0 breaks in the
+same clips), ``a1-masks`` and ``a1-masks-bad``, the lockstep run and its two
+faulty copies, the live-bit bench, the model test, the mutant proofs, the wrap
+bench, the views, the own checks and the abstract compare with A0 passed.
+
+``a1-equiv-final`` ended undecided in the run: at 8 threads, with the four
+chains loading the machine, the checker found no relation between the
+registers. The same target at 6 threads (commit 647b0b8, which pins that
+count) then proved the netlists equal on the release run's build in 44 s.
+Earlier, at 6 threads, it had proved them twice and ended undecided once
+under load, so the proof rests on the search finishing and an undecided end
+still fails the target.

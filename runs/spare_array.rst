@@ -118,3 +118,18 @@ Sign-off
 0 changes, and ``equiv`` proved the final netlist, spares and chains
 included, equal to the synthesized one in the functional mode. The scan shift
 check flushes all nine chains, 9,118 flops with the 68 spare flops.
+
+Release run
+===========
+
+``make signoff`` from a clean clone of commit 3db984d rebuilt A0 with the DEF
+of the working build (SHA-256 897bf894...) and signed it off at the release
+bars::
+
+   SIGNOFF PASS cactus_hcd_a0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its figures are those above: power 52.369 mW, setup +72.3 ps at SS, hold
++8.0 ps at FF. The hand-off views, the own checks, the abstract compare with
+the low-power build (340 pins, 557 shapes, 0 differences), the floorplan
+check, ``a0-spares`` with both bad copies, ``a0-untimed-bad`` and
+``a0-bank-clocks`` passed in the run.

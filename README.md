@@ -14,6 +14,10 @@ A second grade, release 1.3, runs the same function at 1.2 GHz in the same
 outline and pins (section Release 1.3), and release 1.4, the low-power build
 `cactus_hcd_lp`, runs it at 1.0 GHz with clock gates on the banks and on the
 decode's registers, in release 1.2's place on the chip (section Release 1.4).
+Release 1.5 is the chip's tapeout database, revision A0 `cactus_hcd_a0`, the
+low-power build laid out with an array of spare cells, and its first metal
+fix, revision A1 `cactus_hcd_a1`, which adds rise-only reports from A0's
+spares (section Release 1.5).
 
 <img src="doc/images/cactus_hcd_layout.png" width="450" alt="Routed layout: nine banks in two tiers, logic coloured by row">
 
@@ -28,11 +32,15 @@ Release 1.2 is release 1.1 with functional ECO 1 on its routed layout (section
 Release 1.2), release 1.3 is the 1.2 GHz grade of release 1.2's function in
 release 1.1's outline and pins (section Release 1.3), and release 1.4 is the
 low-power build of release 1.2's function at 1.0 GHz in the same outline and
-pins (section Release 1.4). Each has its own configuration,
-`signoff/cactus_hcd.toml`, `signoff/cactus_hcd_eco1.toml`,
-`signoff/cactus_hcd_1200.toml` and `signoff/cactus_hcd_lp.toml`. The first two
-include the same locked limits, the third the locked 1.2 GHz limits and the
-fourth the locked limits of the low-power build, which add a power goal.
+pins (section Release 1.4). Release 1.5 is revision A0, the low-power build
+with a spare-cell array, and revision A1, its metal fix (section Release 1.5).
+Each has its own configuration, `signoff/cactus_hcd.toml`,
+`signoff/cactus_hcd_eco1.toml`, `signoff/cactus_hcd_1200.toml`,
+`signoff/cactus_hcd_lp.toml`, `signoff/cactus_hcd_a0.toml` and
+`signoff/cactus_hcd_a1.toml`. The first two include the same locked limits,
+the third the locked 1.2 GHz limits, the fourth and A0's the locked limits of
+the low-power build, which add a power goal, and A1's those limits with the
+two goals of its rise-only reports.
 Release 1.1's and 1.2's figures are from their own release runs on commits
 `c491a8f` and `9438fdb` (runs/release_1_1.rst, runs/release_1_2.rst),
 release 1.3's from the release run on commit `7c0fec4` (runs/release_1_3.rst)
@@ -46,37 +54,50 @@ check of each layout's hand-off views against its figures, the own checks on
 each layout and the module-level mutant proofs. SS is 0.63 V and 100 C, FF
 0.77 V and 25 C, both with 5% OCV.
 
-| Target | Limit | Release 1.1 | Release 1.2 | Release 1.3, 1.2 GHz | Release 1.4, low-power | Source |
-|---|---|---|---|---|---|---|
-| Function, testbench (12 runs) | all pass | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass at 833 ps | 12 of 12 pass | sign-off `bench` |
-| Descriptors per kcycle | at least 500 | 500 | 500 | 500 | 500 | bench workload |
-| Longest decode | at most 8,192 cycles | 459 | 459, false-pure epochs included | 460 | 459 | bench workload |
-| Reports of one mixed key in one decode | at most 2 (release 1.2) | 2,659 (report-count bench, budget stop) | 2 | 2 | 2 | bench workload (`false_key_reports`) |
-| Pass-through latency | at most 3 cycles | 3 | 3 | 3 | 3 | bench workload |
-| Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | 100% (510), 100% (225) at 833 ps | 100% (515), 100% (227) | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 at 833 ps | 30 of 30, 17 of 20 | sign-off `mutants` |
-| Setup, clk_core (1.0 GHz, 1.2 GHz for 1.3), SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | +86.7 ps (func); shift +809.9 ps | +33.6 ps at 833 ps (func); shift +658.0 ps | +75.3 ps (func); shift +827.4 ps | sign-off `slack` |
-| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | +9.3 ps at FF, +26.5 ps at SS | +10.2 ps at FF, +28.0 ps at SS | sign-off `slack` |
-| Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | setup +4,265.3 ps at SS, hold +17.8 ps at FF; chain 8 +4,834.9 / +172.1 ps | setup +3,270.3 ps at SS, hold +25.2 ps at FF; chain 8 +3,997.9 / +550.8 ps | setup +4,496.7 ps at SS, hold +35.3 ps at FF; chain 8 +4,952.4 / +167.2 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
-| Port registers near mean clock arrival | within 50 ps | 23.0 ps | 23.0 ps | 13.2 ps | 18.8 ps | sign-off `clocks` |
-| Clock slew | at most 60 ps | 23.9 ps | 25.7 ps | 27.0 ps | 30.6 ps | sign-off `clocks` |
-| Hand-off views timed in a plain timer against sign-off | within 5 ps | 0.43 ps at most (12 figures) | 0.88 ps at most (12 figures) | 0.59 ps at most (12 figures) | 0.26 ps at most (12 figures) | `make check-handoff-timing` |
-| SLVT share of instances | at most 28% | 0% (0 of 49,467) | 0% (0 of 50,492) | 15.0% (7,534 of 50,201) | 0% (0 of 49,483) | `make slvt-share` |
-| Die ratio west to east over north to south | 1.4 | 1.3997 | 1.3997 (outline frozen) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | `make check-floorplan` |
-| Die area (outline at RTL freeze) | at most 65,150 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | sign-off `goals` |
-| Cells | about 50,000 (at most 75,000) | 44,641 at synthesis, 49,467 placed | 45,527 at synthesis, 50,492 placed | 45,612 at synthesis, 50,201 placed | 44,965 at synthesis, 49,483 placed | sign-off `size` |
-| Starting utilization | 52% | 51.94% | 51.94% (floorplan of 1.1) | 52.16% (outline of 1.1) | 52.17% (outline of 1.1) | `make utilization` |
-| Power on the workload at TT | at most 55.0 mW (release 1.4) | 69.4 mW | 69.7 mW | 76.1 mW at 1.2 GHz | 51.97 mW | sign-off `power` |
-| Static IR drop per rail, SRAMs at 4 mW | at most 3% | 1.13% (7.9 mV, estimate) | 1.14% (8.0 mV, estimate) | 1.24% (8.7 mV, estimate) | 0.83% (5.8 mV, estimate) | sign-off `ir` |
-| Strap share of M6 tracks | at most 25% | 23.1% | 23.1% | 23.1% | 23.1% | `make strap-share` |
-| Strap share of M7 tracks | at most 25% | 17.0% | 17.0% | 17.0% | 17.0% | `make strap-share` |
-| Shapes on M8, M9, V7, V8 in the GDS | none | 0 | 0 | 0 | 0 | `make removed-layers` |
-| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 in nine more draws, which cover 273 of the 354 windows that the ECO changed | 0 in the run's 137 of 682 windows; 0 in two more draws, 35.1% of the die with it | 0 in the run's 137 of 682 windows | sign-off `drc`, `make eco1-drc-windows` |
-| LVS | clean | pass (metal and vias traced, no device extracted) | pass (the same) | pass (the same) | pass (the same) | sign-off `lvs` |
-| Router violations | 0 | 0 | 0 | 0 | 0 | sign-off `routing` |
-| Frozen against release 1.1 (release 1.4: against release 1.2) | ports, pins, pin order, outline, placement, clock tree (release 1.4: ports, pins, pin order, outline) | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | \- (new layout; pins, pin order and outline of 1.1) | 0 changes (new layout) | sign-off `frozen` |
-| Scan shift through all nine chains | every chain | pass (8,942 flops) | pass (9,047 flops) | pass (9,047 flops) | pass (9,050 flops) | `make scan-shift` |
-| No unknown control output after reset | none | pass | pass | pass (harness copy at 833 ps) | pass | `make reset-x` |
+| Target | Limit | Release 1.1 | Release 1.2 | Release 1.3, 1.2 GHz | Release 1.4, low-power | Release 1.5, A0 | Release 1.5, A1 | Source |
+|---|---|---|---|---|---|---|---|---|
+| Function, testbench (12 runs) | all pass | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass at 833 ps | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass, rise-only decodes in six runs | sign-off `bench` |
+| Descriptors per kcycle | at least 500 | 500 | 500 | 500 | 500 | 500 | 500 | bench workload |
+| Longest decode | at most 8,192 cycles | 459 | 459, false-pure epochs included | 460 | 459 | 459 | 459 | bench workload |
+| Reports of one mixed key in one decode | at most 2 (release 1.2) | 2,659 (report-count bench, budget stop) | 2 | 2 | 2 | 2 | 2 | bench workload (`false_key_reports`) |
+| Pass-through latency | at most 3 cycles | 3 | 3 | 3 | 3 | 3 | 3 | bench workload |
+| Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | 100% (510), 100% (225) at 833 ps | 100% (515), 100% (227) | 100% (515), 100% (227) | 100% (522), 100% (235) | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 at 833 ps | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
+| Setup, clk_core (1.0 GHz, 1.2 GHz for 1.3), SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | +86.7 ps (func); shift +809.9 ps | +33.6 ps at 833 ps (func); shift +658.0 ps | +75.3 ps (func); shift +827.4 ps | +72.3 ps (func); shift +827.8 ps | +72.3 ps (func); shift +827.8 ps | sign-off `slack` |
+| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | +9.3 ps at FF, +26.5 ps at SS | +10.2 ps at FF, +28.0 ps at SS | +8.0 ps at FF, +22.6 ps at SS | +8.0 ps at FF, +22.6 ps at SS | sign-off `slack` |
+| Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | setup +4,265.3 ps at SS, hold +17.8 ps at FF; chain 8 +4,834.9 / +172.1 ps | setup +3,270.3 ps at SS, hold +25.2 ps at FF; chain 8 +3,997.9 / +550.8 ps | setup +4,496.7 ps at SS, hold +35.3 ps at FF; chain 8 +4,952.4 / +167.2 ps | setup +4,057.6 ps at SS, hold +19.2 ps at FF; chain 8 +4,799.6 / +237.5 ps | setup +4,057.9 ps at SS, hold +19.5 ps at FF; chain 8 +4,799.4 / +237.7 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
+| Port registers near mean clock arrival | within 50 ps | 23.0 ps | 23.0 ps | 13.2 ps | 18.8 ps | 13.6 ps | 13.6 ps | sign-off `clocks` |
+| Clock slew | at most 60 ps | 23.9 ps | 25.7 ps | 27.0 ps | 30.6 ps | 30.1 ps | 30.1 ps | sign-off `clocks` |
+| Hand-off views timed in a plain timer against sign-off | within 5 ps | 0.43 ps at most (12 figures) | 0.88 ps at most (12 figures) | 0.59 ps at most (12 figures) | 0.26 ps at most (12 figures) | 1.52 ps at most (12 figures) | within 5 ps (12 figures) | `make check-handoff-timing` |
+| SLVT share of instances | at most 28% | 0% (0 of 49,467) | 0% (0 of 50,492) | 15.0% (7,534 of 50,201) | 0% (0 of 49,483) | 0% (0 of 50,685) | 0% (0 of 50,685) | `make slvt-share` |
+| Die ratio west to east over north to south | 1.4 | 1.3997 | 1.3997 (outline frozen) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | `make check-floorplan` |
+| Die area (outline at RTL freeze) | at most 65,150 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | sign-off `goals` |
+| Cells | about 50,000 (at most 75,000) | 44,641 at synthesis, 49,467 placed | 45,527 at synthesis, 50,492 placed | 45,612 at synthesis, 50,201 placed | 44,965 at synthesis, 49,483 placed | 44,965 at synthesis, 50,685 placed (1,224 spares) | 46,143 at synthesis of its RTL, A0's 50,685 placed | sign-off `size` |
+| Starting utilization | 52% | 51.94% | 51.94% (floorplan of 1.1) | 52.16% (outline of 1.1) | 52.17% (outline of 1.1) | 52.17% (outline of 1.1) | 52.17% (A0's) | `make utilization` |
+| Power on the workload at TT | at most 55.0 mW (release 1.4) | 69.4 mW | 69.7 mW | 76.1 mW at 1.2 GHz | 51.97 mW | 52.37 mW | 52.37 mW | sign-off `power` |
+| Static IR drop per rail, SRAMs at 4 mW | at most 3% | 1.13% (7.9 mV, estimate) | 1.14% (8.0 mV, estimate) | 1.24% (8.7 mV, estimate) | 0.83% (5.8 mV, estimate) | 0.84% (5.9 mV, estimate) | 0.84% (5.9 mV, estimate) | sign-off `ir` |
+| Strap share of M6 tracks | at most 25% | 23.1% | 23.1% | 23.1% | 23.1% | 23.1% | 23.1% | `make strap-share` |
+| Strap share of M7 tracks | at most 25% | 17.0% | 17.0% | 17.0% | 17.0% | 17.0% | 17.0% | `make strap-share` |
+| Shapes on M8, M9, V7, V8 in the GDS | none | 0 | 0 | 0 | 0 | 0 | 0 | `make removed-layers` |
+| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 in nine more draws, which cover 273 of the 354 windows that the ECO changed | 0 in the run's 137 of 682 windows; 0 in two more draws, 35.1% of the die with it | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 new in the 134 windows that the fix changed | sign-off `drc`, `make eco1-drc-windows` |
+| LVS | clean | pass (metal and vias traced, no device extracted) | pass (the same) | pass (the same) | pass (the same) | pass (the same) | pass (the same) | sign-off `lvs` |
+| Router violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off `routing` |
+| Frozen against release 1.1 (release 1.4: against release 1.2; A0: against release 1.4; A1: against A0) | ports, pins, pin order, outline, placement, clock tree (release 1.4: ports, pins, pin order, outline) | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | \- (new layout; pins, pin order and outline of 1.1) | 0 changes (new layout) | 0 changes (new layout; ports, pins, pin order, outline of the low-power build) | 0 cells added, removed, moved or resized, 50 nets rerouted (base layers, clock tree, ports, pins, pin order, outline of A0) | sign-off `frozen` |
+| Scan shift through all nine chains | every chain | pass (8,942 flops) | pass (9,047 flops) | pass (9,047 flops) | pass (9,050 flops) | pass (9,118 flops, 68 of them spares) | pass (9,118 flops) | `make scan-shift` |
+| No unknown control output after reset | none | pass | pass | pass (harness copy at 833 ps) | pass | pass | pass | `make reset-x` |
+| Rise-only decodes: reports with a negative change; reports of such decodes | 0; at least 1 in each run with them (A1) | \- | \- | \- | \- | \- | 0; 21 (alias) and 17 (budget) | sign-off `goals` |
+| Layers that the metal fix changes | none under M1 (A1) | \- | \- | \- | \- | \- | M2 to M7 and V1 to V6, none under M1 | `make a1-masks` |
+
+The release run of release 1.5 on `3db984d` rebuilt all six layouts from an
+empty build folder. Four final DEFs kept the SHA-256 sums of their earlier
+runs (release 1.1 bb5233a9..., release 1.2 af1a98b5..., the grade
+35ffcd1c..., release 1.4 251ea87b...), and A0's and A1's are 897bf894... and
+7e6b589a.... All six sign-off runs ended with **SIGNOFF PASS** at the release
+bars, and every hand-off check, own check, abstract compare, mutant proof,
+long bench, lockstep run and faulty copy of the six passed, except A1's own
+equivalence run, which ended undecided under the run's load and proved A1
+equal to its RTL when run again on the same build (section What is signed
+off, what is open).
 
 The release run on `eff8a82` took 128 minutes (7,695 s) and rebuilt the
 three earlier final DEFs with the SHA-256 sums of their earlier runs (release
@@ -98,8 +119,9 @@ with the 4 mW that sign-off adds to each bank's own model
 
 ## What is signed off, what is open
 
-Signed off: every target in the table above for all four releases, on one
-clean rebuild at the release bars with nothing pending (commit `eff8a82`).
+Signed off: every target in the table above for all six configurations, on
+one clean rebuild at the release bars with nothing pending (commit `3db984d`;
+releases 1.1 to 1.4 also on `eff8a82`).
 Both acceptance reports come from the project's own scripts: `make
 removed-layers` (no shape on M8, M9, V7, V8) and `make strap-share`. The RTL
 of release 1.1 is frozen at commit `dccb88d`, and release 1.2 changes it only
@@ -107,6 +129,29 @@ through the patches in `eco/`.
 
 Open, with figure and cause (none of them is a sign-off item):
 
+- A1's own equivalence run (`make a1-equiv-final`) does not always end on the
+  fix's netlist: the checker's search for a relation between the registers
+  ended undecided at 8 threads, and once at 6, while the release run loaded
+  the machine, and proved the netlists equal at 6 threads on a quieter one.
+  Sign-off's `equiv` and `rtl`, which prove A1 on their own, passed in every
+  run (runs/metal_fix_a1.rst).
+- Six of the metal fix's 40 nets rise to M6 and M7 in detailed routing, above
+  their M2 to M5 global routes, so A1 remakes the masks of M2 to M7 and V1 to
+  V6 where the plan hoped for M2 to M5. Holding the router at M5 rerouted
+  5,959 nets, so it was not kept.
+- A1's DRC of the windows that the fix changed takes the kit deck's markers of
+  rules that A0 itself breaks in the same clips (M4.S.5 and M5.S.5, the stock
+  markers that sign-off's `drc` does not count) as stock: the fix adds six of
+  them. No marker of a rule that A0 keeps clean in those clips is new.
+- No logic cell of A0 is more than 23.4 um from a spare of any kind, a little
+  more than the 21 um of a cluster at its bin's centre, because clusters moved
+  off a bank stand nearer their bin's edge. Nine of the 68 clusters stand in
+  bins that hold no logic after the tree and repair.
+- Sign-off's mutant draw on A1's RTL puts no mutant into the rise-only logic.
+  Six faulty copies of that logic each fail the testbench, and two fail the
+  lockstep run (runs/mutants.rst, section Revision A1). CI runs A1's
+  testbench without coverage and mutants, which the release run judges, to
+  stay within 20 minutes.
 - Release 1.4's control mutant 109 of sign-off's default draw (row 1's bank 0
   also read in every forecast-read cycle of the turnover) changes no port, so
   the testbench cannot catch it. The lockstep run against release 1.2, which
@@ -198,6 +243,58 @@ Not checked, and why:
 - Release 1.4's step-1 power figures (53.645 mW with the bank gates alone)
   come from a working sign-off run on the layout of commit 3e8052d, which
   `make` no longer builds.
+
+## Release 1.5: revisions A0 and A1 of the low-power build
+
+Release 1.5 is the chip's tapeout database and its first metal fix. Revision
+A0, `cactus_hcd_a0`, is the low-power build's RTL, netlist and constraints,
+laid out again with an array of spare cells, so that a later fix remakes only
+metal masks. Revision A1, `cactus_hcd_a1`, is functional ECO 2 made in metal
+on A0's routed database from those spares: bit 16 of THRESHOLD becomes
+RISE_ONLY, and while its copy sampled at the decode start is set, a key whose
+change is negative is peeled but neither reported nor counted in
+DECODE_REPORTS. Both keep the low-power build's outline, pins, pin order and
+feed points, and their abstracts are the low-power build's. Their figures are
+from the release run on commit `3db984d` (runs/spare_array.rst,
+runs/metal_fix_a1.rst). For a chip team:
+
+- Spare array. `flow/spares.tcl` runs in the placement stage after global
+  placement and puts a cluster of 17 spares and a tie cell into each of the 68
+  30 um bins of standard-cell area: two each of INV, BUF, NAND2 and NOR2, one
+  each of AND2, OR2, AOI21, OAI21, AOI22, OAI22, XOR2 and XNOR2, and one scan
+  flop, 1,224 cells in all. The inputs are tied low and the outputs open; the
+  flops hang on the ungated `clk_core` tree and sit in the scan chain of their
+  strip. No logic cell is more than 23.4 um from a spare of any kind. The
+  array raises the utilization from 52.94% to 53.16% and costs 0.40 mW on the
+  workload (0.09 mW in the spare flops' clock pins, 0.31 mW in 60 more tree
+  buffers), and the spare flops' clock arrives within the other flops' range
+  with the same mean. `make a0-spares` reports the array.
+- ECO 2. The RTL change is one patch, `a1/design.patch`, on a copy of the
+  low-power build's RTL, with patches for the model and the testbench. The
+  gate sits in the commit unit, so a falling key under RISE_ONLY needs no
+  report slot. In metal it takes two spare flops and 14 spare gates in five
+  clusters (`a1/eco2.netlist`, `flow/eco2.tcl`), changes 40 nets (657 um),
+  adds, removes, moves and resizes no cell, and remakes the masks of M2 to M7
+  and V1 to V6; no layer under M1 changes (`make a1-masks`). Software must
+  clear THRESHOLD bit 16, which earlier builds ignored.
+- Timing. A0: setup +72.3 ps at SS and hold +8.0 ps at FF. A1: setup
+  +72.3 ps and hold +8.0 ps; its ECO paths keep at least +200 ps of setup
+  at SS and +31 ps of hold at FF.
+- Power on the workload at TT: A0 52.37 mW, A1 52.37 mW, under the 55.0 mW goal.
+- Function. The testbench puts rise-only decodes into six of its twelve runs;
+  no report of a rise-only decode has a negative change, and such decodes
+  report 21 and 17 keys in runs `alias` and `budget`. `make a1-lockstep` runs
+  A0's RTL beside A1's on A0's twelve runs, with bit 16 of THRESHOLD writes
+  cleared, and finds no difference at any port.
+
+<img src="doc/images/cactus_hcd_a1.png" width="450" alt="Routed layout of revision A1: the spare clusters in blue, the spares that ECO 2 uses in red">
+
+The picture shows A1's routed layout with the logic in grey, the 68 spare
+clusters in blue and the 16 spares that ECO 2 took into use in red, drawn
+larger than they are. It is drawn by `make a1-picture`. The specification's
+sections Spare-cell array of revision A0 and Functional ECO 2 describe both
+revisions, and doc/design_review.rst keeps the findings MF-1 to MF-4 of their
+review.
 
 ## Release 1.4: low-power build at 1.0 GHz
 
