@@ -537,9 +537,12 @@ equivalence proof of its placed netlist, the early sign-off on its placed DEF
 and its floorplan check, and for release 1.4 the function checks of its
 configuration, the lockstep run against release 1.2, its flow through
 placement, the equivalence proof of its placed netlist, the early sign-off
-and its floorplan check. The steps run in five lanes side by side, after
-release 1.1's placement, from which release 1.4 takes its pins. All 21 passed
-in 10 min 43 s on a clean clone of `9c28c84` with an empty HOME.
+and its floorplan check, A0's placement with its spares, equivalence, early
+sign-off, floorplan and spare checks, and A1's testbench, lockstep run, model
+test and live-bit bench. The steps run in six lanes side by side, after
+release 1.1's placement, from which release 1.4 takes its pins. All 32 passed
+in 15 min 48 s on a clean clone of `1d392c5` with an empty HOME, beside the
+end of the release run.
 `build/` should be a link to a folder outside the checkout.
 
 The project needs the machine's sign-off command `signoff`, which judges the
