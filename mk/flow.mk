@@ -19,7 +19,9 @@ GRADE_PINS ?=
 # Settings and steps that a grade's settings file sources in turn
 FLOW_EXTRA ?=
 FLOW_COMMON += $(GRADE_SETTINGS) $(GRADE_PINS) $(FLOW_EXTRA)
-INPUTS_1_floorplan := flow/floorplan.tcl flow/scan_swap.tcl $(FLOW_COMMON) $(NETLIST) $(PNR_SDC)
+# A derivative with an outline of its own has a floorplan script of its own
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+INPUTS_1_floorplan := $(FLOORPLAN_SCRIPT) flow/scan_swap.tcl $(FLOW_COMMON) $(NETLIST) $(PNR_SDC)
 INPUTS_2_pdn := flow/pdn.tcl $(FLOW_COMMON) $(PNR_DIR)/1_floorplan.odb
 INPUTS_3_place := flow/place.tcl flow/scan_stitch.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/2_pdn.odb
 INPUTS_4_cts := flow/cts.tcl flow/port_skew.tcl flow/scan_reorder.tcl flow/scan_enable.tcl $(FLOW_COMMON) $(PNR_SDC) $(PNR_DIR)/3_place.odb \
@@ -57,7 +59,7 @@ $(PNR_DIR)/6_final.sum: $(PNR_DIR)/5_route.odb
 
 # Stages
 $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sum
-	$(STAGE_ENV) $(call pnr_stage,flow/floorplan.tcl,$(PNR_DIR)/1_floorplan.log)
+	$(STAGE_ENV) $(call pnr_stage,$(FLOORPLAN_SCRIPT),$(PNR_DIR)/1_floorplan.log)
 
 $(PNR_DIR)/2_pdn.odb $(PNR_DIR)/power_sources.toml &: $(PNR_DIR)/2_pdn.sum
 	$(STAGE_ENV) $(call pnr_stage,flow/pdn.tcl,$(PNR_DIR)/2_pdn.log)
@@ -95,3 +97,12 @@ $(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.def scripts/layout_picture.py
 route-picture: $(PNR_DIR)/6_final.png
 $(PNR_DIR)/6_final.png: $(PNR_DIR)/6_final.def scripts/layout_picture.py
 	$(KLAYOUT_PYTHON) scripts/layout_picture.py $< $@
+
+# Global routing of the tree checkpoint without repair, to judge a floorplan (flow/global_route_probe.tcl)
+.PHONY: grt-probe
+grt-probe: $(PNR_DIR)/4_cts.odb flow/global_route_probe.tcl
+	$(STAGE_ENV) $(call pnr_probe,flow/global_route_probe.tcl,$(PNR_DIR)/grt_probe.log)
+	@grep -E "GRT-9010|GRT-9011|GRT-9038\] Overflow of the first|^Total|^Check" $(PNR_DIR)/grt_probe.log
+	@head -3 $(PNR_DIR)/grt_probe/timing.rpt
+	$(PYTHON) scripts/congestion_map.py $(PNR_DIR)/3_place.def $(PNR_DIR)/grt_probe/congestion.rpt \
+	  -o $(PNR_DIR)/grt_probe/congestion.png
