@@ -178,10 +178,17 @@ def main():
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--kit", default="build/kit")
     parser.add_argument("--tolerance", type=float, default=1.0, help="utilization band in percent")
+    parser.add_argument("--slot", help="a derivative's settings file with its slot (slot_width, slot_height, "
+                        "slot_area, descriptor_pin_pitch): the outline must be the one that the slot gives")
+    parser.add_argument("--utilization", type=float,
+                        help="starting utilization in percent that the derivative's specification derives")
+    parser.add_argument("--pin-order", help="pin file (scripts/pin_places.py) whose order along each edge the pins keep")
     args = parser.parse_args()
+    if bool(args.slot) != (args.utilization is not None) or bool(args.slot) != bool(args.pin_order):
+        sys.exit("check_floorplan: --slot, --utilization and --pin-order go together")
 
     tech_lef = os.path.join(args.kit, "lef", "asap7_tech_7m.lef")
-    for path in [args.def_file, args.netlist, args.settings, tech_lef]:
+    for path in [args.def_file, args.netlist, args.settings, tech_lef] + [path for path in (args.slot, args.pin_order) if path]:
         if not os.path.isfile(path):
             sys.exit(f"check_floorplan: missing {path}")
 
@@ -189,6 +196,7 @@ def main():
     cells = read_lef_cells([os.path.join(PLATFORM, "lef", name) for name in CELL_LEFS])
     design = read_def(args.def_file)
     settings = read_settings(args.settings)
+    slot = read_settings(args.slot) if args.slot else None
     components = design["components"]
     for name, component in components.items():
         if component["master"] not in cells:
@@ -212,8 +220,34 @@ def main():
     cell_area, macro_area = netlist_cell_area(args.netlist, cells)
     failures.check(macro_area > 0, "netlist: no banks found")
     utilization = 100.0 * (cell_area + macro_area) / core_area
-    failures.check(abs(utilization - 52.0) <= args.tolerance,
-                   f"outline: starting utilization {utilization:.2f}%, not within {args.tolerance}% of 52%")
+    if slot:
+        # A derivative's outline comes from its slot: the tallest core on the row grid whose die, at
+        # the ratio with its width on the outline grid, fits the slot's width, height and area.
+        # Its starting utilization is the one that its specification derives, not the product's 52%.
+        try:
+            slot_width, slot_height, slot_area = (float(slot[key]) for key in ("slot_width", "slot_height", "slot_area"))
+            margin = float(settings["core_margin"])
+            step_x, step_y = float(settings["outline_step_x"]), float(settings["outline_step_y"])
+        except (KeyError, ValueError) as error:
+            sys.exit(f"check_floorplan: the settings give no {error}")
+        expected = None
+        for rows in range(int((slot_height - 2 * margin) / step_y + 1e-9), 0, -1):
+            height = rows * step_y + 2 * margin
+            width = round((target_ratio * height - 2 * margin) / step_x) * step_x + 2 * margin
+            if width <= slot_width + 1e-9 and width * height <= slot_area + 1e-9:
+                expected = (width, height)
+                break
+        failures.check(expected is not None, "slot: no outline fits it")
+        if expected:
+            failures.check(abs(die_width - expected[0]) < 1e-3 and abs(die_height - expected[1]) < 1e-3,
+                           f"outline: die {die_width:.3f} x {die_height:.3f} um, the slot gives {expected[0]:.3f} x {expected[1]:.3f} um")
+        failures.check(die_width <= slot_width and die_height <= slot_height and die_width * die_height <= slot_area,
+                       f"outline: die {die_width:.3f} x {die_height:.3f} um does not fit the slot {slot_width} x {slot_height} um, {slot_area} um2")
+        failures.check(abs(utilization - args.utilization) <= args.tolerance,
+                       f"outline: starting utilization {utilization:.2f}%, not within {args.tolerance}% of the derived {args.utilization}%")
+    else:
+        failures.check(abs(utilization - 52.0) <= args.tolerance,
+                       f"outline: starting utilization {utilization:.2f}%, not within {args.tolerance}% of 52%")
     print(f"outline: die {die_width:.3f} x {die_height:.3f} um (ratio {ratio:.4f}), core "
           f"{core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, cells at scan size {cell_area:.1f} um2, "
           f"banks {macro_area:.1f} um2, starting utilization {utilization:.2f}%")
@@ -246,6 +280,10 @@ def main():
             failures.check(FLIPPED[orientation] == (tier == "north"),
                            f"bank {name}: orientation {orientation} puts its control pins away from the middle band")
         centre = (box[0] + box[2]) / 2.0
+        if slot and copy < 2 and (row, 1 - copy) in boxes:
+            # In a derivative a pair may stand off its third's middle, as long as the pair's centre,
+            # its channel, lies in the third
+            centre = (min(box[0], boxes[(row, 1 - copy)][0]) + max(box[2], boxes[(row, 1 - copy)][2])) / 2.0
         failures.check(core[0] + row * third - halo <= centre <= core[0] + (row + 1) * third + halo,
                        f"bank {name}: centre x {centre:.1f} lies outside third {row}")
         failures.check(box[0] >= core[0] - 1e-3 and box[2] <= core[2] + 1e-3 and box[1] >= core[1] - 1e-3
@@ -297,7 +335,9 @@ def main():
             misplaced += 1
             failures.check(False, f"pin {name}: at ({x:.2f}, {y:.2f}), not on the {edges[0]} edge")
     clock = design["pins"].get("clk_core")
-    if failures.check(clock is not None and clock["at"], "pin clk_core: missing"):
+    if slot:
+        check_derivative_pins(design, boxes, slot, settings, args.pin_order, failures)
+    elif failures.check(clock is not None and clock["at"], "pin clk_core: missing"):
         failures.check(abs(clock["at"][0] - (die_x0 + die_x1) / 2.0) < 1.0,
                        f"pin clk_core: x {clock['at'][0]:.2f} is not the middle of the south edge")
     print(f"pins: {len([p for p in design['pins'].values() if not p['special']])} signal pins, {misplaced} on a wrong edge")
@@ -325,6 +365,75 @@ def main():
         return 1
     print("check_floorplan: floorplan and scan targets hold")
     return 0
+
+
+def edge_order(places, width, height):
+    """Pin names along each edge, west to east or south to north, from (name, x, y) places."""
+    edges = defaultdict(list)
+    for name, x, y in places:
+        if y < 1.0:
+            edges["south"].append((x, name))
+        elif y > height - 1.0:
+            edges["north"].append((x, name))
+        elif x < 1.0:
+            edges["west"].append((y, name))
+        elif x > width - 1.0:
+            edges["east"].append((y, name))
+        else:
+            edges["none"].append((x, name))
+    return {edge: [name for _, name in sorted(entries)] for edge, entries in edges.items()}
+
+
+def check_derivative_pins(design, boxes, slot, settings, pin_order, failures):
+    """A derivative's pins: the product's order on each edge, descriptor pitch and heights, and
+    row 1's north channel over the south gap with the south and report pins in their spans."""
+    die_x0, die_y0, die_x1, die_y1 = design["die"]
+    with open(pin_order) as handle:
+        text = handle.read()
+    outline = re.search(r"set fixed_die \{([0-9.]+) ([0-9.]+)\}", text)
+    product = re.findall(r"place_pin -pin_name \{([^}]+)\} -layer \w+ -location \{([0-9.]+) ([0-9.]+)\}", text)
+    if not outline or not product:
+        sys.exit(f"check_floorplan: {pin_order} gives no outline or pins")
+    want = edge_order([(name, float(x), float(y)) for name, x, y in product], float(outline.group(1)), float(outline.group(2)))
+    pins = {name: pin for name, pin in design["pins"].items() if not pin["special"] and pin["at"]}
+    have = edge_order([(name, pin["at"][0], pin["at"][1]) for name, pin in pins.items()], die_x1 - die_x0, die_y1 - die_y0)
+    for edge in ("west", "east", "south", "north"):
+        failures.check(have.get(edge) == want.get(edge),
+                       f"pins: the {edge} edge holds {len(have.get(edge, []))} pins, not the product's {len(want.get(edge, []))} in its order")
+    failures.check(not have.get("none"), f"pins: {have.get('none', [])[:3]} lie on no edge")
+
+    # Descriptor buses: three M4 tracks apart, bit i in and out at one height, in the middle band
+    pitch = float(slot.get("descriptor_pin_pitch", "nan"))
+    failures.check(abs(pitch - 0.144) < 1e-9, f"slot: descriptor_pin_pitch is {pitch}, not 0.144 um")
+    for edge in ("west", "east"):
+        heights = [pins[name]["at"][1] for name in have.get(edge, [])]
+        steps = {round(b - a, 4) for a, b in zip(heights, heights[1:])}
+        failures.check(steps == {round(pitch, 4)}, f"pins: the {edge} pins stand {sorted(steps)} um apart, not {pitch} um")
+        failures.check(all(pins[name]["layer"] == "M4" for name in have.get(edge, [])), f"pins: a {edge} pin is not on M4")
+    for name in have.get("west", []):
+        other = name.replace("desc_in_", "desc_out_")
+        if other in pins:
+            failures.check(abs(pins[name]["at"][1] - pins[other]["at"][1]) < 1e-4,
+                           f"pins: {name} and {other} stand at different heights")
+    if all(key in boxes for key in ((0, 0), (0, 2), (1, 0), (1, 1), (1, 2), (2, 0))):
+        band = (boxes[(0, 0)][3], boxes[(0, 2)][1])
+        for name in have.get("west", []) + have.get("east", []):
+            failures.check(band[0] < pins[name]["at"][1] < band[1], f"pins: {name} lies outside the middle band")
+        # CD-1: row 1's north channel over the south gap
+        gap = (boxes[(1, 2)][2], boxes[(2, 0)][0])
+        channel = (boxes[(1, 0)][2], boxes[(1, 1)][0])
+        failures.check(gap[0] <= channel[0] and channel[1] <= gap[1],
+                       f"banks: row 1's north channel {channel[0]:.2f} to {channel[1]:.2f} um is not over the south gap {gap[0]:.2f} to {gap[1]:.2f} um")
+        print(f"banks: south gap {gap[0]:.2f} to {gap[1]:.2f} um, row 1's north channel {channel[0]:.2f} to {channel[1]:.2f} um")
+        spacing = float(settings.get("pin_spacing", "nan"))
+        for edge, span in (("south", gap), ("north", channel)):
+            xs = [pins[name]["at"][0] for name in have.get(edge, [])]
+            failures.check(xs and span[0] < min(xs) and max(xs) < span[1], f"pins: the {edge} pins leave {span[0]:.2f} to {span[1]:.2f} um")
+            failures.check(all(b - a >= spacing - 1e-4 for a, b in zip(xs, xs[1:])), f"pins: {edge} pins closer than {spacing} um")
+    clock = pins.get("clk_core")
+    print(f"pins: edges in the product's order; descriptors {pitch} um apart; clk_core at x {clock['at'][0]:.3f} um" if clock
+          else "pins: clk_core missing")
+    failures.check(clock is not None, "pin clk_core: missing")
 
 
 def check_chains(design, cells, settings, failures):
