@@ -578,3 +578,75 @@ and found four faults. Each fix below is in the plan and in the specification.
        spare flops' clock load are measured against the 55.0 mW goal.
      - ``make a0-spares`` (count by kind, clusters, utilization before and
        after, reach of each kind). Sign-off ``power`` of ``cactus_hcd_a0``.
+
+Compact derivative
+==================
+
+The plan of the compact derivative (specification, section Compact derivative)
+was reviewed against the requirements before its floorplan script was written.
+The review read the requirements, the plan, the locked limits and the SRAM
+abstract, and found three faults. The starting utilization, the pin spans at
+their pitches, the strap shares and the feed points (35 VDD and 28 VSS, each on
+a strap of its own net) were recomputed and held. Each fix below is in the plan
+and in the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CD-1
+     - In release 1.1, row 1's north channel (x 135.98 to 165.98 um) lies
+       wholly over the south gap (131.91 to 203.31 um), so row 1's word
+       buses drop straight between the tiers. With the pair centred in the
+       compact die, the channel runs from 120.0 to 150.0 um and the gap from
+       131.91 to 171.34 um. They overlap by only 18.1 um, so about 40% of
+       those nets jog up to 12 um east, through a band with 425 M4 and about
+       245 free M6 tracks (903 and 521 in the product) or over bank 1,2. The
+       product's last overflow sits on these crossings, on M3, M5 and M7.
+       The plan also set the product band's rows (39.4 um) against the
+       derivative's bank edges.
+     - medium
+     - Row 1's north pair is centred on the south gap, with its channel at
+       x 136.625 to 166.625 um, 16.6 um east of the die centre, and the
+       report pins move with the channel's mouth. The band figures are
+       corrected, and the band height is no setting, since
+       188.46 - 2 x 84 leaves at most 20.46 um.
+     - The first global routing of the compact floorplan with its
+       congestion map (run record Compact derivative). Sign-off ``routing``
+       of ``cactus_hcd_compact``. ``make compact-check-floorplan``, which
+       fails unless row 1's north channel lies over the south gap.
+   * - CD-2
+     - A1's ``clk_core`` sits on the M5 track at 150.972 um, 17.1 um into
+       the south pin span that starts at 133.91 um, with 72 south pins west
+       of it. Centred in the compact die it would sit at about 134.99 um,
+       1.08 um into the same span, where at most five pins fit west of it.
+       The frozen pin-order check against A1's final DEF would fail at the
+       first floorplan.
+     - medium
+     - The south and north pins keep A1's order, with ``clk_core`` in its
+       place in that order (x 156.540 um) and no longer at the centre. The
+       interface specification and the integration notes give where it
+       enters.
+     - Sign-off ``frozen`` of ``cactus_hcd_compact`` (ports and pin_order
+       against A1's final DEF). The order test of ``make
+       compact-check-floorplan``, which ``make compact-check-floorplan-bad``
+       must see fail on a copy with two descriptor pins swapped.
+   * - CD-3
+     - A die of 270.864 x 192.240 um lies on the floorplan's grid, has
+       52,071 um2 and a ratio of 1.409, and so passes the area goal and a
+       ratio check within 0.01, yet it is 0.66 um wider than the slot. The
+       area limit was also 0.12 um2 above 80% of release 1.1's
+       65,143.6 um2.
+     - low
+     - The locked limits add ``die_width_um`` at most 270.2 and
+       ``die_height_um`` at most 193.0, and the area goal is 52,114 um2.
+       The floorplan script picks the outline against all three.
+     - Sign-off ``goals`` of ``cactus_hcd_compact`` (``die_area_um2``,
+       ``die_width_um``, ``die_height_um``). The slot test of ``make
+       compact-check-floorplan``, which ``make compact-check-floorplan-bad``
+       must see fail on a copy a row taller.

@@ -467,3 +467,42 @@ Software must change in one place. Bit 16 of THRESHOLD was ignored until now
 and becomes RISE_ONLY, so software that writes ones into the upper bits of
 THRESHOLD must clear bit 16 unless it wants rise-only reports. A read of
 THRESHOLD then returns bit 16 as written, where earlier builds read 0.
+
+Compact derivative
+==================
+
+The compact derivative ``cactus_hcd_compact`` (Cactus-HCD specification,
+section Compact derivative) is the block for the next chip, which gives each
+instance a slot of at most 270.2 x 193.0 um. Its die is 270.000 um wide (west
+to east) and 192.780 um tall. As in the product it uses M1 to M7, and its
+abstract blocks every layer over the whole die, so nothing of the chip can be
+routed over an instance.
+
+The pins stand on the same sides and layers as A1's, with the same shapes and
+in the same order along each edge, but at other places (Cactus-HCD interface
+specification, section Pin places of the compact derivative). The chip's top
+level must therefore route to the new pin places. The descriptor pins stand
+0.144 um apart, three M4 tracks, against 0.192 um in A1. They still keep bit
+order, so bit i enters and leaves at the same height and instances in a row
+can be joined by straight wires at that pitch. ``make compact-check-abstract``
+compares the derivative's abstract with A1's and requires the same pins by
+name, direction and layer, on the same edges and in the same order.
+
+``clk_core`` enters on M5 at x 156.540 um of the south edge. It keeps its place
+in A1's pin order and is no longer near the centre of the edge, which lies at
+135.0 um. The chip's clock tree must reach it there. The netlist, the
+parasitics, the timing models, the insertion delay and the reference pins of
+the port budgets are the derivative's own. ``make compact-views`` writes the
+views into ``build/compact/views``, and ``make compact-check-views`` reads them
+back as for the product.
+
+The feed points are the same 40 um lattice in the same phase, and every
+instance origin must again lie on the chip's 40 um grid, in the phase that puts
+the chip's VDD points at (18, 20) of the block. The smaller die holds 35 VDD
+and 28 VSS points, and the block's drop analysis assumes all of them.
+Instances are placed unmirrored (R0), for the reason given for the product
+above.
+
+Software sees the block as revision A1. The register map, with RISE_ONLY in
+bit 16 of THRESHOLD, and the behaviour at every port are A1's, so the note on
+THRESHOLD for revision A1 holds for the derivative as well.

@@ -13,7 +13,9 @@ Its clock gates change nothing that is described here, so this document holds
 for it as written. So does revision A0 ``cactus_hcd_a0``, which has the
 low-power build's RTL. Revision A1 ``cactus_hcd_a1`` adds RISE_ONLY in bit 16
 of THRESHOLD (section Rise-only reports) and behaves as A0 at every port while
-the bit is clear.
+the bit is clear. The compact derivative ``cactus_hcd_compact`` has A1's RTL
+and behaves as A1 at every port, with its pins at other places (section Pin
+places of the compact derivative).
 
 Cycles are counted in rising edges of the port's clock. "Edge n" is the edge at
 which a signal is sampled, and a flop output that changes at edge n is seen by
@@ -56,6 +58,29 @@ both resets must be applied for at least their minimum length after it has
 fallen again. The outputs are not defined until the resets act, and the block
 then starts as after power-up. ``desc_out_data`` is defined only while
 ``desc_out_valid`` is high.
+
+Pin places of the compact derivative
+------------------------------------
+
+The compact derivative has a die of 270.000 x 192.780 um (Cactus-HCD
+specification, section Compact derivative). Its pins stand on the same edges
+and layers as A1's, with the same shapes, and in A1's order along each edge,
+but at the places below. Positions are pin centres, along the edge, from the
+lower left corner of the die.
+
+======= ====== ===== ========= ======================== =====================================================
+Edge    Layer  Pins  Pitch     Span (um)                Note
+======= ====== ===== ========= ======================== =====================================================
+west    M4     97    0.144 um  y 89.436 to 103.260      bit i at the height of the same bit on the east edge
+east    M4     97    0.144 um  y 89.436 to 103.260
+south   M5     94    0.192 um  x 142.716 to 160.572     ``clk_core`` at x 156.540 um
+north   M5     50    0.192 um  x 146.940 to 156.348
+======= ====== ===== ========= ======================== =====================================================
+
+The descriptor pins stand three M4 tracks apart, against 0.192 um in A1. In A1
+``clk_core`` sits at x 150.972 um, on the track nearest the centre of its
+south edge. In the derivative it keeps its place in A1's order and so lies
+21.54 um east of the centre of the edge.
 
 Descriptor stream
 =================

@@ -1696,3 +1696,258 @@ grant. Six of the 40 changed nets rise to M6 and M7 in detailed routing, where
 the router finds no room for them lower, so the masks of M2 to M7 and V1 to V6
 are remade and no layer under M1 changes. The run record Metal fix of revision
 A1 gives the spares, nets, slacks and masks.
+
+Compact derivative
+==================
+
+The next chip gives each instance a slot a fifth smaller than release 1.1's
+outline, and the compact derivative ``cactus_hcd_compact`` of release 1.6 is
+made for it. It has revision A1's function and RTL, which is the frozen RTL
+with the patches of functional ECO 1, the low-power build and functional ECO 2
+applied to a copy. Here that RTL is synthesized whole, so RISE_ONLY is ordinary
+logic and not wiring between spare cells. The clocks, modes, constraints, port
+budgets and pin sides are A1's, and so is the order of the pins along each
+edge. The outline, the bank places and the pin places are new, and the layout
+is made again from synthesis.
+
+The sign-off configuration ``signoff/cactus_hcd_compact.toml`` includes the
+locked ``signoff/cactus_hcd_compact.limits.toml``, which holds A1's limits with
+the slot in place of the product outline. Every other target of the product
+block stands, the 55.0 mW power goal on the workload at TT included. The
+``[frozen]`` table compares the final DEF with A1's and keeps the ports and the
+pin order. The figures in this section are design values from the floorplan
+stage. The results of the layout go in the run record Compact derivative.
+
+============== =========== ==========================================
+Goal           Limit       Source
+============== =========== ==========================================
+die_area_um2   52,114      80% of release 1.1's 65,143.6 um2
+die_width_um   270.2       slot
+die_height_um  193.0       slot
+============== =========== ==========================================
+
+Outline
+-------
+
+The outline is taken from the slot and not from a utilization target. The die
+keeps W:H 1.4 and the core margin of 2.16 um on each side. The core height
+stays on the row grid (0.27 um) and the core width on the outline grid
+(0.432 um). The floorplan script (``flow/compact_floorplan.tcl``) starts from
+the most rows that the slot height allows and takes the first core whose die,
+at ratio 1.4 with its width rounded to the outline grid, fits the slot width,
+height and area:
+
+.. code-block:: text
+
+   rows        = floor((193.0 - 2 x 2.16) / 0.27) = floor(698.8) = 698
+   core height = 698 x 0.27 = 188.460 um                    die height = 192.780 um
+   core width  = 0.432 x round((1.4 x 192.780 - 4.32) / 0.432)
+               = 0.432 x round(614.75) = 265.680 um         die width  = 270.000 um
+
+The first candidate fits, so the die is 270.000 x 192.780 um. A 699th row
+would make it 193.05 um tall, over the slot. Note that the area and the ratio
+alone do not bound the width. A die of 270.864 x 192.240 um is also on the
+grid, with 52,071 um2 and a ratio of 1.409, and is still wider than the slot
+(design review, CD-3). The script and the locked limits therefore hold the
+width and the height as well.
+
+The starting utilization follows from the outline. As for every layout of the
+block, it is taken on the synthesized netlist (here A1's) with each plain flop
+counted at the size of its scan twin:
+
+.. code-block:: text
+
+   utilization = (7,721.4 + 9 x 33.25 x 84.0) / (265.680 x 188.460)
+               = (7,721.4 + 25,137.0) / 50,070.1 = 65.62%
+
+The 52% of the Cactus-HCD requirements belongs to the product block's own slot.
+For the derivative the slot fixes the outline, and the utilization is what the
+outline leaves.
+
+=============================== ===================================================
+Quantity                        Value
+=============================== ===================================================
+slot                            270.2 x 193.0 um, at most 52,114 um2
+die (W x H)                     270.000 x 192.780 um, 52,050.6 um2, ratio 1.4006
+die against release 1.1         79.9% of 65,143.6 um2
+core (W x H)                    265.680 x 188.460 um (698 rows), 50,070.1 um2
+cell area, scan flops counted   7,721.4 um2
+banks                           25,137.0 um2
+starting utilization            65.62%
+=============================== ===================================================
+
+Bank places
+-----------
+
+The banks keep the product's arrangement, because it follows the data flow
+(section Floorplan). The rows own the
+west, centre and east thirds. Each row has a mirrored pair in one tier and a
+single bank in the other, with the pairs of rows 0 and 2 in the south tier.
+The north tier is flipped so that its control pins face the middle band, and it
+sits up to 48 nm below the core edge so that its pins land on M4 tracks.
+
+======= ===== ====================== ===========
+Bank    Tier  x (um)                 Orientation
+======= ===== ====================== ===========
+0,0     south 2.160 to 35.410        MY
+0,1     south 65.410 to 98.660       R0
+1,2     south 98.660 to 131.910      MY
+2,0     south 171.340 to 204.590     MY
+2,1     south 234.590 to 267.840     R0
+0,2     north 2.160 to 35.410        R180
+1,0     north 103.375 to 136.625     R180
+1,1     north 166.625 to 199.875     MX
+2,2     north 234.590 to 267.840     MX
+======= ===== ====================== ===========
+
+The south tier runs from y 2.160 to 86.160 um and the north tier from 106.584
+to 190.584 um.
+
+Middle band
+-----------
+
+Two tiers of 84 um banks take 168 um of the 188.46 um core, so the band can be
+at most 20.46 um high whatever the settings are. With the tiers as placed it is
+20.42 um between bank edges, and 16.42 um of rows (y 88.160 to 104.584 um)
+inside the 2 um halos. The product has 43.4 and 39.4 um. The band holds 425 M4
+tracks, against 903 in the product, for the pass-through stages, the taps, the
+broadcast and the commit stage.
+
+South gap and row 1's north pair
+--------------------------------
+
+Along the south tier, row 0's pair (96.5 um with its 30 um channel), row 1's
+single bank (33.25 um) and row 2's pair take 226.25 um of the 265.68 um core
+width. The 39.43 um left over lie between row 1's single bank and row 2's pair
+(x 131.91 to 171.34 um) and form the south gap, against about 71 um in the
+product. The gap holds the register port, the scan pins and the pin edge of row
+1's single bank, which faces east into it.
+
+In the product, row 1's north channel lies wholly over the south gap, so row
+1's word buses drop straight from one tier to the other on the vertical layers
+(M3 in the channels, M5 and M7 over the banks). Those crossings are the busiest
+places of the layout. If the north pair were centred in the compact die, its
+channel would run from 120.0 to 150.0 um and overlap the gap by only 18.1 um,
+and the rest of the crossing nets would have to jog east through the band
+(design review, CD-1). A shift of at least 11.9 um east puts the channel wholly
+over the gap. The script centres the pair on the gap, so the channel runs from
+136.625 to 166.625 um (centre 151.625 um, 16.6 um east of the die centre at
+135.0 um) and keeps 4.7 um from either end of the gap.
+
+Density at the pin-edge mouths
+------------------------------
+
+Global placement keeps the product's target density of 0.45, except in four
+areas where the band meets the mouths of the north tier's pin edges. There the
+cells are held at most 30% dense:
+
+============================== ====================== ====================
+Area                           x (um)                 y (um)
+============================== ====================== ====================
+row 1's crossing, west part    131.91 to 146.62       86.16 to 116.58
+row 1's crossing, east part    156.62 to 171.34       86.16 to 116.58
+beside bank 0,2's pin edge     35.41 to 45.41         86.16 to 116.58
+beside bank 2,2's pin edge     224.59 to 234.59       86.16 to 116.58
+============================== ====================== ====================
+
+Each area reaches 10 um into the channel or band from a pin edge or an end of
+the south gap, and 10 um above the lower edge of the north tier. The middle of
+row 1's channel mouth keeps the normal target. The ends of the north pin edges
+carry the banks' clock, address and enable pins, and the band's traffic between
+the thirds passes them. The first global route of the floorplan without caps
+overflowed on 51 gcell edges at the corner of bank 1,0's pin edge, where the
+band meets the channel mouth (run record Compact derivative). The caps are
+removed once global placement ends, because legalization and its checks would
+count a capped area as blocked although taps and end caps stand in it.
+
+Pins
+----
+
+The pins are placed explicitly from the banks as placed, on tracks, and each
+edge keeps the product's order, which the script reads from the low-power
+build's pin file. Each group is centred in the span that its edge leaves free,
+2 um inside the banks' edges. The pin shapes are the product's, 0.024 x
+0.084 um on M5 and 0.084 x 0.024 um on M4, each ending on the die edge.
+
+The descriptor buses set the pitch. At the product's 0.192 um the 97 pins of a
+bus would need 96 x 0.192 = 18.4 um, more than the band's 16.42 um of rows.
+They therefore go at 0.144 um, three M4 tracks, and take 13.8 um. Bit i of
+``desc_in_data`` and ``desc_out_data`` still stands at the same height on the
+west and east edges.
+
+======= ====== ===== ========= ======================== ====================================================
+Edge    Layer  Pins  Pitch     Span (um)                Room (um)
+======= ====== ===== ========= ======================== ====================================================
+west    M4     97    0.144 um  y 89.436 to 103.260      band rows, y 88.160 to 104.584 (16.42)
+east    M4     97    0.144 um  y 89.436 to 103.260      band rows, y 88.160 to 104.584 (16.42)
+south   M5     94    0.192 um  x 142.716 to 160.572     south gap, x 133.910 to 169.340 (35.43)
+north   M5     50    0.192 um  x 146.940 to 156.348     mouth of row 1's north channel, x 138.625 to 164.625 (26.0)
+======= ====== ===== ========= ======================== ====================================================
+
+``clk_core`` keeps its place in A1's order, the 73rd of the 94 south pins from
+the west, and so enters on M5 at x 156.540 um. In A1 it sits on the track
+nearest the centre of the south edge (150.972 um), with 72 south pins west of
+it. Moved to the centre of the compact die it would sit about 1.08 um into the
+south span, where only five pins fit west of it (design review, CD-2). The
+report pins move with the mouth of row 1's north channel.
+
+Power grid and feed points
+--------------------------
+
+The grid keeps the product's strap widths and pitches, so the M6 and M7 shares
+are as in the product (section Strap share). The strap-share check measures
+them on the derivative's final layout.
+
+The feed points are the chip's 40 um lattice at its fixed phase (section Feed
+points), cut to the new outline. The die holds 35 VDD points (x 18 to 258 um in
+seven columns, y 20 to 180 um in five rows) and 28 VSS points (x 14 to 254 um
+in seven columns, y 35 to 155 um in four rows), against 40 of each in the
+product. The configuration lists them as the grid stage writes them
+(``build/compact/pnr/power_sources.toml``), and ``make compact-power-sources``
+compares the two lists. ``make compact-power-sources-bad`` must see the
+comparison fail with A1's feed points.
+
+Spare cells
+-----------
+
+The derivative is a tapeout database too, so it carries revision A0's spare
+array under A0's rules, unchanged (section Spare-cell array of revision A0).
+The spare step puts one cluster of 18 cells into every 30 um bin that holds
+standard-cell area, after global placement, with the spare flops on the
+ungated ``clk_core`` tree and in the chains of their strips. The core makes 9
+by 7 bins, and the step's query finds 51 of the 63 with standard-cell area, so
+the array has 51 clusters and 918 cells. We had estimated about 45 clusters
+from the core outside the banks. The count is higher because, as in A0, a bin
+that a channel only touches counts too. ``make compact-spares`` reports the
+count by kind, the clusters and the reach of each kind.
+
+Clock tree and bank gates
+-------------------------
+
+The tree step, the bank gates, the decode gates and the bank lead are those of
+the low-power build (section Low-power build at 1.0 GHz). Each bank gate's
+clock pin hangs three buffer stages above the nearest leaf buffer.
+``make compact-bank-clocks`` reports the lead and the worst hold slack at the
+SRAM inputs of each bank at FF.
+
+Floorplan check
+---------------
+
+``make compact-check-floorplan`` runs the project's floorplan check
+(``scripts/check_floorplan.py``) on the derivative's placement with its
+``--slot``, ``--utilization`` and ``--pin-order`` options. Besides the banks,
+keep-outs and chains that it checks on every layout, it requires:
+
+* the die to be the one that the slot gives, and to fit the slot's width,
+  height and area,
+* a ratio of 1.4 within 0.01,
+* a starting utilization of 65.6% within one point,
+* every pin on its side, in the product's order along each edge,
+* the descriptor pins on M4 0.144 um apart inside the band, bit i of both
+  buses at one height,
+* row 1's north channel over the south gap, and the south and report pins
+  inside their spans at least 0.192 um apart.
+
+``make compact-check-floorplan-bad`` must see the check fail on two copies of
+the placement, one with two descriptor pins swapped and one with a die a row
+taller.

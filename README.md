@@ -82,7 +82,7 @@ each layout and the module-level mutant proofs. SS is 0.63 V and 100 C, FF
 | DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 in nine more draws, which cover 273 of the 354 windows that the ECO changed | 0 in the run's 137 of 682 windows; 0 in two more draws, 35.1% of the die with it | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 new in the 134 windows that the fix changed | sign-off `drc`, `make eco1-drc-windows` |
 | LVS | clean | pass (metal and vias traced, no device extracted) | pass (the same) | pass (the same) | pass (the same) | pass (the same) | pass (the same) | sign-off `lvs` |
 | Router violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off `routing` |
-| Frozen against release 1.1 (release 1.4: against release 1.2; A0: against release 1.4; A1: against A0) | ports, pins, pin order, outline, placement, clock tree (release 1.4: ports, pins, pin order, outline) | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | \- (new layout; pins, pin order and outline of 1.1) | 0 changes (new layout) | 0 changes (new layout; ports, pins, pin order, outline of the low-power build) | 0 cells added, removed, moved or resized, 50 nets rerouted (base layers, clock tree, ports, pins, pin order, outline of A0) | sign-off `frozen` |
+| Frozen against release 1.1 (release 1.4: against release 1.2; A0: against release 1.4; A1: against A0) | ports, pins, pin order, outline, placement, clock tree (release 1.4: ports, pins, pin order, outline) | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | \- (new layout; pins, pin order and outline of 1.1) | 0 changes (new layout) | 0 changes (new layout; ports, pins, pin order, outline of the low-power build) | 0 cells added, removed, moved or resized, 49 nets rerouted (base layers, clock tree, ports, pins, pin order, outline of A0) | sign-off `frozen` |
 | Scan shift through all nine chains | every chain | pass (8,942 flops) | pass (9,047 flops) | pass (9,047 flops) | pass (9,050 flops) | pass (9,118 flops, 68 of them spares) | pass (9,118 flops) | `make scan-shift` |
 | No unknown control output after reset | none | pass | pass | pass (harness copy at 833 ps) | pass | pass | pass | `make reset-x` |
 | Rise-only decodes: reports with a negative change; reports of such decodes | 0; at least 1 in each run with them (A1) | \- | \- | \- | \- | \- | 0; 21 (alias) and 17 (budget) | sign-off `goals` |
