@@ -47,8 +47,11 @@ $(FLOORPLAN_DEF): $(PNR_DIR)/1_floorplan.odb scripts/write_def.tcl
 	@mkdir -p $(@D)
 	ODB=$< DEF=$@ $(call pnr_stage,scripts/write_def.tcl,$(CHECKS_DIR)/1_floorplan_def.log)
 
+# The product's 52%, or the figure that a derivative's specification derives from its slot
+UTILIZATION_TARGET ?= 52.0
+
 utilization: $(FLOORPLAN_DEF)
-	$(PYTHON) scripts/utilization.py $(FLOORPLAN_DEF) $(addprefix --lef ,$(CHECK_LEF))
+	$(PYTHON) scripts/utilization.py $(FLOORPLAN_DEF) $(addprefix --lef ,$(CHECK_LEF)) --target $(UTILIZATION_TARGET)
 
 # Scan enable tree in the shift mode, on the hand-off parasitics of the slow and the fast corner.
 # It also times the clk_reg flops' scan enable, which the shift constraints leave out.

@@ -2,7 +2,7 @@
 
 CI_DIR := $(BUILD)/ci
 
-# Five lanes run side by side, each lane's steps in order. The patched copies of the RTL are made
+# The lanes run side by side, each lane's steps in order. The patched copies of the RTL are made
 # once before the lanes start, and every step takes them as they stand, so that no two lanes write
 # the same files.
 CI_LANE_function := signoff-function epoch-wrap report-count model-test
@@ -13,7 +13,10 @@ CI_LANE_lp_function := lp-signoff-function lp-lockstep
 CI_LANE_lp_layout := lp-place lp-equiv-placed lp-signoff-early lp-check-floorplan \
   a0-place a0-equiv-placed a0-signoff-early a0-check-floorplan a0-spares-placed a0-spares-placed-bad a0-untimed-bad
 CI_LANE_a1_function := a1-signoff-bench a1-lockstep a1-model-test a1-bench-live-bad
-CI_LANES := function layout eco1 lp_function lp_layout a1_function
+# The compact derivative from A1's synthesis through global placement with the spares
+CI_LANE_compact := compact-place compact-equiv-placed compact-signoff-early compact-check-floorplan \
+  compact-check-floorplan-bad compact-spares-placed compact-power-sources compact-power-sources-bad
+CI_LANES := function layout eco1 lp_function lp_layout a1_function compact
 CI_STEPS := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
 # The low-power build takes release 1.1's pins from its placement, which is therefore made before the
 # lanes too, so that the two layout lanes never build it side by side. Revision A0 is placed after

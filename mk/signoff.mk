@@ -23,19 +23,20 @@ signoff-release:
 	signoff run $(SIGNOFF_CONFIG) --release -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/release
 
 # Everything from the checkout to the GDS and views of release 1.1, of its ECO, of the 1.2 GHz
-# grade, of the low-power build and of revisions A0 and A1, then for each layout the sign-off
-# command at the release bars, the hand-off views against its figures and the own checks, and the
-# module-level mutant proofs and the long benches that answer the mutants' survivors. All of them
-# always run, and the target fails when any fails. Release 1.1's placement, whose pins the later
-# layouts keep, and the low-power build, which A0 starts from, come first. The other layouts are
-# then built in two groups side by side, and the checks run in four chains, each sign-off run with
+# grade, of the low-power build, of revisions A0 and A1 and of the compact derivative, then for
+# each layout the sign-off command at the release bars, the hand-off views against its figures and
+# the own checks, and the module-level mutant proofs and the long benches that answer the mutants'
+# survivors. All of them always run, and the target fails when any fails. Release 1.1's placement,
+# whose pins the later layouts keep, and the low-power build, which A0 starts from, come first. The
+# other layouts are then built in two groups side by side, the compact derivative after A1's layout
+# in the revisions' group, and the checks run in four chains, each sign-off run with
 # SIGNOFF_CHAIN_JOBS workers, since a single run keeps only part of the machine busy. The fourth
-# chain holds A1's own checks of the metal fix, which run on one or two threads each. Revision A0
-# has the low-power build's RTL, so the low-power build's mutant proofs, wrap bench and lockstep
-# run serve it too.
+# chain holds the compact derivative's sign-off and checks, then A1's own checks of the metal fix,
+# which run on one or two threads each. Revision A0 has the low-power build's RTL, so the
+# low-power build's mutant proofs, wrap bench and lockstep run serve it too.
 SIGNOFF_CHAIN_JOBS ?= 5
 SIGNOFF_BUILD_releases := finish gds views check-views equiv-final eco1 eco1-check-views g1200 g1200-check-views
-SIGNOFF_BUILD_revisions := a0 a0-check-views a1-synth a1-eco a1-check-views
+SIGNOFF_BUILD_revisions := a0 a0-check-views a1-synth a1-eco a1-check-views compact compact-check-views
 SIGNOFF_CHAIN_releases := signoff-release check-handoff-timing own-checks mutant-proofs \
   eco1-signoff-release eco1-check-handoff-timing eco1-own-checks eco1-check-abstract eco1-mutant-proofs \
   eco1-epoch-wrap eco1-frozen-except
@@ -46,7 +47,10 @@ SIGNOFF_CHAIN_builds := g1200-signoff-release g1200-check-handoff-timing g1200-o
 SIGNOFF_CHAIN_revisions := a0-signoff-release a0-check-handoff-timing a0-own-checks a0-check-abstract \
   a0-check-floorplan a0-spares a0-spares-bad a0-untimed-bad a0-bank-clocks \
   a1-signoff-release a1-check-handoff-timing a1-own-checks a1-check-abstract a1-bank-clocks
-SIGNOFF_CHAIN_metal := a1-drc-touched a1-equiv-final a1-masks a1-masks-bad a1-mutant-proofs a1-epoch-wrap \
+SIGNOFF_CHAIN_metal := compact-signoff-release compact-check-handoff-timing compact-own-checks compact-check-abstract \
+  compact-check-floorplan compact-check-floorplan-bad compact-power-sources compact-power-sources-bad compact-spares \
+  compact-spares-bad compact-bank-clocks compact-equiv-placed \
+  a1-drc-touched a1-equiv-final a1-masks a1-masks-bad a1-mutant-proofs a1-epoch-wrap \
   a1-model-test a1-lockstep a1-lockstep-bad a1-bench-live-bad
 SIGNOFF_CHAINS := releases builds revisions metal
 
