@@ -21,7 +21,8 @@ $(EQ_REF): $$(RTL_FILES) design.json
 	$(SYNTH) ref --top cactus_hcd $(addprefix --lib ,$(SYN_LIBS)) -G PEEL_DEPTH=$(PEEL_DEPTH) \
 	  --remove-port scan_out --findings $(EQ_DIR)/ref/findings.txt -o $@ $(RTL_FILES)
 
-# Job folder, netlist, hint folder (may be empty), cells to drop (may be empty)
+# Job folder, netlist, hint folder (may be empty), cells to drop (may be empty), and the exit status
+# that passes if not 0
 define eq_job
 	rm -rf $(1)
 	mkdir -p $(1)/in
@@ -47,7 +48,7 @@ define eq_job
 	  echo "budget_wall_s: 3600"; \
 	  echo "report_json: report.json"; } > $(1)/job.yaml
 	cd "$$(realpath $(1))" && { $(EQUIV) --config job.yaml > eqcheck.log 2>&1; \
-	  status=$$?; grep "Verdict" eqcheck.log; exit $$status; }
+	  status=$$?; grep "Verdict" eqcheck.log; $(if $(5),test $$status -eq $(5),exit $$status); }
 endef
 
 comma := ,
@@ -63,11 +64,18 @@ equiv-placed: $(EQ_REF) $(EQ_PLACED_NETLIST)
 equiv-final: $(EQ_REF) $(BUILD)/pnr/6_final.v
 	$(call eq_job,$(EQ_DIR)/final,$(BUILD)/pnr/6_final.v,$(SYN_DIR)/stages,TAPCELL* FILLER* DECAP*)
 
-# The final netlist of a metal fix. Its cells are those of the layout that it starts from, not of
-# a synthesis of its RTL, so it runs without hints unless given some.
+# The final netlist of a metal fix, with the stages of a synthesis of the fix's RTL as hints
+# Their ladder pairs the registers by the instance names of that synthesis (registers.tsv), so the
+# spare flops that hold new registers must carry those names in the netlist. Where one register
+# has no partner, eqcheck drops the whole ladder and searches for a relation between the registers
+# on its own, which on a netlist of this size does not always end in an answer.
 EQ_ECO_NETLIST ?= $(BUILD)/pnr/7_eco.v
 EQ_ECO_HINTS ?=
 
-.PHONY: equiv-eco
+.PHONY: equiv-eco equiv-eco-bad
 equiv-eco: $(EQ_REF) $(EQ_ECO_NETLIST)
 	$(call eq_job,$(EQ_DIR)/eco,$(EQ_ECO_NETLIST),$(EQ_ECO_HINTS),TAPCELL* FILLER* DECAP*)
+
+# The same job on a faulty copy passes only on a difference (exit 1), not on an undecided end (2)
+equiv-eco-bad: $(EQ_REF) $(EQ_ECO_NETLIST)
+	$(call eq_job,$(EQ_DIR)/eco_bad,$(EQ_ECO_NETLIST),$(EQ_ECO_HINTS),TAPCELL* FILLER* DECAP*,1)
