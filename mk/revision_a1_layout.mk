@@ -87,24 +87,42 @@ a1-check-abstract: a1-views a0-views
 	$(PYTHON) scripts/compare_abstract.py $(A0_VIEWS)/cactus_hcd.lef $(A1_VIEWS)/cactus_hcd.lef
 
 # Equivalence of the final netlist with A1's RTL
-# The equivalence checker pairs registers by name or by behaviour, and finds no partner for a spare
-# flop that holds a new register. The netlist that it reads is therefore a copy in which each spare
-# flop in use is named after its register, as the stage's list gives it, and nothing else differs.
+# Without hints the equivalence checker has to find by itself which flop of the netlist holds which
+# register of the RTL, and that search ended undecided at 8 threads and, once, at 6 under load.
+# The stages of A1's own synthesis lead it from the RTL to the netlist register by register (those
+# of the low-power synthesis hold A0's function and cannot). They name each register by its
+# synthesized instance and are dropped whole if one has no partner, so the checker reads a copy of
+# the netlist in which the two spare flops in use carry those names, and nothing else differs.
 A1_EQ_NETLIST := $(A1_DIR)/eq/7_eco_registers.v
+A1_EQ_SPARES := $(A1_DIR)/eq/7_eco_spares_synthesis.txt
 
-$(A1_EQ_NETLIST): $(A1_PNR)/7_eco.v $(A1_PNR)/7_eco_spares.txt scripts/spare_register_names.py
+$(A1_EQ_NETLIST): $(A1_PNR)/7_eco.v $(A1_PNR)/7_eco_spares.txt $(A1_NETLIST) scripts/spare_synthesis_names.py \
+  scripts/spare_register_names.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/spare_register_names.py $(A1_PNR)/7_eco.v $(A1_PNR)/7_eco_spares.txt -o $@
+	$(PYTHON) scripts/spare_synthesis_names.py $(A1_PNR)/7_eco_spares.txt $(A1_SYN)/registers.tsv -o $(A1_EQ_SPARES)
+	$(PYTHON) scripts/spare_register_names.py $(A1_PNR)/7_eco.v $(A1_EQ_SPARES) -o $@
 
-# The checker's search for a relation between the registers does not always end on this netlist.
-# It ended undecided at 8 threads and, once, at 6 while the release run's chains loaded the machine,
-# and proved the netlists equal at 6 threads in about a minute on a quieter machine, so the count
-# is that of the proof runs. An undecided end fails the target.
+# About 20 s at 6 threads, also with every core of the machine busy
 A1_EQ_THREADS := 6
+A1_EQ_MAKE = $(MAKE) --no-print-directory -o $(A1_DESIGN) EQ_DIR=$(A1_DIR)/eq RTL_FILES="$(A1_RTL)" \
+  THREADS=$(A1_EQ_THREADS) SYN_LIBS="$(SYN_LIBS)" EQ_ECO_HINTS=$(A1_SYN)/stages
 
-a1-equiv-final: $(A1_EQ_NETLIST) $(A1_DESIGN)
-	$(MAKE) --no-print-directory -o $(A1_DESIGN) -o $(A1_EQ_NETLIST) EQ_DIR=$(A1_DIR)/eq RTL_FILES="$(A1_RTL)" THREADS=$(A1_EQ_THREADS) \
-	  SYN_LIBS="$(SYN_LIBS)" EQ_ECO_NETLIST=$(A1_EQ_NETLIST) equiv-eco
+a1-equiv-final: $(A1_EQ_NETLIST) $(A1_DESIGN) $(A1_NETLIST)
+	$(A1_EQ_MAKE) -o $(A1_EQ_NETLIST) EQ_ECO_NETLIST=$(A1_EQ_NETLIST) equiv-eco
+
+# Faulty copy with the read-back gate of bit 16 as OAI22 in place of AOI22
+# The target passes only if the checker finds the difference, not on an undecided end. A wrong
+# report gate shows at the ports only after a decode, and the checker left that one undecided.
+A1_EQ_BAD_NETLIST := $(A1_DIR)/eq/7_eco_registers_bad.v
+
+$(A1_EQ_BAD_NETLIST): $(A1_EQ_NETLIST) $(A1_PNR)/7_eco_spares.txt
+	instance=$$(awk '$$2 == "read_select_mux" { print $$3 }' $(A1_PNR)/7_eco_spares.txt); \
+	sed "s/^\( *\)AOI22\(x[^ ]*\) $$instance (/\1OAI22\2 $$instance (/" $< > $@; \
+	test "$$(diff $< $@ | grep -c '^>')" = 1 || { echo "a1: no AOI22 spare for read_select_mux in $<"; rm -f $@; exit 1; }
+
+.PHONY: a1-equiv-final-bad
+a1-equiv-final-bad: $(A1_EQ_BAD_NETLIST) $(A1_DESIGN) $(A1_NETLIST)
+	$(A1_EQ_MAKE) -o $(A1_EQ_BAD_NETLIST) EQ_ECO_NETLIST=$(A1_EQ_BAD_NETLIST) equiv-eco-bad
 
 # DRC of the windows that the ECO touched
 # Sign-off's drc draws its windows at random, so the kit's deck runs in place on clips of A1's GDS

@@ -50,7 +50,7 @@ SIGNOFF_CHAIN_revisions := a0-signoff-release a0-check-handoff-timing a0-own-che
 SIGNOFF_CHAIN_metal := compact-signoff-release compact-check-handoff-timing compact-own-checks compact-check-abstract \
   compact-check-floorplan compact-check-floorplan-bad compact-power-sources compact-power-sources-bad compact-spares \
   compact-spares-bad compact-bank-clocks compact-equiv-placed \
-  a1-drc-touched a1-equiv-final a1-masks a1-masks-bad a1-mutant-proofs a1-epoch-wrap \
+  a1-drc-touched a1-equiv-final a1-equiv-final-bad a1-masks a1-masks-bad a1-mutant-proofs a1-epoch-wrap \
   a1-model-test a1-lockstep a1-lockstep-bad a1-bench-live-bad
 SIGNOFF_CHAINS := releases builds revisions metal
 

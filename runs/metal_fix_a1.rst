@@ -163,7 +163,9 @@ Checks
   the two spare flops, which ends undecided, so it reads a copy of the netlist
   in which only those two flops carry their registers' names
   (``scripts/spare_register_names.py``). A copy with row 0's gate of the wrong
-  polarity fails. Sign-off's ``equiv`` and ``rtl`` prove the real netlist.
+  polarity failed the target, but by an undecided end (INCONCLUSIVE), not by
+  a difference found; the kept log says so. Sign-off's ``equiv`` and ``rtl``
+  prove the real netlist.
 - Sign-off ``frozen`` against A0's final DEF keeps base layers, clock tree,
   ports, pins, pin order and outline with no exception: 0 cells added,
   removed, resized or moved, 50 nets rerouted.
@@ -216,3 +218,31 @@ count) then proved the netlists equal on the release run's build in 44 s.
 Earlier, at 6 threads, it had proved them twice and ended undecided once
 under load, so the proof rests on the search finishing and an undecided end
 still fails the target.
+
+Equivalence that decides (release 1.6)
+======================================
+
+The cause of the undecided ends: the job ran without hints, so the checker
+had to find on its own which flop of the netlist holds which register of the
+RTL, and that search ends in an answer only some of the time (7,159 compare
+points differed under its guessed pairing in the failing run). The low-power
+synthesis' stages cannot serve as hints, since they hold A0's function: with
+them the job ended undecided after 106 s. A1's own synthesis' stages lead from
+A1's RTL to the netlist register by register, but they name each register by
+its synthesized instance, and the two spare flops carried the RTL names, so
+the checker dropped all hints (undecided after 107 s).
+
+``make a1-equiv-final`` now reads A1's synthesis stages as hints and a copy of
+the netlist in which the two spare flops carry the instance names that A1's
+synthesis gives their registers (``scripts/spare_synthesis_names.py`` from the
+synthesis' register record, then ``scripts/spare_register_names.py``); nothing
+else in the copy differs and the proof keeps the same assumptions. At 6
+threads, the count that ``make signoff`` uses, it gave EQUIVALENT in six of
+six runs in 16 to 21 s of checking, five of them with 14.0 to 14.9 of the 15
+cores busy, three beside a sign-off run of A1 and the compact derivative's
+record run. ``make a1-equiv-final-bad`` runs the same job on a copy whose
+read-back gate of bit 16 (``read_select_mux``) is an OAI22 in place of the
+AOI22 and passes only on a difference: NOT EQUIVALENT at ``reg_rdata[16]`` in
+77 s and in 92 s under load. A copy of row 0's gate with the wrong polarity
+still ends undecided with the hints, so the faulty copy is the read-back gate.
+
