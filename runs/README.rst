@@ -397,6 +397,36 @@ was not kept.
      - \-
      - 8,317
      - Metal fix of revision A1
+   * - Compact derivative, floorplan 1: the product's arrangement, row 1's
+       north pair centred on the south gap (``make compact-grt-probe``)
+     - global route (p)
+     - +10.1 (p)
+     - 0
+     - -21.4 (unrepaired)
+     - 51 edges, 55 tracks
+     - \-
+     - 7,721 synthesized (46,143 cells)
+     - Compact derivative
+   * - Compact derivative, floorplan 2: cells at most 30% dense at row 1's
+       tier crossing
+     - global route (p)
+     - +29.9 (p)
+     - 0
+     - -6.3 (unrepaired)
+     - 6 edges, 6 tracks
+     - \-
+     - 7,721 synthesized (46,143 cells)
+     - Compact derivative
+   * - Compact derivative, floorplan 3: the cap at all four north mouths
+       (commit 5e79c42)
+     - global route (p), then routed
+     - +43.7 (p)
+     - 0
+     - +0.6 (unrepaired)
+     - 15 edges, 15 tracks; 10 after repair
+     - 0
+     - 7,721 synthesized (46,143 cells)
+     - Compact derivative
 
 Notes on the table:
 
@@ -447,3 +477,10 @@ read by the finish and ECO stages alone. The speed grade's rows time
 ``frozen``, ``electrical``, ``slack``, ``power``, ``clocks`` and ``ir`` only,
 all passed, with power 53.645 mW and a static drop of 0.862%. The other
 low-power rows give sign-off's slack.
+
+(p) The global-route probe's figures (``make compact-grt-probe``): the flow's
+layers and adjustments on the tree checkpoint, without the route stage's
+repair, so setup is on global-route parasitics and hold is not yet repaired.
+Overflow counts the gcell edges left over their adjusted capacity; every one
+had free tracks. Area is the synthesized cell area at scan size. The routed
+layout's figures are in the record run's row.
