@@ -48,8 +48,8 @@ SIGNOFF_CHAIN_revisions := a0-signoff-release a0-check-handoff-timing a0-own-che
   a0-check-floorplan a0-spares a0-spares-bad a0-untimed-bad a0-bank-clocks \
   a1-signoff-release a1-check-handoff-timing a1-own-checks a1-check-abstract a1-bank-clocks
 SIGNOFF_CHAIN_metal := compact-signoff-release compact-check-handoff-timing compact-own-checks compact-check-abstract \
-  compact-check-floorplan compact-check-floorplan-bad compact-power-sources compact-power-sources-bad compact-spares \
-  compact-spares-bad compact-bank-clocks compact-equiv-placed \
+  compact-check-abstract-bad compact-check-floorplan compact-check-floorplan-bad compact-power-sources \
+  compact-power-sources-bad compact-spares compact-spares-bad compact-bank-clocks compact-equiv-placed \
   a1-drc-touched a1-equiv-final a1-equiv-final-bad a1-masks a1-masks-bad a1-mutant-proofs a1-epoch-wrap \
   a1-model-test a1-lockstep a1-lockstep-bad a1-bench-live-bad
 SIGNOFF_CHAINS := releases builds revisions metal

@@ -43,7 +43,7 @@ CD_CHECK_MAKE = $(MAKE) --no-print-directory CD_STAGES=1 A0_STAGES=1 LP_STAGES=1
   $(addprefix -o ,$(CD_LAYOUT_FILES) $(A1_DESIGN))
 
 .PHONY: compact-views compact-check-views compact-own-checks compact-check-handoff-timing compact-check-abstract \
-  compact-check-floorplan compact-check-floorplan-bad compact-power-sources compact-power-sources-bad \
+  compact-check-abstract-bad compact-check-floorplan compact-check-floorplan-bad compact-power-sources compact-power-sources-bad \
   compact-spares compact-spares-bad compact-spares-placed compact-bank-clocks compact-equiv-placed \
   compact-signoff-early compact-signoff-full compact-signoff-release compact-signoff-record compact-picture
 
@@ -69,6 +69,14 @@ compact-check-handoff-timing: compact-views
 # edges in the same order; outline and pin places differ by design
 compact-check-abstract: compact-views a1-views
 	$(PYTHON) scripts/compare_abstract.py --derivative $(A1_VIEWS)/cactus_hcd.lef $(CD_VIEWS)/cactus_hcd.lef
+
+# The compare fails on a copy of the derivative's abstract with two descriptor pins swapped
+compact-check-abstract-bad: compact-views a1-views scripts/abstract_bad_copy.py
+	@mkdir -p $(CD_CHECKS)
+	$(PYTHON) scripts/abstract_bad_copy.py $(CD_VIEWS)/cactus_hcd.lef $(CD_CHECKS)/abstract_swap.lef --swap-pins 'desc_in_data[3]' 'desc_in_data[4]'
+	@if $(PYTHON) scripts/compare_abstract.py --derivative $(A1_VIEWS)/cactus_hcd.lef $(CD_CHECKS)/abstract_swap.lef; then \
+	  echo "compact-check-abstract-bad: the copy with two pins swapped passes"; exit 1; fi
+	@echo "compact-check-abstract-bad: the copy with two pins swapped fails, as it must"
 
 # Outline from the slot, the utilization that the specification derives from it, pin sides,
 # order and pitch, row 1's channel over the south gap, banks, keep-outs and chains
