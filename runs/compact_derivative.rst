@@ -141,3 +141,94 @@ tracks at either end, and the rest of the die was below 100%. The remaining
 single-track edges change from draw to draw of the router and follow no bank
 edge, so no further change was made on them, and detailed routing started
 from this floorplan: it ended with no violation.
+
+The routed layout
+=================
+
+Floorplan 3 went through the tree, the route stage, fill and the timing ECO
+stage in 1 min 44 s at 8 threads. The route stage's global route, with the
+repair on global routes, ended 10 gcell edges over the adjusted capacity by
+one track each, all with free tracks, and detailed routing ended with no
+violation. The ECO stage found nothing to repair (flow's own extraction:
+setup +57.5 ps at SS, hold +9.0 ps at FF and +28.3 ps at SS).
+
+A sign-off run with ``--record`` on that layout
+(``build/signoff/compact-record``, 50 min at 8 workers beside other work) ended **SIGNOFF PASS
+cactus_hcd_compact: 29 passed; not applicable: antenna, rebuilt, levels,
+faults, record** and wrote the rows of ``runs/signoff.csv``. Its figures:
+
+=================================== ===========================================
+Setup, SS (func; shift)             +68.8 ps; +846.1 ps
+Hold, FF and SS (func; shift)       +9.3 and +21.8 ps; +7.9 and +19.5 ps
+Clock slew; port-register skew      28.2 ps; 21.3 ps
+Clock skew; latency at SS           33.3 ps; 243.7 ps
+Power on the workload at TT         52.14 mW (banks 46.34 mW with sign-off's
+                                    4 mW each, clock 1.76 mW)
+Static drop                         0.93% (6.5 mV)
+Cells                               46,143 synthesized, 51,884 placed
+                                    (918 spares), 45,819 logic
+Utilization (sign-off's figure)     67.13%
+Wire length                         681,566 um (M3 181,209 um)
+Router violations; DRC              0; 0 in the deck's 108 of 540 windows
+Frozen against A1's final DEF       ports 0 changes, pin_order 0 changes
+Coverage; mutants                   100% of 522 lines and 235 branches; 30 of
+                                    30 and 17 of 20 (survivors 91, 96 and 108,
+                                    A1's and the low-power build's)
+Rise-only goals                     0 falling reports; 21 (alias) and 17
+                                    (budget) reports
+=================================== ===========================================
+
+The project's own checks on the same layout:
+
+- ``make compact-own-checks``: scan shift through all nine chains (eight of 1,130
+  to 1,132 flops on ``clk_core`` and chain 8 of 60 on ``clk_reg``, 9,052 flops
+  with the 51 spare flops), reset X, SLVT share 0% (0 of 51,884), starting
+  utilization 65.62% against the derived 65.6%, strap share (M6 22.9%, M7
+  16.9% of the tracks blocked, 18.7% and 13.9% under a strap), removed layers
+  (0 shapes on M8, M9, V7 to V9) and scan enable (setup +4,121.8 ps at SS,
+  hold +8.3 ps at FF; chain 8 +4,980.7 and +33.2 ps) all pass.
+- ``make compact-check-floorplan`` passes: outline from the slot, 65.62%,
+  pins on their edges in the product's order, descriptors 0.144 um apart at
+  equal heights, row 1's north channel over the south gap, no cell in a
+  bank's keep-out, nine chains. ``compact-check-floorplan-bad`` sees it fail on
+  a copy with two descriptor pins swapped and on one a row taller.
+- ``make compact-spares``: 51 complete clusters, one in each 30 um bin that
+  holds logic (7 rows by 9 columns of bins, 51 with logic), 918 cells: 102
+  each of INVx2, BUFx2, NAND2x1 and NOR2x1 and 51 each of AND2x2, OR2x2,
+  AOI21x1, OAI21x1, AOI22x1, OAI22x1, XOR2x1, XNOR2x1, SDFHx1 and TIELOx1.
+  Reach 20.6 to 21.9 um by kind. Utilization of the routed block 66.61%
+  without and 66.82% with the spares. ``compact-spares-bad`` fails on both
+  faulty copies. The plan expected about 45 clusters; as in A0, the bins that
+  the channels only touch count.
+- ``make compact-bank-clocks``: bank lead at FF 16.3 to 25.3 ps (11.7 to
+  22.6 ps from the earliest flop), SRAM input hold 13.7 to 18.8 ps; the 51
+  spare flops' clock arrives at 129.6 to 146.2 ps (mean 137.1), within the
+  other flops' 117.0 to 149.7 ps (mean 136.4).
+- ``make compact-views compact-check-views``: GDS, LEF, Liberty at SS, TT and
+  FF, netlist, SPEF and SDC written and read back;
+  ``compact-check-handoff-timing`` times them in a plain timer within 0.89 ps
+  of sign-off's twelve figures.
+- ``make compact-check-abstract``: the abstract has A1's 340 pins by name,
+  direction, use and layer, and each signal pin on A1's edge in A1's order;
+  ``compact-check-abstract-bad`` sees it fail on a copy with two pins swapped.
+- ``make compact-power-sources``: the configuration lists the 35 VDD and 28
+  VSS feed points that the grid stage wrote; ``compact-power-sources-bad``
+  sees A1's list fail against them.
+- ``make compact-equiv-placed``: the placed netlist, spares and chains
+  included, is equivalent to A1's RTL (44 s at 8 threads).
+
+What was not checked
+====================
+
+- The floorplan was not tried with another bank arrangement, channel split
+  or pin edge, since the first arrangement routed and signed off.
+- The spares' own cost in power was not measured apart, as it was for A0
+  against the low-power build; the derivative has no layout without them.
+- The overflow figures are the global router's own, against capacities that
+  the flow's layer adjustments reduce; the first floorplan was not taken to
+  detailed routing, so whether its 51 edges would have routed is not known.
+- Sign-off's deck judged 108 of the 540 windows; no further draws were run.
+- The pin places suit the block alone: how the next chip's top routes to the
+  new places, and to the descriptor pins at 0.144 um, was not checked.
+- The SRAM-based power and drop figures are estimates, as for every
+  configuration.

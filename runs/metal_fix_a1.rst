@@ -37,17 +37,17 @@ changes the kinds of existing cells (design review, MF-1), so the change is
 written by hand as a patch against A0's final netlist in spare kinds,
 ``a1/eco2.netlist``. It has two flops and 14 gates:
 
-================== ============================================ ================
-Function           Gates                                        Clusters
-================== ============================================ ================
-RISE_ONLY register flop, AOI22 and INV into D, INV for the value 018, 009
-read-back, bit 16  AOI22 and INV, which take two pins of the    002
+================== ================================================ ================
+Function           Gates                                            Clusters
+================== ================================================ ================
+RISE_ONLY register flop, AOI22 and INV into D, INV for the value    018, 009
+read-back, bit 16  AOI22 and INV, which take two pins of the        002
                    ``read_data[16]`` input gate
-sampled copy       flop, OR2 and NOR2 for the decode start,     028
+sampled copy       flop, OR2 and NOR2 for the decode start,         028
                    INV, OAI22 multiplexer, AND2 for the reset
-commit gate        INV, AOI21 for rows 0 and 2, AOI22 with its  028, 029
+commit gate        INV, AOI21 for rows 0 and 2, AOI22 with its      028, 029
                    second pair tied together for row 1
-================== ============================================ ================
+================== ================================================ ================
 
 The load select and reset of RISE_ONLY reuse the select nets of the threshold
 registers' data multiplexers, which already combine the write to THRESHOLD with
