@@ -31,10 +31,15 @@ signoff-release:
 # other layouts are then built in two groups side by side, the compact derivative after A1's layout
 # in the revisions' group, and the checks run in four chains, each sign-off run with
 # SIGNOFF_CHAIN_JOBS workers, since a single run keeps only part of the machine busy. The fourth
-# chain holds the compact derivative's sign-off and checks, then A1's own checks of the metal fix,
-# which run on one or two threads each. Revision A0 has the low-power build's RTL, so the
+# chain holds A1's own checks of the metal fix, which run on one or two threads each, then the
+# compact derivative's sign-off and checks. Revision A0 has the low-power build's RTL, so the
 # low-power build's mutant proofs, wrap bench and lockstep run serve it too.
 SIGNOFF_CHAIN_JOBS ?= 5
+# A sign-off run holds about 8 GB besides its workers, and four side by side ran the machine out of
+# memory in the first release run of release 1.6. Each sign-off step of a chain therefore holds one
+# of three slots (a lock file in the build's sign-off folder) and waits while all three are taken.
+SIGNOFF_SLOTS ?= 1 2 3
+SIGNOFF_SLOTTED ?= $(filter %signoff-release,$(foreach chain,$(SIGNOFF_CHAINS),$(SIGNOFF_CHAIN_$(chain))))
 SIGNOFF_BUILD_releases := finish gds views check-views equiv-final eco1 eco1-check-views g1200 g1200-check-views
 SIGNOFF_BUILD_revisions := a0 a0-check-views a1-synth a1-eco a1-check-views compact compact-check-views
 SIGNOFF_CHAIN_releases := signoff-release check-handoff-timing own-checks mutant-proofs \
@@ -47,11 +52,11 @@ SIGNOFF_CHAIN_builds := g1200-signoff-release g1200-check-handoff-timing g1200-o
 SIGNOFF_CHAIN_revisions := a0-signoff-release a0-check-handoff-timing a0-own-checks a0-check-abstract \
   a0-check-floorplan a0-spares a0-spares-bad a0-untimed-bad a0-bank-clocks \
   a1-signoff-release a1-check-handoff-timing a1-own-checks a1-check-abstract a1-bank-clocks
-SIGNOFF_CHAIN_metal := compact-signoff-release compact-check-handoff-timing compact-own-checks compact-check-abstract \
+SIGNOFF_CHAIN_metal := a1-drc-touched a1-equiv-final a1-equiv-final-bad a1-masks a1-masks-bad a1-mutant-proofs \
+  a1-epoch-wrap a1-model-test a1-lockstep a1-lockstep-bad a1-bench-live-bad \
+  compact-signoff-release compact-check-handoff-timing compact-own-checks compact-check-abstract \
   compact-check-abstract-bad compact-check-floorplan compact-check-floorplan-bad compact-power-sources \
-  compact-power-sources-bad compact-spares compact-spares-bad compact-bank-clocks compact-equiv-placed \
-  a1-drc-touched a1-equiv-final a1-equiv-final-bad a1-masks a1-masks-bad a1-mutant-proofs a1-epoch-wrap \
-  a1-model-test a1-lockstep a1-lockstep-bad a1-bench-live-bad
+  compact-power-sources-bad compact-spares compact-spares-bad compact-bank-clocks compact-equiv-placed
 SIGNOFF_CHAINS := releases builds revisions metal
 
 # What the groups and chains share is made first and then marked old for them, so that no two of
@@ -76,9 +81,20 @@ $(addprefix signoff-build-,releases revisions): signoff-build-%:
 	done
 
 $(addprefix signoff-chain-,$(SIGNOFF_CHAINS)): signoff-chain-%:
-	@status=0; \
+	@mkdir -p $(BUILD)/signoff; status=0; \
 	for step in $(SIGNOFF_CHAIN_$*); do \
-	  $(MAKE) -j1 $(SIGNOFF_OLD) SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS) $$step || { status=1; echo "signoff: $$step FAILED"; }; \
+	  case " $(SIGNOFF_SLOTTED) " in *" $$step "*) slots="$(SIGNOFF_SLOTS)";; *) slots="";; esac; \
+	  while :; do \
+	    if [ -z "$$slots" ]; then \
+	      $(MAKE) -j1 $(SIGNOFF_OLD) SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS) $$step; code=$$?; break; \
+	    fi; \
+	    for slot in $$slots; do \
+	      flock -n -E 75 $(BUILD)/signoff/slot$$slot $(MAKE) -j1 $(SIGNOFF_OLD) SIGNOFF_JOBS=$(SIGNOFF_CHAIN_JOBS) $$step; \
+	      code=$$?; [ $$code -ne 75 ] && break 2; \
+	    done; \
+	    sleep 20; \
+	  done; \
+	  [ $$code -eq 0 ] || { status=1; echo "signoff: $$step FAILED"; }; \
 	done; \
 	exit $$status
 
