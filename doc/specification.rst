@@ -1916,7 +1916,7 @@ The spare step puts one cluster of 18 cells into every 30 um bin that holds
 standard-cell area, after global placement, with the spare flops on the
 ungated ``clk_core`` tree and in the chains of their strips. The core makes 9
 by 7 bins, and the step's query finds 51 of the 63 with standard-cell area, so
-the array has 51 clusters and 918 cells. We had estimated about 45 clusters
+the array has 51 clusters and 918 cells. The plan estimated about 45 clusters
 from the core outside the banks. The count is higher because, as in A0, a bin
 that a channel only touches counts too. ``make compact-spares`` reports the
 count by kind, the clusters and the reach of each kind.
