@@ -427,6 +427,26 @@ was not kept.
      - 0
      - 7,721 synthesized (46,143 cells)
      - Compact derivative
+   * - Compact derivative, sign-off with ``--record`` on floorplan 3's layout
+       (``build/signoff/compact-record``)
+     - sign-off with ``--record``, all checks: SIGNOFF PASS
+     - +68.8
+     - 0
+     - +9.3
+     - 10 edges, 10 tracks (route stage)
+     - 0
+     - 8,321 (51,884 placed cells)
+     - Compact derivative
+   * - Release run of release 1.6 on commit 6b520b8 (``make signoff``, all
+       seven configurations, 13,974 s)
+     - SIGNOFF PASS, seven of seven
+     - +68.8
+     - 0
+     - +9.3
+     - 10 edges, 10 tracks (route stage)
+     - 0
+     - 8,321 (51,884 placed cells)
+     - Compact derivative
 
 Notes on the table:
 

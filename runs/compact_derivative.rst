@@ -178,6 +178,13 @@ Rise-only goals                     0 falling reports; 21 (alias) and 17
                                     (budget) reports
 =================================== ===========================================
 
+The release run on commit 6b520b8 (``make signoff`` from a clean clone with an
+empty build folder, 13,974 s, exit 0) rebuilt the same layout (DEF SHA-256
+1f4363acf02fd3fed413b54f170cb83605360d2a3ae807a57875d0ce87f35e48) and ended
+**SIGNOFF PASS cactus_hcd_compact: 30 passed; not applicable: antenna,
+rebuilt, levels, faults** with ``--release``, the record check included, with
+the same figures. Every check below passed again in that run.
+
 The project's own checks on the same layout:
 
 - ``make compact-own-checks``: scan shift through all nine chains (eight of 1,130

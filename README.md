@@ -34,13 +34,16 @@ release 1.1's outline and pins (section Release 1.3), and release 1.4 is the
 low-power build of release 1.2's function at 1.0 GHz in the same outline and
 pins (section Release 1.4). Release 1.5 is revision A0, the low-power build
 with a spare-cell array, and revision A1, its metal fix (section Release 1.5).
+Release 1.6 is the compact derivative, A1's function in the next chip's
+smaller slot (section Release 1.6).
 Each has its own configuration, `signoff/cactus_hcd.toml`,
 `signoff/cactus_hcd_eco1.toml`, `signoff/cactus_hcd_1200.toml`,
-`signoff/cactus_hcd_lp.toml`, `signoff/cactus_hcd_a0.toml` and
-`signoff/cactus_hcd_a1.toml`. The first two include the same locked limits,
-the third the locked 1.2 GHz limits, the fourth and A0's the locked limits of
-the low-power build, which add a power goal, and A1's those limits with the
-two goals of its rise-only reports.
+`signoff/cactus_hcd_lp.toml`, `signoff/cactus_hcd_a0.toml`,
+`signoff/cactus_hcd_a1.toml` and `signoff/cactus_hcd_compact.toml`. The first
+two include the same locked limits, the third the locked 1.2 GHz limits, the
+fourth and A0's the locked limits of the low-power build, which add a power
+goal, A1's those limits with the two goals of its rise-only reports, and the
+compact derivative's A1's limits with the slot in place of the outline.
 Release 1.1's and 1.2's figures are from their own release runs on commits
 `c491a8f` and `9438fdb` (runs/release_1_1.rst, runs/release_1_2.rst),
 release 1.3's from the release run on commit `7c0fec4` (runs/release_1_3.rst)
@@ -54,39 +57,41 @@ check of each layout's hand-off views against its figures, the own checks on
 each layout and the module-level mutant proofs. SS is 0.63 V and 100 C, FF
 0.77 V and 25 C, both with 5% OCV.
 
-| Target | Limit | Release 1.1 | Release 1.2 | Release 1.3, 1.2 GHz | Release 1.4, low-power | Release 1.5, A0 | Release 1.5, A1 | Source |
-|---|---|---|---|---|---|---|---|---|
-| Function, testbench (12 runs) | all pass | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass at 833 ps | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass, rise-only decodes in six runs | sign-off `bench` |
-| Descriptors per kcycle | at least 500 | 500 | 500 | 500 | 500 | 500 | 500 | bench workload |
-| Longest decode | at most 8,192 cycles | 459 | 459, false-pure epochs included | 460 | 459 | 459 | 459 | bench workload |
-| Reports of one mixed key in one decode | at most 2 (release 1.2) | 2,659 (report-count bench, budget stop) | 2 | 2 | 2 | 2 | 2 | bench workload (`false_key_reports`) |
-| Pass-through latency | at most 3 cycles | 3 | 3 | 3 | 3 | 3 | 3 | bench workload |
-| Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | 100% (510), 100% (225) at 833 ps | 100% (515), 100% (227) | 100% (515), 100% (227) | 100% (522), 100% (235) | sign-off `coverage` |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 at 833 ps | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
-| Setup, clk_core (1.0 GHz, 1.2 GHz for 1.3), SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | +86.7 ps (func); shift +809.9 ps | +33.6 ps at 833 ps (func); shift +658.0 ps | +75.3 ps (func); shift +827.4 ps | +72.3 ps (func); shift +827.8 ps | +72.3 ps (func); shift +827.8 ps | sign-off `slack` |
-| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | +9.3 ps at FF, +26.5 ps at SS | +10.2 ps at FF, +28.0 ps at SS | +8.0 ps at FF, +22.6 ps at SS | +8.0 ps at FF, +22.6 ps at SS | sign-off `slack` |
-| Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | setup +4,265.3 ps at SS, hold +17.8 ps at FF; chain 8 +4,834.9 / +172.1 ps | setup +3,270.3 ps at SS, hold +25.2 ps at FF; chain 8 +3,997.9 / +550.8 ps | setup +4,496.7 ps at SS, hold +35.3 ps at FF; chain 8 +4,952.4 / +167.2 ps | setup +4,057.6 ps at SS, hold +19.2 ps at FF; chain 8 +4,799.6 / +237.5 ps | setup +4,057.9 ps at SS, hold +19.5 ps at FF; chain 8 +4,799.4 / +237.7 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
-| Port registers near mean clock arrival | within 50 ps | 23.0 ps | 23.0 ps | 13.2 ps | 18.8 ps | 13.6 ps | 13.6 ps | sign-off `clocks` |
-| Clock slew | at most 60 ps | 23.9 ps | 25.7 ps | 27.0 ps | 30.6 ps | 30.1 ps | 30.1 ps | sign-off `clocks` |
-| Hand-off views timed in a plain timer against sign-off | within 5 ps | 0.43 ps at most (12 figures) | 0.88 ps at most (12 figures) | 0.59 ps at most (12 figures) | 0.26 ps at most (12 figures) | 1.52 ps at most (12 figures) | within 5 ps (12 figures) | `make check-handoff-timing` |
-| SLVT share of instances | at most 28% | 0% (0 of 49,467) | 0% (0 of 50,492) | 15.0% (7,534 of 50,201) | 0% (0 of 49,483) | 0% (0 of 50,685) | 0% (0 of 50,685) | `make slvt-share` |
-| Die ratio west to east over north to south | 1.4 | 1.3997 | 1.3997 (outline frozen) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | `make check-floorplan` |
-| Die area (outline at RTL freeze) | at most 65,150 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | sign-off `goals` |
-| Cells | about 50,000 (at most 75,000) | 44,641 at synthesis, 49,467 placed | 45,527 at synthesis, 50,492 placed | 45,612 at synthesis, 50,201 placed | 44,965 at synthesis, 49,483 placed | 44,965 at synthesis, 50,685 placed (1,224 spares) | 46,143 at synthesis of its RTL, A0's 50,685 placed | sign-off `size` |
-| Starting utilization | 52% | 51.94% | 51.94% (floorplan of 1.1) | 52.16% (outline of 1.1) | 52.17% (outline of 1.1) | 52.17% (outline of 1.1) | 52.17% (A0's) | `make utilization` |
-| Power on the workload at TT | at most 55.0 mW (release 1.4) | 69.4 mW | 69.7 mW | 76.1 mW at 1.2 GHz | 51.97 mW | 52.37 mW | 52.37 mW | sign-off `power` |
-| Static IR drop per rail, SRAMs at 4 mW | at most 3% | 1.13% (7.9 mV, estimate) | 1.14% (8.0 mV, estimate) | 1.24% (8.7 mV, estimate) | 0.83% (5.8 mV, estimate) | 0.84% (5.9 mV, estimate) | 0.84% (5.9 mV, estimate) | sign-off `ir` |
-| Strap share of M6 tracks | at most 25% | 23.1% | 23.1% | 23.1% | 23.1% | 23.1% | 23.1% | `make strap-share` |
-| Strap share of M7 tracks | at most 25% | 17.0% | 17.0% | 17.0% | 17.0% | 17.0% | 17.0% | `make strap-share` |
-| Shapes on M8, M9, V7, V8 in the GDS | none | 0 | 0 | 0 | 0 | 0 | 0 | `make removed-layers` |
-| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 in nine more draws, which cover 273 of the 354 windows that the ECO changed | 0 in the run's 137 of 682 windows; 0 in two more draws, 35.1% of the die with it | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 new in the 134 windows that the fix changed | sign-off `drc`, `make eco1-drc-windows` |
-| LVS | clean | pass (metal and vias traced, no device extracted) | pass (the same) | pass (the same) | pass (the same) | pass (the same) | pass (the same) | sign-off `lvs` |
-| Router violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off `routing` |
-| Frozen against release 1.1 (release 1.4: against release 1.2; A0: against release 1.4; A1: against A0) | ports, pins, pin order, outline, placement, clock tree (release 1.4: ports, pins, pin order, outline) | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | \- (new layout; pins, pin order and outline of 1.1) | 0 changes (new layout) | 0 changes (new layout; ports, pins, pin order, outline of the low-power build) | 0 cells added, removed, moved or resized, 49 nets rerouted (base layers, clock tree, ports, pins, pin order, outline of A0) | sign-off `frozen` |
-| Scan shift through all nine chains | every chain | pass (8,942 flops) | pass (9,047 flops) | pass (9,047 flops) | pass (9,050 flops) | pass (9,118 flops, 68 of them spares) | pass (9,118 flops) | `make scan-shift` |
-| No unknown control output after reset | none | pass | pass | pass (harness copy at 833 ps) | pass | pass | pass | `make reset-x` |
-| Rise-only decodes: reports with a negative change; reports of such decodes | 0; at least 1 in each run with them (A1) | \- | \- | \- | \- | \- | 0; 21 (alias) and 17 (budget) | sign-off `goals` |
-| Layers that the metal fix changes | none under M1 (A1) | \- | \- | \- | \- | \- | M2 to M7 and V1 to V6, none under M1 | `make a1-masks` |
+| Target | Limit | Release 1.1 | Release 1.2 | Release 1.3, 1.2 GHz | Release 1.4, low-power | Release 1.5, A0 | Release 1.5, A1 | Release 1.6, compact derivative (`6b520b8`) | Source |
+|---|---|---|---|---|---|---|---|---|---|
+| Function, testbench (12 runs) | all pass | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass at 833 ps | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass, rise-only decodes in six runs | 12 of 12 pass, rise-only decodes in six runs | sign-off `bench` |
+| Descriptors per kcycle | at least 500 | 500 | 500 | 500 | 500 | 500 | 500 | 500 | bench workload |
+| Longest decode | at most 8,192 cycles | 459 | 459, false-pure epochs included | 460 | 459 | 459 | 459 | 459 | bench workload |
+| Reports of one mixed key in one decode | at most 2 (release 1.2) | 2,659 (report-count bench, budget stop) | 2 | 2 | 2 | 2 | 2 | 2 | bench workload (`false_key_reports`) |
+| Pass-through latency | at most 3 cycles | 3 | 3 | 3 | 3 | 3 | 3 | 3 | bench workload |
+| Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | 100% (510), 100% (225) at 833 ps | 100% (515), 100% (227) | 100% (515), 100% (227) | 100% (522), 100% (235) | 100% (522), 100% (235) | sign-off `coverage` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 at 833 ps | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
+| Setup, clk_core (1.0 GHz, 1.2 GHz for 1.3), SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | +86.7 ps (func); shift +809.9 ps | +33.6 ps at 833 ps (func); shift +658.0 ps | +75.3 ps (func); shift +827.4 ps | +72.3 ps (func); shift +827.8 ps | +72.3 ps (func); shift +827.8 ps | +68.8 ps (func); shift +846.1 ps | sign-off `slack` |
+| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | +9.3 ps at FF, +26.5 ps at SS | +10.2 ps at FF, +28.0 ps at SS | +8.0 ps at FF, +22.6 ps at SS | +8.0 ps at FF, +22.6 ps at SS | +9.3 ps at FF, +21.8 ps at SS | sign-off `slack` |
+| Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | setup +4,265.3 ps at SS, hold +17.8 ps at FF; chain 8 +4,834.9 / +172.1 ps | setup +3,270.3 ps at SS, hold +25.2 ps at FF; chain 8 +3,997.9 / +550.8 ps | setup +4,496.7 ps at SS, hold +35.3 ps at FF; chain 8 +4,952.4 / +167.2 ps | setup +4,057.6 ps at SS, hold +19.2 ps at FF; chain 8 +4,799.6 / +237.5 ps | setup +4,057.9 ps at SS, hold +19.5 ps at FF; chain 8 +4,799.4 / +237.7 ps | setup +4,121.8 ps at SS, hold +8.3 ps at FF; chain 8 +4,980.7 / +33.2 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
+| Port registers near mean clock arrival | within 50 ps | 23.0 ps | 23.0 ps | 13.2 ps | 18.8 ps | 13.6 ps | 13.6 ps | 21.3 ps | sign-off `clocks` |
+| Clock slew | at most 60 ps | 23.9 ps | 25.7 ps | 27.0 ps | 30.6 ps | 30.1 ps | 30.1 ps | 28.2 ps | sign-off `clocks` |
+| Hand-off views timed in a plain timer against sign-off | within 5 ps | 0.43 ps at most (12 figures) | 0.88 ps at most (12 figures) | 0.59 ps at most (12 figures) | 0.26 ps at most (12 figures) | 1.52 ps at most (12 figures) | within 5 ps (12 figures) | 0.89 ps at most (12 figures) | `make check-handoff-timing` |
+| SLVT share of instances | at most 28% | 0% (0 of 49,467) | 0% (0 of 50,492) | 15.0% (7,534 of 50,201) | 0% (0 of 49,483) | 0% (0 of 50,685) | 0% (0 of 50,685) | 0% (0 of 51,884) | `make slvt-share` |
+| Die ratio west to east over north to south | 1.4 | 1.3997 | 1.3997 (outline frozen) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | 1.4006 (270.000 x 192.780 um, from the slot) | `make check-floorplan` |
+| Die area (outline at RTL freeze; compact derivative: the slot) | at most 65,150 um2 (compact derivative: 52,114 um2, within 270.2 x 193.0 um) | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 52,050.6 um2 (270.000 x 192.780 um) | sign-off `goals` |
+| Cells | about 50,000 (at most 75,000) | 44,641 at synthesis, 49,467 placed | 45,527 at synthesis, 50,492 placed | 45,612 at synthesis, 50,201 placed | 44,965 at synthesis, 49,483 placed | 44,965 at synthesis, 50,685 placed (1,224 spares) | 46,143 at synthesis of its RTL, A0's 50,685 placed | 46,143 at synthesis, 51,884 placed (918 spares) | sign-off `size` |
+| Starting utilization | 52% (compact derivative: derived from the slot) | 51.94% | 51.94% (floorplan of 1.1) | 52.16% (outline of 1.1) | 52.17% (outline of 1.1) | 52.17% (outline of 1.1) | 52.17% (A0's) | 65.62% (derived: 65.6%) | `make utilization` |
+| Power on the workload at TT | at most 55.0 mW (release 1.4) | 69.4 mW | 69.7 mW | 76.1 mW at 1.2 GHz | 51.97 mW | 52.37 mW | 52.37 mW | 52.14 mW | sign-off `power` |
+| Static IR drop per rail, SRAMs at 4 mW | at most 3% | 1.13% (7.9 mV, estimate) | 1.14% (8.0 mV, estimate) | 1.24% (8.7 mV, estimate) | 0.83% (5.8 mV, estimate) | 0.84% (5.9 mV, estimate) | 0.84% (5.9 mV, estimate) | 0.93% (6.5 mV, estimate) | sign-off `ir` |
+| Strap share of M6 tracks | at most 25% | 23.1% | 23.1% | 23.1% | 23.1% | 23.1% | 23.1% | 22.9% | `make strap-share` |
+| Strap share of M7 tracks | at most 25% | 17.0% | 17.0% | 17.0% | 17.0% | 17.0% | 17.0% | 16.9% | `make strap-share` |
+| Shapes on M8, M9, V7, V8 in the GDS | none | 0 | 0 | 0 | 0 | 0 | 0 | 0 | `make removed-layers` |
+| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 in nine more draws, which cover 273 of the 354 windows that the ECO changed | 0 in the run's 137 of 682 windows; 0 in two more draws, 35.1% of the die with it | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 new in the 134 windows that the fix changed | 0 in the run's 108 of 540 windows | sign-off `drc`, `make eco1-drc-windows` |
+| LVS | clean | pass (metal and vias traced, no device extracted) | pass (the same) | pass (the same) | pass (the same) | pass (the same) | pass (the same) | pass (the same) | sign-off `lvs` |
+| Router violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off `routing` |
+| Frozen against release 1.1 (release 1.4: against release 1.2; A0: against release 1.4; A1: against A0; compact derivative: against A1) | ports, pins, pin order, outline, placement, clock tree (release 1.4: ports, pins, pin order, outline; compact derivative: ports, pin order) | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | \- (new layout; pins, pin order and outline of 1.1) | 0 changes (new layout) | 0 changes (new layout; ports, pins, pin order, outline of the low-power build) | 0 cells added, removed, moved or resized, 49 nets rerouted (base layers, clock tree, ports, pins, pin order, outline of A0) | 0 changes (new layout; ports and pin order of A1) | sign-off `frozen` |
+| Scan shift through all nine chains | every chain | pass (8,942 flops) | pass (9,047 flops) | pass (9,047 flops) | pass (9,050 flops) | pass (9,118 flops, 68 of them spares) | pass (9,118 flops) | pass (9,052 flops, 51 of them spares) | `make scan-shift` |
+| No unknown control output after reset | none | pass | pass | pass (harness copy at 833 ps) | pass | pass | pass | pass | `make reset-x` |
+| Rise-only decodes: reports with a negative change; reports of such decodes | 0; at least 1 in each run with them (A1) | \- | \- | \- | \- | \- | 0; 21 (alias) and 17 (budget) | 0; 21 (alias) and 17 (budget) | sign-off `goals` |
+| Layers that the metal fix changes | none under M1 (A1) | \- | \- | \- | \- | \- | M2 to M7 and V1 to V6, none under M1 | \- | `make a1-masks` |
+
+The release run of release 1.6 on `6b520b8` rebuilt all seven layouts from an empty build folder. The six earlier final DEFs kept their SHA-256 sums (release 1.1 bb5233a9..., release 1.2 af1a98b5..., the grade 35ffcd1c..., release 1.4 251ea87b..., A0 897bf894..., A1 7e6b589a...), and the compact derivative's is 1f4363ac..., the same as that of the layout whose record run wrote its rows. At most three sign-off runs went side by side. A1's own equivalence run decided (EQUIVALENT at 6 threads, about 30 s, beside three sign-off runs), and its faulty copy ended on a difference.
 
 The release run of release 1.5 on `3db984d` rebuilt all six layouts from an
 empty build folder. Four final DEFs kept the SHA-256 sums of their earlier
@@ -119,9 +124,10 @@ with the 4 mW that sign-off adds to each bank's own model
 
 ## What is signed off, what is open
 
-Signed off: every target in the table above for all six configurations, on
-one clean rebuild at the release bars with nothing pending (commit `3db984d`;
-releases 1.1 to 1.4 also on `eff8a82`).
+Signed off: every target in the table above for all seven configurations, on
+one clean rebuild at the release bars with nothing pending (commit `6b520b8`;
+releases 1.1 to 1.5 also on `3db984d`, releases 1.1 to 1.4 on `eff8a82`).
+The release run on `6b520b8` (`make signoff` in a clean clone with an empty build folder) took 13,974 s (3 h 52 min) and exited 0: all seven sign-off runs ended with **SIGNOFF PASS** at the release bars, and every hand-off check, own check, abstract compare, mutant proof, long bench, lockstep run, equivalence proof and faulty copy of the seven passed.
 Both acceptance reports come from the project's own scripts: `make
 removed-layers` (no shape on M8, M9, V7, V8) and `make strap-share`. The RTL
 of release 1.1 is frozen at commit `dccb88d`, and release 1.2 changes it only
@@ -129,12 +135,17 @@ through the patches in `eco/`.
 
 Open, with figure and cause (none of them is a sign-off item):
 
-- A1's own equivalence run (`make a1-equiv-final`) does not always end on the
-  fix's netlist: the checker's search for a relation between the registers
-  ended undecided at 8 threads, and once at 6, while the release run loaded
-  the machine, and proved the netlists equal at 6 threads on a quieter one.
-  Sign-off's `equiv` and `rtl`, which prove A1 on their own, passed in every
-  run (runs/metal_fix_a1.rst).
+- The compact derivative's global routing ends 10 gcell edges over the
+  adjusted capacity, one track each with free tracks, in row 1's north channel
+  and beside the north tier's pin edges; detailed routing ends with no
+  violation (runs/compact_derivative.rst). Its first floorplan, without the
+  density caps at the north mouths, overflowed on 51 edges and was not taken
+  to detailed routing.
+- The compact derivative has 51 spare clusters where the plan expected about
+  45, because, as in A0, every 30 um bin that the channels touch counts; the
+  spares' own power was not measured apart. Its pins are placed for the block
+  alone: the next chip's top routes to new places, and to descriptor pins at
+  0.144 um.
 - Six of the metal fix's 40 nets rise to M6 and M7 in detailed routing, above
   their M2 to M5 global routes, so A1 remakes the masks of M2 to M7 and V1 to
   V6 where the plan hoped for M2 to M5. Holding the router at M5 rerouted
@@ -243,6 +254,82 @@ Not checked, and why:
 - Release 1.4's step-1 power figures (53.645 mW with the bank gates alone)
   come from a working sign-off run on the layout of commit 3e8052d, which
   `make` no longer builds.
+
+## Release 1.6: compact derivative in the next chip's slot
+
+Release 1.6 is `cactus_hcd_compact`, revision A1's function laid out in the
+slot that the next chip gives each instance: at most 270.2 x 193.0 um and
+52,114 um2, a fifth smaller than release 1.1's outline. The RTL, model and
+testbench are A1's (the patches in `eco/`, `lp/` and `a1/`), synthesized
+whole, so RISE_ONLY is ordinary logic here. Clocks, modes, constraints, port
+budgets, pin sides and the order of the pins along each edge are A1's; the
+outline, bank places, pin places, grid, spares, tree and wiring are new. Its
+figures are from the release run on commit `6b520b8`
+(runs/compact_derivative.rst). For a chip team:
+
+- Outline. The tallest core on the row grid whose die, at W:H 1.4, fits the
+  slot: die 270.000 x 192.780 um (52,050.6 um2, ratio 1.4006), core
+  265.680 x 188.460 um. The starting utilization that follows is 65.62%
+  (A1's cells at scan size and the nine banks), which the floorplan check
+  holds in place of the product's 52%.
+- Floorplan. The product's arrangement: the rows own the thirds, each a
+  mirrored pair in one tier and a single bank in the other. Row 1's north
+  pair stands with its channel (136.62 to 166.62 um) over the south gap
+  (131.91 to 171.34 um), 16.6 um east of the die centre, so its word buses
+  drop straight between the tiers (CD-1). The middle band is 20.4 um between
+  the tiers, against 43.4 um in the product. Global placement keeps the cells
+  at most 30% dense where the band meets the mouths of the north tier's pin
+  edges: the first global route overflowed at the corner of bank 1,0's pin
+  edge (51 gcell edges), and with the caps the route stage's global route left
+  10 single-track edges, all with free tracks, and detailed routing ended with
+  no violation.
+- Pins. The descriptor buses have 97 pins a side on M4 at 0.144 um, three
+  tracks, bit i entering and leaving at the same height; the south and report
+  pins keep A1's order at 0.192 um in the south gap and in the mouth of row
+  1's north channel. `clk_core` enters on M5 at x 156.540 um of the south
+  edge, in its place in A1's order (CD-2). doc/interface.rst gives the places.
+- Grid, spares, tree. The straps keep the product's widths and pitches (M6
+  22.9%, M7 16.9% of the tracks blocked); the feed points are the chip's 40 um
+  lattice cut to the outline, 35 VDD and 28 VSS, and the configuration lists
+  them as the flow writes them (`make compact-power-sources`). A0's spare
+  rules give 51 clusters (918 cells); no logic cell is more than 21.9 um from a
+  spare of any kind, and the array raises the utilization of the routed block
+  from 66.61% to 66.82% (`make compact-spares`). Bank gates, tree and bank
+  lead follow the low-power build: the bank clock leads its flops by 16.3 to
+  25.3 ps at FF, and the spare flops' clock arrives within the other flops'
+  range.
+- Timing: setup +68.8 ps at SS, hold +9.3 ps at FF and +21.8 ps at SS; clock
+  slew 28.2 ps, port-register skew 21.3 ps.
+- Power on the workload at TT: 52.14 mW, under the 55.0 mW goal; static drop
+  0.93%.
+
+<img src="doc/images/cactus_hcd_compact.png" width="403" alt="Routed layout of the compact derivative: nine banks in two tiers, logic coloured by row">
+
+The picture is drawn at release 1.1's scale (`make compact-picture`), so it
+shows the smaller outline beside release 1.1's picture above. Sign-off on the
+release run:
+
+```
+SIGNOFF PASS cactus_hcd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS cactus_hcd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS cactus_hcd_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS cactus_hcd_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS cactus_hcd_a0: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS cactus_hcd_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS cactus_hcd_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+cactus_hcd_compact, --release (check lines as report.json gives them):
+PASS  frozen      2 of 2 items passed    ports 0 changes, pin_order 0 changes
+PASS  slack      36 of 36 items passed   setup +68.8 ps at SS, hold +9.3 ps at FF
+PASS  clocks     16 of 16 items passed   slew 28.2 ps, port registers 21.3 ps
+PASS  power       4 of 4 items passed    52.14 mW (goal at most 55)
+PASS  ir          2 of 2 items passed    0.93% (6.5 mV)
+PASS  routing     6 of 6 items passed    0 router violations
+PASS  drc         3 of 3 items passed    0 in 108 of 540 windows
+PASS  goals      11 of 11 items passed   die 52,051 um2 (at most 52,114), 270 um
+                                         (at most 270.2), 192.78 um (at most 193)
+PASS  record     21 of 21 items passed
+```
 
 ## Release 1.5: revisions A0 and A1 of the low-power build
 
@@ -500,7 +587,7 @@ Everything is rebuilt from this checkout and the installed tools by make:
 | `make views`, `make check-views` | GDS, abstract LEF, Liberty and SPEF per corner, netlist and the SDC of each mode under `build/views`, and their read-back |
 | `make check-handoff-timing` | the views timed in plain sessions against a sign-off report (`HANDOFF_REPORT`) |
 | `make own-checks` | the project's own sign-off scripts (scan shift, reset, SLVT share, utilization, strap share, removed layers, scan enable) |
-| `make signoff` | all of the above for the four configurations, then the sign-off command at the release bars, the hand-off check, the own checks and the mutant proofs of each, in two chains side by side |
+| `make signoff` | all of the above for the seven configurations, then the sign-off command at the release bars, the hand-off check, the own checks and the mutant proofs of each, in two chains side by side |
 | `make worst-paths` | the worst paths of the layout with a sign-off run's parasitics (`runs/worst_paths.rst`) |
 | `make signoff-record` | a full sign-off run that renews `runs/signoff.csv` |
 | `make drc-seed-N`, `make drc-windows` | a further DRC draw, and the share of the die that the draws covered |
@@ -524,6 +611,12 @@ Everything is rebuilt from this checkout and the installed tools by make:
 | `make lp-epoch-wrap`, `make lp-bench4`, `make lp-gate-bench`, `make lp-mutant-proofs`, `make lp-power-breakdown` | the long bench, the twelve runs in the four-state simulator and on the routed netlist, the module-level mutant proofs, and the power breakdown against release 1.2 (`LP_POWER_RECORD`, `LP_STEP1_POWER_RECORD`) |
 | `make eco1-frozen-except`, `make eco1-bench4`, `make eco1-gate-bench` | release 1.2's frozen table against its two layouts, and its twelve runs in the four-state simulator and on its routed netlist |
 | `make eco1-power-breakdown`, `make g1200-power-breakdown` | the power of release 1.2 and of the grade by bank pin, unit and clock tree, and the banks' activity, from the sign-off folders of a release run (`ECO1_POWER_RECORD`, `G12_POWER_RECORD`) |
+| `make a1-equiv-final`, `make a1-equiv-final-bad` | revision A1's final netlist proved equal to its RTL with A1's synthesis stages as hints, and the same job on a faulty copy, which must end on a difference |
+| `make compact` | release 1.6: the compact derivative from A1's synthesis through every layout stage to the timing ECO stage and GDS, under `build/compact` |
+| `make compact-grt-probe` | the global route of the derivative's tree checkpoint without repair, with its congestion map (`scripts/congestion_map.py`) |
+| `make compact-views`, `make compact-check-views`, `make compact-check-abstract`, `make compact-check-abstract-bad`, `make compact-check-floorplan`, `make compact-check-floorplan-bad` | the derivative's hand-off views, its abstract against A1's by edge and order, the floorplan check against the slot and A1's pin order, each with a faulty copy that must fail |
+| `make compact-own-checks`, `make compact-check-handoff-timing`, `make compact-bank-clocks`, `make compact-spares`, `make compact-spares-bad`, `make compact-power-sources`, `make compact-power-sources-bad` | the own checks, hand-off timing, bank lead, spare report and feed points of the derivative |
+| `make compact-signoff-release`, `make compact-signoff-record`, `make compact-signoff-early`, `make compact-equiv-placed`, `make compact-picture` | sign-off of the derivative, the placed netlist's equivalence and the picture at release 1.1's scale |
 | `make ci` | the checks run on every landing |
 
 The test command, which CI runs through `.ci/run`, is `make ci`. It runs the
@@ -538,19 +631,25 @@ and its floorplan check, and for release 1.4 the function checks of its
 configuration, the lockstep run against release 1.2, its flow through
 placement, the equivalence proof of its placed netlist, the early sign-off
 and its floorplan check, A0's placement with its spares, equivalence, early
-sign-off, floorplan and spare checks, and A1's testbench, lockstep run, model
-test and live-bit bench. The steps run in six lanes side by side, after
-release 1.1's placement, from which release 1.4 takes its pins. All 32 passed
-in 15 min 48 s on a clean clone of `1d392c5` with an empty HOME, beside the
-end of the release run.
+sign-off, floorplan and spare checks, A1's testbench, lockstep run, model
+test and live-bit bench, and for release 1.6 the compact derivative's flow
+through global placement with its spares from A1's synthesis, the equivalence
+proof of its placed netlist, the early sign-off, the floorplan check against
+the slot and A1's pin order with its faulty copies, the spare report and the
+feed-point check. The steps run in seven lanes side by side, after release
+1.1's placement, from which release 1.4 and the derivative take their pins'
+places and order. All 40 passed in 17 min 54 s (1,074 s) on a clean clone of
+`d02b6e2` with an empty HOME, beside a sign-off run of the derivative.
 `build/` should be a link to a folder outside the checkout.
 
 The project needs the machine's sign-off command `signoff`, which judges the
 design against `signoff/cactus_hcd.toml` (release 1.1),
 `signoff/cactus_hcd_eco1.toml` (release 1.2),
-`signoff/cactus_hcd_1200.toml` (release 1.3) and
-`signoff/cactus_hcd_lp.toml` (release 1.4) and the locked limits that they
-include; only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
+`signoff/cactus_hcd_1200.toml` (release 1.3),
+`signoff/cactus_hcd_lp.toml` (release 1.4), `signoff/cactus_hcd_a0.toml` and
+`signoff/cactus_hcd_a1.toml` (release 1.5) and
+`signoff/cactus_hcd_compact.toml` (release 1.6) and the locked limits that
+they include; only its SIGNOFF PASS counts as signed off. The synthesis, layout, simulation and
 equivalence tools are named only in `tools/`, whose README gives their versions
 and the step each one runs. The open tools used beside them are OpenROAD and
 KLayout (pictures, GDS merge, DRC windows), Verilator, Yosys with SBY, and
