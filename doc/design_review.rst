@@ -184,9 +184,9 @@ host is told, the verification and one false premise.
        mixed key D also hashes to b: X then D leaves b empty and D is reported
        once, D then X leaves -D and D is reported twice.
      - medium
-     - The three sections were rewritten: the alias bit means a word that the
-       decode could not resolve, the report bounds are given, and the order
-       case is described.
+     - The three sections were rewritten: the alias bit is also set by an
+       empty peel target, the report bounds are given, and the order case is
+       described.
      - Interface specification, sections Alias, Two reports in one decode and
        Two peels on one bank.
    * - ECO1-2

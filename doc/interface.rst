@@ -138,11 +138,17 @@ of 0x8000 being 32,768. In a decode that started with RISE_ONLY set, a key
 whose change is negative is not reported (section Rise-only reports). The
 order of the reports within one decode is free.
 
+A decode ends when no bucket reads as pure. Keys that are left then stay in
+buckets that hold several keys, which happens often above about 550 changed
+keys and rarely below. They are not reported, whatever their change, and no
+status bit marks them.
+
 Registers
 =========
 
 The register port uses a four-phase request and acknowledge on ``clk_reg``. The
 registers sit in the core domain and are reset by the core reset only.
+``clk_reg`` may be stopped while ``reg_req`` and ``reg_ack`` are low.
 
 ======= ================= ======= ============= =====================================================
 Addr    Name              Access  Reset value   Fields
@@ -151,14 +157,13 @@ Addr    Name              Access  Reset value   Fields
                                                 [16] RISE_ONLY (revision A1)
 0x1     EPOCH_LEN         RW      0x0000_4000   [16:0] epoch length in cycles, 16,384 to 65,536
 0x2     STATUS            RW1C    0x0000_0000   [0] contract break, [1] decode budget reached,
-                                                [2] alias (a word that the decode could not
-                                                resolve, see Alias)
+                                                [2] alias (see Alias)
 0x3     EPOCH_COUNT       RO      0x0000_0000   [15:0] number of the current epoch
 0x4     DESC_COUNTED      RO      0x0000_0000   [15:0] descriptors counted in the last complete epoch
 0x5     DECODE_CYCLES     RO      0x0000_0000   [15:0] cycles of the last decode, from start to end
 0x6     DECODE_PEELS      RO      0x0000_0000   [15:0] keys committed by the last decode
 0x7     DECODE_REPORTS    RO      0x0000_0000   [15:0] reports written by the last decode
-0x8     CONTRACT_BREAKS   RO      0x0000_0000   [15:0] descriptors not counted since reset,
+0x8     CONTRACT_BREAKS   RO      0x0000_0000   [15:0] contract breaks since reset,
                                                 saturating at 0xFFFF
 0x9     STATE             RO      0x0000_0001   [0] init pass busy, [1] decode busy, [2] clear busy,
                                                 [3] reports enabled, [5:4] accumulate copy index
@@ -183,8 +188,9 @@ Bits not listed read as 0 and ignore writes. ``reg_rdata[31:17]`` is always 0.
   DECODE_CYCLES also counts the few cycles that the last subtraction needs to
   finish.
 * The STATE reset value is the one seen during the init pass that follows a core
-  reset. Bit 3 is set at the start of epoch 2 after a core reset, and a decode
-  that starts while it is set writes reports.
+  reset. Bit 1 is set from the decode start for DECODE_CYCLES cycles, and bit
+  2 for the 257 cycles that follow. Bit 3 is set at the start of epoch 2 after
+  a core reset, and a decode that starts while it is set writes reports.
 
 No read has a side effect, and a write that is carried out twice leaves the
 same state as one.
@@ -211,6 +217,10 @@ Register handshake
 
 A host that drops ``reg_req`` before ``reg_ack`` rises withdraws the request.
 The access may still be carried out in the core, and it is never acknowledged.
+A withdrawn access that is carried out uses the ``reg_write``, ``reg_addr`` and
+``reg_wdata`` sampled at its start, and a withdrawn read may load
+``reg_rdata``. A withdrawn access that a core reset cuts may be carried out
+after the reset. Once ``reg_req`` is low, the host may change the other inputs.
 
 Resets
 ======
@@ -310,10 +320,13 @@ sections Empty buckets and the finder's bucket, and Limits of the decoder).
 THRESHOLD written during an epoch or a decode
 ---------------------------------------------
 
-THRESHOLD is sampled when a decode starts. A write during a decode acts from the
-next decode, and a write between decodes acts from the next one. The running
-decode never mixes two thresholds. RISE_ONLY is sampled with bits 15:0, so a
-decode is either rise-only from its start to its end or not at all.
+THRESHOLD is sampled when a decode starts. The block starts every decode, and
+samples THRESHOLD, at the 519th ``clk_core`` edge after the edge that samples
+the first slot of its epoch, at every depth and at both grades. A write during
+a decode acts from the next decode, and a write between decodes acts from the
+next one. The running decode never mixes two thresholds. RISE_ONLY is sampled
+with bits 15:0, so a decode is either rise-only from its start to its end or
+not at all.
 
 Rise-only reports
 -----------------
@@ -378,8 +391,7 @@ sketch and the report sets then miss that descriptor.
 Alias
 -----
 
-STATUS bit 2 is set when the decode meets a word that it cannot resolve. That
-happens in two ways.
+STATUS bit 2 is set in two ways.
 
 * A candidate read returns a word whose count is not zero while its low ten
   bits and every bit sum are zero. A key changed by a nonzero multiple of 1024

@@ -55,7 +55,7 @@ rebuilds the kit, synthesis, every layout stage, the ECO, the GDS and the
 views, and then runs `signoff run --release` with each configuration, the
 check of each layout's hand-off views against its figures, the own checks on
 each layout and the module-level mutant proofs. SS is 0.63 V and 100 C, FF
-0.77 V and 25 C, both with 5% OCV.
+0.77 V and 0 C, both with 5% OCV.
 
 | Target | Limit | Release 1.1 | Release 1.2 | Release 1.3, 1.2 GHz | Release 1.4, low-power | Release 1.5, A0 | Release 1.5, A1 | Release 1.6, compact derivative (`6b520b8`) | Source |
 |---|---|---|---|---|---|---|---|---|---|
@@ -67,7 +67,7 @@ each layout and the module-level mutant proofs. SS is 0.63 V and 100 C, FF
 | Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | 100% (510), 100% (225) at 833 ps | 100% (515), 100% (227) | 100% (515), 100% (227) | 100% (522), 100% (235) | 100% (522), 100% (235) | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 at 833 ps | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
 | Setup, clk_core (1.0 GHz, 1.2 GHz for 1.3), SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | +86.7 ps (func); shift +809.9 ps | +33.6 ps at 833 ps (func); shift +658.0 ps | +75.3 ps (func); shift +827.4 ps | +72.3 ps (func); shift +827.8 ps | +72.3 ps (func); shift +827.8 ps | +68.8 ps (func); shift +846.1 ps | sign-off `slack` |
-| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | +9.3 ps at FF, +26.5 ps at SS | +10.2 ps at FF, +28.0 ps at SS | +8.0 ps at FF, +22.6 ps at SS | +8.0 ps at FF, +22.6 ps at SS | +9.3 ps at FF, +21.8 ps at SS | sign-off `slack` |
+| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | +9.3 ps at FF, +26.5 ps at SS | +10.2 ps at FF, +28.0 ps at SS | +8.0 ps at FF, +22.6 ps at SS | +8.0 ps at FF, +22.6 ps at SS | +7.9 ps at FF, +19.5 ps at SS | sign-off `slack` |
 | Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | setup +4,265.3 ps at SS, hold +17.8 ps at FF; chain 8 +4,834.9 / +172.1 ps | setup +3,270.3 ps at SS, hold +25.2 ps at FF; chain 8 +3,997.9 / +550.8 ps | setup +4,496.7 ps at SS, hold +35.3 ps at FF; chain 8 +4,952.4 / +167.2 ps | setup +4,057.6 ps at SS, hold +19.2 ps at FF; chain 8 +4,799.6 / +237.5 ps | setup +4,057.9 ps at SS, hold +19.5 ps at FF; chain 8 +4,799.4 / +237.7 ps | setup +4,121.8 ps at SS, hold +8.3 ps at FF; chain 8 +4,980.7 / +33.2 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
 | Port registers near mean clock arrival | within 50 ps | 23.0 ps | 23.0 ps | 13.2 ps | 18.8 ps | 13.6 ps | 13.6 ps | 21.3 ps | sign-off `clocks` |
 | Clock slew | at most 60 ps | 23.9 ps | 25.7 ps | 27.0 ps | 30.6 ps | 30.1 ps | 30.1 ps | 28.2 ps | sign-off `clocks` |
@@ -298,7 +298,7 @@ figures are from the release run on commit `6b520b8`
   lead follow the low-power build: the bank clock leads its flops by 16.3 to
   25.3 ps at FF, and the spare flops' clock arrives within the other flops'
   range.
-- Timing: setup +68.8 ps at SS, hold +9.3 ps at FF and +21.8 ps at SS; clock
+- Timing: setup +68.8 ps at SS, hold +7.9 ps at FF and +19.5 ps at SS; clock
   slew 28.2 ps, port-register skew 21.3 ps.
 - Power on the workload at TT: 52.14 mW, under the 55.0 mW goal; static drop
   0.93%.
@@ -307,7 +307,8 @@ figures are from the release run on commit `6b520b8`
 
 The picture is drawn at release 1.1's scale (`make compact-picture`), so it
 shows the smaller outline beside release 1.1's picture above. Sign-off on the
-release run:
+release run is below. Its `slack` line gives the func mode, and the hold
+figures above are the worse ones of the shift mode.
 
 ```
 SIGNOFF PASS cactus_hcd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -508,9 +509,8 @@ a chip team, it changes the following against release 1.1:
   release 1.1, and gives one report of each mixed key, STATUS 0x4 and 280
   decode cycles in release 1.2.
 - Registers. No register, field, address or reset value changes. STATUS bit 2
-  (alias) is now also set by a peel that finds its bucket empty, so it marks a
-  word that the decode could not resolve (interface specification, section
-  Alias).
+  (alias) is now also set by a peel that finds its bucket empty (interface
+  specification, section Alias).
 - Boundary. Outline, pins, pin shapes and pin order, floorplan, grid and clock
   tree are release 1.1's: sign-off's `frozen` check holds them to release
   1.1's DEF, and `make eco1-check-abstract` finds the same 340 pins with the
