@@ -109,6 +109,48 @@ a1-bench-live-bad: $(A1_LIVE_BINARY)
 	  tail -5 $$log; echo "a1-bench-live-bad: the live-bit copy was not caught (falling reports '$$falling')"; exit 1; \
 	fi
 
+# The testbench on the revision's copy without the register port fix, whose port hands the
+# acknowledge of a withdrawn access to the request raised after it. The withdraw run must fail
+# there on such an acknowledge, with the core running and inside a core reset; the target passes
+# only then.
+A1_WITHDRAW_DIR := $(A1_DIR)/withdraw_bad
+A1_WITHDRAW_PATCHES := $(filter-out a1/reg_port.patch,$(A1_PATCHES))
+A1_WITHDRAW_DESIGN := $(A1_WITHDRAW_DIR)/design.json
+A1_WITHDRAW_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(A1_WITHDRAW_DESIGN)"))["files"]))')
+A1_WITHDRAW_BINARY := $(A1_WITHDRAW_DIR)/verilator/$(BENCH_TOP)
+
+.PHONY: a1-withdraw-bad
+$(A1_WITHDRAW_DIR)/src.sum: $(A1_BASE_DESIGN) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(A1_WITHDRAW_PATCHES) $(LP_DESIGN) $(shell find $(LP_DIR)/rtl $(LP_DIR)/tb $(LP_DIR)/model $(LP_DIR)/proofs $(LP_DIR)/tests -type f -not -name '*.pyc' 2>/dev/null | sort) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "a1-withdraw-bad: sources changed"; fi
+
+$(A1_WITHDRAW_DESIGN): $(A1_WITHDRAW_DIR)/src.sum
+	rm -rf $(A1_WITHDRAW_DIR)/rtl $(A1_WITHDRAW_DIR)/tb $(A1_WITHDRAW_DIR)/model $(A1_WITHDRAW_DIR)/proofs \
+	  $(A1_WITHDRAW_DIR)/tests $(A1_WITHDRAW_DESIGN)
+	cd $(LP_DIR) && cp -r rtl tb model proofs tests design.json $(abspath $(A1_WITHDRAW_DIR))/
+	for patch in $(A1_WITHDRAW_PATCHES); do \
+	  patch -p1 -s -d $(A1_WITHDRAW_DIR) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+
+$(A1_WITHDRAW_BINARY): $(A1_WITHDRAW_DESIGN)
+	@mkdir -p $(@D)
+	$(VERILATOR) $(VERILATOR_FLAGS) -Mdir $(@D) $(patsubst $(A1_DIR)/%,$(A1_WITHDRAW_DIR)/%,$(A1_WITHDRAW_RTL)) \
+	  $(addprefix $(A1_WITHDRAW_DIR)/,$(BENCH_MODELS) $(BENCH_FILES)) > $(A1_WITHDRAW_DIR)/build.log 2>&1 \
+	  || { tail -20 $(A1_WITHDRAW_DIR)/build.log; exit 1; }
+
+a1-withdraw-bad: $(A1_WITHDRAW_BINARY)
+	@log=$(A1_WITHDRAW_DIR)/withdraw.log; \
+	timeout 60 $(A1_WITHDRAW_BINARY) +test=withdraw +seed=13 +period_ns=$(LP_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	caught=$$(grep -c "^BENCH FAIL.*: the withdrawn access was acknowledged$$" $$log); \
+	in_reset=$$(grep "^BENCH FAIL.*: the withdrawn access was acknowledged$$" $$log | grep -c "in a core reset"); \
+	if [ $$code -eq 124 ]; then echo "a1-withdraw-bad: the run timed out"; exit 1; fi; \
+	if [ $$in_reset -gt 0 ] && [ $$caught -gt $$in_reset ] && ! grep -v "^- " $$log | tail -n 1 | grep -qx "BENCH PASS"; then \
+	  echo "a1-withdraw-bad: the copy without the port fix acknowledges $$caught withdrawn accesses, $$in_reset of them in a core reset, as it must"; \
+	else \
+	  tail -5 $$log; echo "a1-withdraw-bad: the copy without the port fix was not caught ($$caught withdrawn accesses acknowledged, $$in_reset in a core reset)"; exit 1; \
+	fi
+
 # The testbench alone through sign-off, for continuous integration
 .PHONY: a1-signoff-bench
 a1-signoff-bench: $(A1_DESIGN)
