@@ -99,40 +99,50 @@ set taps {}
 set load_checks {}
 set gates {}
 set moves {}
-set handle [open $::env(ECO_PATCH)]
-set number 0
-foreach line [split [read $handle] \n] {
-  incr number
+set lines {}
+foreach path $::env(ECO_PATCH) {
+  set handle [open $path]
+  set number 0
+  foreach line [split [read $handle] \n] {
+    incr number
+    lappend lines [list $path $number $line]
+  }
+  close $handle
+}
+foreach entry $lines {
+  lassign $entry path number line
   set line [string trim $line]
   if {$line eq "" || [string index $line 0] eq "#"} { continue }
   set words [regexp -all -inline {\S+} $line]
   switch -- [lindex $words 0] {
     tap {
-      if {[llength $words] != 4 || [lindex $words 3] ni {+ -}} { error "eco2: line $number: $line" }
+      if {[llength $words] != 4 || [lindex $words 3] ni {+ -}} { error "eco2: $path:$number: $line" }
       lappend taps [lrange $words 1 end]
     }
     loads { lappend load_checks [lrange $words 1 end] }
     move {
-      if {[llength $words] != 4} { error "eco2: line $number: $line" }
+      if {[llength $words] != 4} { error "eco2: $path:$number: $line" }
       lappend moves [lrange $words 1 end]
     }
     gate {
       lassign $words - kind label
-      if {![dict exists $kinds $kind] || [dict exists $gates $label]} { error "eco2: line $number: $line" }
+      if {![dict exists $kinds $kind] || [dict exists $gates $label]} { error "eco2: $path:$number: $line" }
       set pins {}
       foreach word [lrange $words 3 end] {
-        if {![regexp {^(\w+)=(\S+)$} $word -> pin net]} { error "eco2: line $number: $word" }
+        if {![regexp {^(\w+)=(\S+)$} $word -> pin net]} { error "eco2: $path:$number: $word" }
         dict set pins $pin $net
       }
-      if {$kind eq "flop" && [lsort [dict keys $pins]] ne {D QN}} {
-        error "eco2: line $number: a spare flop takes only D and QN"
+      # A spare flop hangs on the clk_core tree and sits in its strip's chain. CLK moves it to
+      # another clock's net, and SI moves it into the chain of that clock's flops after the flop
+      # that drives the net given.
+      if {$kind eq "flop" && ([lsort [dict keys [dict remove $pins CLK SI]]] ne {D QN})} {
+        error "eco2: $path:$number: a spare flop takes D and QN, and CLK and SI"
       }
-      dict set gates $label [dict create kind $kind pins $pins]
+      dict set gates $label [dict create kind $kind pins $pins patch [lsearch -exact $::env(ECO_PATCH) $path]]
     }
-    default { error "eco2: line $number: $line" }
+    default { error "eco2: $path:$number: $line" }
   }
 }
-close $handle
 
 # Taps
 # Each tap walks up from its net through buffers and inverters until it meets the named pin.
@@ -205,6 +215,7 @@ dict for {label gate} $gates {
   set points {}
   set neighbours {}
   dict for {pin name} [dict get $gate pins] {
+    if {[dict get $gate kind] eq "flop" && $pin in {CLK SI}} { continue }
     set output [expr {$pin eq [output_pin $gate]}]
     set net [$block findNet $name]
     if {!$output && $net ne "NULL"} {
@@ -257,11 +268,13 @@ proc estimate_places {} {
   }
   return $places
 }
+# The patches are mapped one after another, so that a later one leaves an earlier one's spares
 while {[dict size $mapped] < [dict size $gates]} {
   set places [estimate_places]
   set best {}
+  set patch [tcl::mathfunc::min {*}[lmap label [dict keys [dict remove $gates {*}[dict keys $mapped]]] { dict get $gates $label patch }]]
   dict for {label gate} $gates {
-    if {[dict exists $mapped $label] || ![dict exists $places $label]} { continue }
+    if {[dict exists $mapped $label] || ![dict exists $places $label] || [dict get $gate patch] != $patch} { continue }
     lassign [dict get $places $label] x y
     set kind [dict get $gate kind]
     if {![dict exists $free $kind]} { continue }
@@ -403,6 +416,21 @@ proc rewire {iterm net} {
   $iterm connect $net
   foreach touched $marked { $touched setDoNotTouch 1 }
 }
+# The chain closes over a spare flop that leaves it: the loads of its output, which are the
+# next scan input, take its scan input's net
+set chain_moves {}
+proc splice_chain {inst target} {
+  global block chain_moves
+  set output [[$inst findITerm QN] getNet]
+  set input [[$inst findITerm SI] getNet]
+  if {[llength [$output getBTerms]] > 0} { error "eco2: [$inst getName] ends a chain at a port" }
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} { rewire $iterm $input }
+  }
+  set driver [net_driver $target]
+  if {$driver eq "NULL"} { error "eco2: the scan input net [$target getName] has no driver" }
+  lappend chain_moves [list [$inst getName] [[$driver getInst] getName]]
+}
 dict for {label gate} $gates {
   set inst [dict get $mapped $label]
   $inst setDoNotTouch 0
@@ -410,6 +438,7 @@ dict for {label gate} $gates {
     if {[dict get $gate kind] eq "flop" && $pin eq "QN"} { continue }
     set iterm [$inst findITerm $pin]
     if {$iterm eq "NULL"} { error "eco2: [$inst getName] has no pin $pin" }
+    if {$pin eq "SI"} { splice_chain $inst [patch_net $name] }
     rewire $iterm [patch_net $name]
   }
   $inst setDoNotTouch 1
@@ -485,6 +514,44 @@ dict for {name print} $wires_before {
 write_db $results/7_eco.odb
 write_def $results/7_eco.def
 write_verilog $results/7_eco.v
+
+# Scan chains, with the spare flops that moved to another chain
+set listing [open $::env(CHAINS_IN)]
+set order {}
+foreach line [split [string trimright [read $listing]] \n] {
+  if {[regexp {^chain (\d+) clock (\S+) length (\d+)$} $line -> number clock length]} {
+    lappend order $number
+    dict set chain_clocks $number $clock
+    dict set chain_members $number {}
+  } elseif {[regexp {^  (\S+)$} $line -> name]} {
+    dict lappend chain_members $number $name
+  } else {
+    error "eco2: unparsed line in $::env(CHAINS_IN): $line"
+  }
+}
+close $listing
+foreach move $chain_moves {
+  lassign $move name ahead
+  set found 0
+  foreach number $order {
+    set members [dict get $chain_members $number]
+    set at [lsearch -exact $members $name]
+    if {$at >= 0} { dict set chain_members $number [lreplace $members $at $at]; incr found }
+  }
+  foreach number $order {
+    set members [dict get $chain_members $number]
+    set at [lsearch -exact $members $ahead]
+    if {$at >= 0} { dict set chain_members $number [linsert $members [expr {$at + 1}] $name]; incr found }
+  }
+  if {$found != 2} { error "eco2: $name or $ahead is not in one chain of $::env(CHAINS_IN)" }
+}
+set listing [open $results/scan_chains_cts.txt w]
+foreach number $order {
+  set members [dict get $chain_members $number]
+  puts $listing "chain $number clock [dict get $chain_clocks $number] length [llength $members]"
+  foreach name $members { puts $listing "  $name" }
+}
+close $listing
 
 # Extracted timing after the ECO
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules

@@ -1,16 +1,16 @@
-# Layout of revision A1: ECO 2 made in metal on revision A0's routed database
-# a1/eco2.netlist is the change as spare-kind gates against A0's netlist, and flow/eco2.tcl maps
-# it onto A0's free spares, wires them and reroutes the nets that it changes.
+# Layout of revision A1: functional ECOs 2 and 3 made in metal on revision A0's routed database
+# a1/eco2.netlist and a1/eco3.netlist are the changes as spare-kind gates against A0's netlist, and
+# flow/eco2.tcl maps them onto A0's free spares, wires them and reroutes the nets that they change.
 
 A1_PNR := $(A1_DIR)/pnr
 A1_START := $(A0_PNR)/7_eco
-A1_PATCH := a1/eco2.netlist
+A1_PATCH := a1/eco2.netlist a1/eco3.netlist
 A1_THREADS ?= 6
 # A folder of A0's sign-off parasitics (CORNER.spef), if given, adds their slack of the ECO paths
 # before the patch to the report; the layout does not depend on it
 A1_START_PARASITICS ?=
 # Files of A0's layout that A1 keeps and A1's checks read
-A1_FROM_A0 := 1_floorplan.odb 3_place.def scan_chains_cts.txt power_sources.toml
+A1_FROM_A0 := 1_floorplan.odb 3_place.def power_sources.toml
 
 .PHONY: a1-eco a1-eco-paths
 
@@ -20,19 +20,20 @@ a1-eco: $(A1_PNR)/7_eco.gds $(addprefix $(A1_PNR)/,$(A1_FROM_A0))
 # name the same files through the flow's own stage rules
 ifneq ($(A1_CHECKS_ONLY),1)
 
-INPUTS_a1_eco = flow/eco2.tcl $(FLOW_COMMON) $(LP_SDC) $(A1_START).odb $(A1_PATCH) \
+INPUTS_a1_eco = flow/eco2.tcl $(FLOW_COMMON) $(LP_SDC) $(A1_START).odb $(A0_PNR)/scan_chains_cts.txt $(A1_PATCH) \
   $(if $(A1_START_PARASITICS),$(A1_START_PARASITICS)/SS.spef $(A1_START_PARASITICS)/FF.spef)
 A1_ECO_ENV = RESULTS=$(A1_PNR) START_DB=$(A1_START).odb SDC=$(LP_SDC) KIT_DIR=$(KIT_DIR) THREADS=$(A1_THREADS) \
-  ECO_PATCH=$(A1_PATCH) ECO_PARASITICS=$(A1_START_PARASITICS)
+  ECO_PATCH="$(A1_PATCH)" CHAINS_IN=$(A0_PNR)/scan_chains_cts.txt ECO_PARASITICS=$(A1_START_PARASITICS)
 
-$(A1_PNR)/7_eco.sum: FORCE $(A1_START).odb $(A1_PATCH)
+$(A1_PNR)/7_eco.sum: FORCE $(A1_START).odb $(A0_PNR)/scan_chains_cts.txt $(A1_PATCH)
 	@mkdir -p $(@D)
 	@for input in $(INPUTS_a1_eco); do test -f $$input || { echo "a1: needs $$input" >&2; exit 1; }; done
 	@sha256sum $(INPUTS_a1_eco) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "a1: layout inputs changed"; fi
 
-$(A1_PNR)/7_eco.def $(A1_PNR)/7_eco.odb $(A1_PNR)/7_eco.v $(A1_PNR)/7_eco.rpt $(A1_PNR)/7_eco_spares.txt: PNR_THREADS = $(A1_THREADS)
-$(A1_PNR)/7_eco.def $(A1_PNR)/7_eco.odb $(A1_PNR)/7_eco.v $(A1_PNR)/7_eco.rpt $(A1_PNR)/7_eco_spares.txt &: $(A1_PNR)/7_eco.sum
+A1_ECO_OUTPUTS := $(addprefix $(A1_PNR)/,7_eco.def 7_eco.odb 7_eco.v 7_eco.rpt 7_eco_spares.txt scan_chains_cts.txt)
+$(A1_ECO_OUTPUTS): PNR_THREADS = $(A1_THREADS)
+$(A1_ECO_OUTPUTS) &: $(A1_PNR)/7_eco.sum
 	$(A1_ECO_ENV) $(call pnr_stage,flow/eco2.tcl,$(A1_PNR)/7_eco.log)
 
 $(A1_PNR)/7_eco.gds: $(A1_PNR)/7_eco.def scripts/merge_gds.py $$(KIT_TECH_LEF)

@@ -1,5 +1,5 @@
-# Revision A1: functional ECO 2 (rise-only reports) made in metal on revision A0's routed
-# database, from A0's spare cells
+# Revision A1: functional ECOs 2 (rise-only reports) and 3 (withdrawn register requests) made in
+# metal on revision A0's routed database, from A0's spare cells
 include = "signoff/cactus_hcd_a1.limits.toml"
 design = "build/a1/design.json"
 
@@ -99,4 +99,5 @@ reason = "the register map is 17 bits wide at most and the upper bits of reg_rda
 [frozen]
 start = "build/a0/pnr/7_eco.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "revision A1 is a metal fix of A0: every cell, its place and the fill stay, the function changes only by the wiring of spare cells, and the tree, ports, pins and outline are A0's"
+except = ["spare_002_flop_0"]
+reason = "revision A1 is a metal fix of A0: every cell, its place and the fill stay, the function changes only by the wiring of spare cells, and the tree, ports, pins and outline are A0's. A0's spare flops all hang on the clk_core tree, and ECO 3 needs one on clk_reg, so the spare flop that holds the register port's withdrawn flag is moved in metal from a clk_core leaf net to the leaf net of the port's own flops"
