@@ -12,7 +12,7 @@ CI_LANE_eco1 := eco1-signoff-function eco1-report-count eco1-model-test
 CI_LANE_lp_function := lp-signoff-function lp-lockstep
 CI_LANE_lp_layout := lp-place lp-equiv-placed lp-signoff-early lp-check-floorplan \
   a0-place a0-equiv-placed a0-signoff-early a0-check-floorplan a0-spares-placed a0-spares-placed-bad a0-untimed-bad
-CI_LANE_a1_function := a1-signoff-bench a1-lockstep a1-model-test a1-bench-live-bad
+CI_LANE_a1_function := a1-signoff-bench a1-lockstep a1-model-test a1-bench-live-bad a1-withdraw-bad
 # The compact derivative from A1's synthesis through global placement with the spares
 CI_LANE_compact := compact-place compact-equiv-placed compact-signoff-early compact-check-floorplan \
   compact-check-floorplan-bad compact-spares-placed compact-power-sources compact-power-sources-bad

@@ -53,11 +53,19 @@ SIGNOFF_CHAIN_revisions := a0-signoff-release a0-check-handoff-timing a0-own-che
   a0-check-floorplan a0-spares a0-spares-bad a0-untimed-bad a0-bank-clocks \
   a1-signoff-release a1-check-handoff-timing a1-own-checks a1-check-abstract a1-bank-clocks
 SIGNOFF_CHAIN_metal := a1-drc-touched a1-equiv-final a1-equiv-final-bad a1-masks a1-masks-bad a1-mutant-proofs \
-  a1-epoch-wrap a1-model-test a1-lockstep a1-lockstep-bad a1-bench-live-bad \
+  a1-epoch-wrap a1-model-test a1-lockstep a1-lockstep-bad a1-bench-live-bad a1-withdraw-bad \
   compact-signoff-release compact-check-handoff-timing compact-own-checks compact-check-abstract \
   compact-check-abstract-bad compact-check-floorplan compact-check-floorplan-bad compact-power-sources \
   compact-power-sources-bad compact-spares compact-spares-bad compact-bank-clocks compact-equiv-placed
 SIGNOFF_CHAINS := releases builds revisions metal
+
+# A release run of revision A1 and the compact derivative alone, for a change that only they carry:
+# the same rebuild of every layout, then their steps of the chains above in three chains of their
+# own, A1's sign-off, A1's metal checks and the derivative's
+SIGNOFF_CHAIN_a1_release := $(filter a1-%,$(SIGNOFF_CHAIN_revisions))
+SIGNOFF_CHAIN_a1_metal := $(filter a1-%,$(SIGNOFF_CHAIN_metal))
+SIGNOFF_CHAIN_compact := $(filter compact-%,$(SIGNOFF_CHAIN_metal))
+SIGNOFF_PART_CHAINS := a1_release a1_metal compact
 
 # What the groups and chains share is made first and then marked old for them, so that no two of
 # them ever write the same file
@@ -66,12 +74,18 @@ SIGNOFF_OLD_BUILD = $(addprefix -o ,$(ECO1_DESIGN) $(G12_DESIGN) $(LP_DESIGN) $(
 SIGNOFF_OLD = $(SIGNOFF_OLD_BUILD) $(addprefix -o ,$(A1_NETLIST) $(A1_SYN)/synth.sum $(A1_LAYOUT_FILES) \
   $(A1_PNR)/7_eco.sum $(A1_PNR)/7_eco.rpt $(A1_PNR)/7_eco_spares.txt)
 
-.PHONY: $(addprefix signoff-chain-,$(SIGNOFF_CHAINS)) $(addprefix signoff-build-,releases revisions)
-signoff:
+.PHONY: $(addprefix signoff-chain-,$(SIGNOFF_CHAINS) $(SIGNOFF_PART_CHAINS)) $(addprefix signoff-build-,releases revisions) \
+  signoff-builds signoff-a1-compact
+signoff: signoff-builds
+	$(MAKE) -k -j4 $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
+
+signoff-a1-compact: signoff-builds
+	$(MAKE) -k -j3 $(addprefix signoff-chain-,$(SIGNOFF_PART_CHAINS))
+
+signoff-builds:
 	$(MAKE) kit synth place $(ECO1_DESIGN) $(G12_DESIGN) $(LP_DESIGN) $(A1_DESIGN) $(LP_PINS) $(G12_PINS)
 	$(MAKE) lp lp-check-views
 	$(MAKE) -j2 $(addprefix signoff-build-,releases revisions)
-	$(MAKE) -k -j4 $(addprefix signoff-chain-,$(SIGNOFF_CHAINS))
 
 # One target after another, each with the whole job count of a layout stage, since a view or check
 # target names the layout's files and must wait for them
@@ -80,7 +94,7 @@ $(addprefix signoff-build-,releases revisions): signoff-build-%:
 	  $(MAKE) -j1 $(SIGNOFF_OLD_BUILD) $$step || exit 1; \
 	done
 
-$(addprefix signoff-chain-,$(SIGNOFF_CHAINS)): signoff-chain-%:
+$(addprefix signoff-chain-,$(SIGNOFF_CHAINS) $(SIGNOFF_PART_CHAINS)): signoff-chain-%:
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	for step in $(SIGNOFF_CHAIN_$*); do \
 	  case " $(SIGNOFF_SLOTTED) " in *" $$step "*) slots="$(SIGNOFF_SLOTS)";; *) slots="";; esac; \
