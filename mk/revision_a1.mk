@@ -110,9 +110,9 @@ a1-bench-live-bad: $(A1_LIVE_BINARY)
 	fi
 
 # The testbench on the revision's copy without the register port fix, whose port hands the
-# acknowledge of a withdrawn access to the request raised after it. The withdraw run must fail
-# there on such an acknowledge, with the core running and inside a core reset; the target passes
-# only then.
+# acknowledge of a withdrawn access to the request raised after it. The reg_reset run, which ends
+# with the withdrawn requests, must fail there on such an acknowledge, with the core running and
+# inside a core reset; the target passes only then.
 A1_WITHDRAW_DIR := $(A1_DIR)/withdraw_bad
 A1_WITHDRAW_PATCHES := $(filter-out a1/reg_port.patch,$(A1_PATCHES))
 A1_WITHDRAW_DESIGN := $(A1_WITHDRAW_DIR)/design.json
@@ -140,8 +140,8 @@ $(A1_WITHDRAW_BINARY): $(A1_WITHDRAW_DESIGN)
 	  || { tail -20 $(A1_WITHDRAW_DIR)/build.log; exit 1; }
 
 a1-withdraw-bad: $(A1_WITHDRAW_BINARY)
-	@log=$(A1_WITHDRAW_DIR)/withdraw.log; \
-	timeout 60 $(A1_WITHDRAW_BINARY) +test=withdraw +seed=13 +period_ns=$(LP_PERIOD_NS) > $$log 2>&1; code=$$?; \
+	@log=$(A1_WITHDRAW_DIR)/reg_reset.log; \
+	timeout 60 $(A1_WITHDRAW_BINARY) +test=reg_reset +seed=4 +period_ns=$(LP_PERIOD_NS) > $$log 2>&1; code=$$?; \
 	caught=$$(grep -c "^BENCH FAIL.*: the withdrawn access was acknowledged$$" $$log); \
 	in_reset=$$(grep "^BENCH FAIL.*: the withdrawn access was acknowledged$$" $$log | grep -c "in a core reset"); \
 	if [ $$code -eq 124 ]; then echo "a1-withdraw-bad: the run timed out"; exit 1; fi; \
