@@ -221,6 +221,9 @@ A withdrawn access that is carried out uses the ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` sampled at its start, and a withdrawn read may load
 ``reg_rdata``. A withdrawn access that a core reset cuts may be carried out
 after the reset. Once ``reg_req`` is low, the host may change the other inputs.
+A request that the host raises while a withdrawn access is still in flight
+starts once that access has finished on the core side (step 2), and is
+acknowledged as in step 3.
 
 Resets
 ======

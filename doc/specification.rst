@@ -1686,7 +1686,8 @@ its kind, found by query, wires it, leaves the cells that lose a load where
 they are, and routes again only the nets whose connections changed, with their
 global routes on M2 to M5. Setup and hold may be repaired only with spare
 buffers and by routing. A1's sign-off configuration freezes A0's base layers,
-clock tree, ports, pins, pin order and outline with no exception, and proves
+clock tree, ports, pins, pin order and outline, with the one spare flop that
+functional ECO 3 moves to ``clk_reg`` excepted from the clock tree, and proves
 A1's final netlist equal to the patched RTL.
 
 The patch takes two flops and 14 gates from clusters 002, 009, 018, 028 and
@@ -1697,13 +1698,64 @@ the router finds no room for them lower, so the masks of M2 to M7 and V1 to V6
 are remade and no layer under M1 changes. The run record Metal fix of revision
 A1 gives the spares, nets, slacks and masks.
 
+Functional ECO 3: withdrawn register requests
+=============================================
+
+Revision A1 and the compact derivative also mend the register port. The
+``clk_reg`` side starts an access only while ``req_level`` and the
+synchronized acknowledge ``ack_seen`` are both low, so a request that the host
+raises while a withdrawn access is still in flight already waited for it. The
+frozen port, however, raised ``reg_ack`` at the finish of any access while
+``reg_req`` was high, so the withdrawn access's acknowledge went to the new
+request, which was then never carried out. For example, a read withdrawn after
+one ``clk_reg`` edge and a write of THRESHOLD raised one cycle later saw
+``reg_ack`` at the next edge, and THRESHOLD kept its old value. With the
+withdrawal inside a core reset, the withdrawn write was carried out after the
+reset and the acknowledged one was not.
+
+The port now remembers that the access in flight was withdrawn:
+
+========= ============ ======================================= ========================== =====
+Register  Module       Set while                               Cleared while              Reset
+========= ============ ======================================= ========================== =====
+withdrawn hcd_reg_port req_level high, reg_req and reg_ack low req_level and ack_seen low 0
+========= ============ ======================================= ========================== =====
+
+``reg_ack`` rises at the finish only while ``withdrawn`` is clear. The new
+request starts at the first edge that sees ``req_level`` and ``ack_seen`` low,
+and is acknowledged at the third or fourth edge after its start, like any
+access. The testbench's register reset run (``reg_reset``) ends with a read
+and a write withdrawn after one and after two edges, each followed one cycle
+later by another access, with the core running and inside a core reset. There
+``reg_ack`` comes 9 edges after the withdrawn access started (6 or 7 after the
+new request was raised), and 8 edges after the end of a core reset that cut
+the withdrawn access. The RTL change is one patch, ``a1/reg_port.patch``,
+applied with A1's other patches, and the testbench change is
+``a1/tb_withdraw.patch``. Releases 1.1 to 1.4 and revision A0 keep the frozen
+port.
+
+In A1 the mend is made in metal in the same stage as functional ECO 2, from
+``a1/eco3.netlist``: the flag in a spare flop, four spare gates in front of its
+D input, and an AND2 that passes the finish to ``reg_ack``'s next-state gate
+only while the flag is clear. The stage maps ECO 2's patch before ECO 3's, so
+ECO 2 keeps its spares. Every spare flop of A0 hangs on the ungated
+``clk_core`` tree and sits in a ``clk_core`` chain, and the flag belongs to
+``clk_reg``. The stage therefore moves the flop's clock pin to the leaf net of
+the port's own flops and moves the flop from chain 2 into chain 8, between
+``reg_ack`` and the acknowledge synchronizer, and closes chain 2 over the gap.
+Both are wiring changes, so no layer under M1 changes, but they change the
+sinks of two clock leaf nets, which is why A1's frozen clock tree excepts that
+one spare. The run record Withdrawn register requests gives the spares, nets
+and slacks.
+
 Compact derivative
 ==================
 
 The next chip gives each instance a slot a fifth smaller than release 1.1's
 outline, and the compact derivative ``cactus_hcd_compact`` of release 1.6 is
 made for it. It has revision A1's function and RTL, which is the frozen RTL
-with the patches of functional ECO 1, the low-power build and functional ECO 2
+with the patches of functional ECO 1, the low-power build and functional ECOs 2
+and 3
 applied to a copy. Here that RTL is synthesized whole, so RISE_ONLY is ordinary
 logic and not wiring between spare cells. The clocks, modes, constraints, port
 budgets and pin sides are A1's, and so is the order of the pins along each
