@@ -63,30 +63,30 @@ cactus_hcd_a1,exceptions,14
 cactus_hcd_a1,hold_slack_ns,0.008012
 cactus_hcd_a1,max_delays_ns,1
 cactus_hcd_a1,period_ns,1
-cactus_hcd_a1,power_mw,52.3691
-cactus_hcd_a1,setup_slack_ns,0.07234
-cactus_hcd_a1,synth_cells,46143
-cactus_hcd_a1,timed_endpoints,50928
-cactus_hcd_a1,wire_length_um,698992
+cactus_hcd_a1,power_mw,52.3676
+cactus_hcd_a1,setup_slack_ns,0.072383
+cactus_hcd_a1,synth_cells,45264
+cactus_hcd_a1,timed_endpoints,50929
+cactus_hcd_a1,wire_length_um,699259
 cactus_hcd_compact,bench_decode_cycles,459
 cactus_hcd_compact,bench_descriptors_per_kcycle,500
 cactus_hcd_compact,bench_false_key_reports,2
 cactus_hcd_compact,bench_passthrough_latency_cycles,3
 cactus_hcd_compact,bench_rise_only_falling_reports,0
 cactus_hcd_compact,bench_rise_only_reports,21
-cactus_hcd_compact,cell_area_um2,8320.56
+cactus_hcd_compact,cell_area_um2,8300.22
 cactus_hcd_compact,core_area_um2,50070.1
 cactus_hcd_compact,die_area_um2,52050.6
 cactus_hcd_compact,excepted_endpoints,232
 cactus_hcd_compact,exceptions,14
-cactus_hcd_compact,hold_slack_ns,0.007933
+cactus_hcd_compact,hold_slack_ns,0.009617
 cactus_hcd_compact,max_delays_ns,1
 cactus_hcd_compact,period_ns,1
-cactus_hcd_compact,power_mw,52.1408
-cactus_hcd_compact,setup_slack_ns,0.068819
-cactus_hcd_compact,synth_cells,46143
-cactus_hcd_compact,timed_endpoints,50883
-cactus_hcd_compact,wire_length_um,681566
+cactus_hcd_compact,power_mw,52.0947
+cactus_hcd_compact,setup_slack_ns,0.040359
+cactus_hcd_compact,synth_cells,45264
+cactus_hcd_compact,timed_endpoints,50887
+cactus_hcd_compact,wire_length_um,684849
 cactus_hcd_eco1,bench_decode_cycles,459
 cactus_hcd_eco1,bench_descriptors_per_kcycle,500
 cactus_hcd_eco1,bench_false_key_reports,2
