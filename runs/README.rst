@@ -447,6 +447,48 @@ was not kept.
      - 0
      - 8,321 (51,884 placed cells)
      - Compact derivative
+   * - Revision A1 with ECO 3 and the compact derivative on A1's mended
+       RTL, first sign-off with ``--record``: the withdrawn requests as a
+       thirteenth bench run
+     - sign-off, stopped: ``design`` failed (13 runs, at most 12)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - Withdrawn register requests
+   * - Revision A1, ECOs 2 and 3 in metal on A0, sign-off with ``--record``
+       (``build/signoff/a1-record``)
+     - sign-off with ``--record``, all checks: SIGNOFF PASS
+     - +72.4
+     - 0
+     - +8.0
+     - \-
+     - 0
+     - 8,317 (50,685 placed cells)
+     - Withdrawn register requests
+   * - Compact derivative on A1's mended RTL, new layout with floorplan 3,
+       sign-off with ``--record`` (``build/signoff/compact-record``)
+     - sign-off with ``--record``, all checks: SIGNOFF PASS
+     - +40.4
+     - 0
+     - +9.6
+     - 2 edges, 2 tracks (route stage)
+     - 0
+     - 8,300 (51,429 placed cells)
+     - Withdrawn register requests
+   * - Release run of release 1.7 on commit b3c618b
+       (``make signoff-a1-compact``: every layout rebuilt, A1's and the
+       compact derivative's release steps, 8,397 s)
+     - SIGNOFF PASS, two of two
+     - +40.4
+     - 0
+     - +9.6
+     - 2 edges, 2 tracks (route stage)
+     - 0
+     - 8,300 (51,429 placed cells)
+     - Withdrawn register requests
 
 Notes on the table:
 

@@ -17,7 +17,10 @@ decode's registers, in release 1.2's place on the chip (section Release 1.4).
 Release 1.5 is the chip's tapeout database, revision A0 `cactus_hcd_a0`, the
 low-power build laid out with an array of spare cells, and its first metal
 fix, revision A1 `cactus_hcd_a1`, which adds rise-only reports from A0's
-spares (section Release 1.5).
+spares (section Release 1.5). Release 1.6 is the compact derivative
+`cactus_hcd_compact`, A1's function in the next chip's smaller slot (section
+Release 1.6), and release 1.7 mends the register port's handling of withdrawn
+requests in A1 and the compact derivative (section Release 1.7).
 
 <img src="doc/images/cactus_hcd_layout.png" width="450" alt="Routed layout: nine banks in two tiers, logic coloured by row">
 
@@ -35,7 +38,9 @@ low-power build of release 1.2's function at 1.0 GHz in the same outline and
 pins (section Release 1.4). Release 1.5 is revision A0, the low-power build
 with a spare-cell array, and revision A1, its metal fix (section Release 1.5).
 Release 1.6 is the compact derivative, A1's function in the next chip's
-smaller slot (section Release 1.6).
+smaller slot (section Release 1.6). Release 1.7 is A1 and the compact
+derivative with the register port mended (section Release 1.7), and their
+columns give its figures.
 Each has its own configuration, `signoff/cactus_hcd.toml`,
 `signoff/cactus_hcd_eco1.toml`, `signoff/cactus_hcd_1200.toml`,
 `signoff/cactus_hcd_lp.toml`, `signoff/cactus_hcd_a0.toml`,
@@ -57,36 +62,36 @@ check of each layout's hand-off views against its figures, the own checks on
 each layout and the module-level mutant proofs. SS is 0.63 V and 100 C, FF
 0.77 V and 0 C, both with 5% OCV.
 
-| Target | Limit | Release 1.1 | Release 1.2 | Release 1.3, 1.2 GHz | Release 1.4, low-power | Release 1.5, A0 | Release 1.5, A1 | Release 1.6, compact derivative (`6b520b8`) | Source |
+| Target | Limit | Release 1.1 | Release 1.2 | Release 1.3, 1.2 GHz | Release 1.4, low-power | Release 1.5, A0 | Release 1.7, A1 (`b3c618b`) | Release 1.7, compact derivative (`b3c618b`) | Source |
 |---|---|---|---|---|---|---|---|---|---|
-| Function, testbench (12 runs) | all pass | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass at 833 ps | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass, rise-only decodes in six runs | 12 of 12 pass, rise-only decodes in six runs | sign-off `bench` |
+| Function, testbench (12 runs) | all pass | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass at 833 ps | 12 of 12 pass | 12 of 12 pass | 12 of 12 pass, rise-only decodes in six runs, withdrawn requests in `reg_reset` | 12 of 12 pass, rise-only decodes in six runs, withdrawn requests in `reg_reset` | sign-off `bench` |
 | Descriptors per kcycle | at least 500 | 500 | 500 | 500 | 500 | 500 | 500 | 500 | bench workload |
 | Longest decode | at most 8,192 cycles | 459 | 459, false-pure epochs included | 460 | 459 | 459 | 459 | 459 | bench workload |
 | Reports of one mixed key in one decode | at most 2 (release 1.2) | 2,659 (report-count bench, budget stop) | 2 | 2 | 2 | 2 | 2 | 2 | bench workload (`false_key_reports`) |
 | Pass-through latency | at most 3 cycles | 3 | 3 | 3 | 3 | 3 | 3 | 3 | bench workload |
-| Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | 100% (510), 100% (225) at 833 ps | 100% (515), 100% (227) | 100% (515), 100% (227) | 100% (522), 100% (235) | 100% (522), 100% (235) | sign-off `coverage` |
+| Coverage, lines and branches | 90% | 100% (505), 100% (223) | 100% (510), 100% (225) | 100% (510), 100% (225) at 833 ps | 100% (515), 100% (227) | 100% (515), 100% (227) | 100% (527), 100% (238) | 100% (527), 100% (238) | sign-off `coverage` |
 | Mutants caught | 26 of 30, 14 of 20 | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 | 29 of 30, 18 of 20 at 833 ps | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 | sign-off `mutants` |
-| Setup, clk_core (1.0 GHz, 1.2 GHz for 1.3), SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | +86.7 ps (func); shift +809.9 ps | +33.6 ps at 833 ps (func); shift +658.0 ps | +75.3 ps (func); shift +827.4 ps | +72.3 ps (func); shift +827.8 ps | +72.3 ps (func); shift +827.8 ps | +68.8 ps (func); shift +846.1 ps | sign-off `slack` |
-| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | +9.3 ps at FF, +26.5 ps at SS | +10.2 ps at FF, +28.0 ps at SS | +8.0 ps at FF, +22.6 ps at SS | +8.0 ps at FF, +22.6 ps at SS | +7.9 ps at FF, +19.5 ps at SS | sign-off `slack` |
-| Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | setup +4,265.3 ps at SS, hold +17.8 ps at FF; chain 8 +4,834.9 / +172.1 ps | setup +3,270.3 ps at SS, hold +25.2 ps at FF; chain 8 +3,997.9 / +550.8 ps | setup +4,496.7 ps at SS, hold +35.3 ps at FF; chain 8 +4,952.4 / +167.2 ps | setup +4,057.6 ps at SS, hold +19.2 ps at FF; chain 8 +4,799.6 / +237.5 ps | setup +4,057.9 ps at SS, hold +19.5 ps at FF; chain 8 +4,799.4 / +237.7 ps | setup +4,121.8 ps at SS, hold +8.3 ps at FF; chain 8 +4,980.7 / +33.2 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
-| Port registers near mean clock arrival | within 50 ps | 23.0 ps | 23.0 ps | 13.2 ps | 18.8 ps | 13.6 ps | 13.6 ps | 21.3 ps | sign-off `clocks` |
-| Clock slew | at most 60 ps | 23.9 ps | 25.7 ps | 27.0 ps | 30.6 ps | 30.1 ps | 30.1 ps | 28.2 ps | sign-off `clocks` |
-| Hand-off views timed in a plain timer against sign-off | within 5 ps | 0.43 ps at most (12 figures) | 0.88 ps at most (12 figures) | 0.59 ps at most (12 figures) | 0.26 ps at most (12 figures) | 1.52 ps at most (12 figures) | within 5 ps (12 figures) | 0.89 ps at most (12 figures) | `make check-handoff-timing` |
-| SLVT share of instances | at most 28% | 0% (0 of 49,467) | 0% (0 of 50,492) | 15.0% (7,534 of 50,201) | 0% (0 of 49,483) | 0% (0 of 50,685) | 0% (0 of 50,685) | 0% (0 of 51,884) | `make slvt-share` |
+| Setup, clk_core (1.0 GHz, 1.2 GHz for 1.3), SS | slack at least 0 | +88.1 ps (func); shift +809.9 ps | +86.7 ps (func); shift +809.9 ps | +33.6 ps at 833 ps (func); shift +658.0 ps | +75.3 ps (func); shift +827.4 ps | +72.3 ps (func); shift +827.8 ps | +72.4 ps (func); shift +827.7 ps | +40.4 ps (func); shift +842.5 ps | sign-off `slack` |
+| Hold, FF and SS | slack at least 0 | +9.0 ps at FF, +27.3 ps at SS | +9.0 ps at FF, +26.6 ps at SS | +9.3 ps at FF, +26.5 ps at SS | +10.2 ps at FF, +28.0 ps at SS | +8.0 ps at FF, +22.6 ps at SS | +8.0 ps at FF, +22.6 ps at SS | +9.6 ps at FF, +27.7 ps at SS | sign-off `slack` |
+| Scan enable within the 4.5 ns scan budget (shift) | slack at least 0 | setup +4,274.8 ps at SS, hold +16.8 ps at FF; chain 8 on clk_reg +4,834.9 / +172.1 ps | setup +4,265.3 ps at SS, hold +17.8 ps at FF; chain 8 +4,834.9 / +172.1 ps | setup +3,270.3 ps at SS, hold +25.2 ps at FF; chain 8 +3,997.9 / +550.8 ps | setup +4,496.7 ps at SS, hold +35.3 ps at FF; chain 8 +4,952.4 / +167.2 ps | setup +4,057.6 ps at SS, hold +19.2 ps at FF; chain 8 +4,799.6 / +237.5 ps | setup +4,057.8 ps at SS, hold +19.1 ps at FF; chain 8 +4,799.2 / +53.5 ps | setup +4,344.4 ps at SS, hold +18.7 ps at FF; chain 8 +4,875.2 / +142.4 ps | `make scan-enable` (sign-off `slack` times the same paths in shift, chain 8 aside) |
+| Port registers near mean clock arrival | within 50 ps | 23.0 ps | 23.0 ps | 13.2 ps | 18.8 ps | 13.6 ps | 13.6 ps | 19.5 ps | sign-off `clocks` |
+| Clock slew | at most 60 ps | 23.9 ps | 25.7 ps | 27.0 ps | 30.6 ps | 30.1 ps | 30.1 ps | 26.4 ps | sign-off `clocks` |
+| Hand-off views timed in a plain timer against sign-off | within 5 ps | 0.43 ps at most (12 figures) | 0.88 ps at most (12 figures) | 0.59 ps at most (12 figures) | 0.26 ps at most (12 figures) | 1.52 ps at most (12 figures) | 0.44 ps at most (12 figures) | 0.51 ps at most (12 figures) | `make check-handoff-timing` |
+| SLVT share of instances | at most 28% | 0% (0 of 49,467) | 0% (0 of 50,492) | 15.0% (7,534 of 50,201) | 0% (0 of 49,483) | 0% (0 of 50,685) | 0% (0 of 50,685) | 0% (0 of 51,429) | `make slvt-share` |
 | Die ratio west to east over north to south | 1.4 | 1.3997 | 1.3997 (outline frozen) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | 1.3997 (outline of 1.1) | 1.4006 (270.000 x 192.780 um, from the slot) | `make check-floorplan` |
 | Die area (outline at RTL freeze; compact derivative: the slot) | at most 65,150 um2 (compact derivative: 52,114 um2, within 270.2 x 193.0 um) | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 65,143.6 um2 | 52,050.6 um2 (270.000 x 192.780 um) | sign-off `goals` |
-| Cells | about 50,000 (at most 75,000) | 44,641 at synthesis, 49,467 placed | 45,527 at synthesis, 50,492 placed | 45,612 at synthesis, 50,201 placed | 44,965 at synthesis, 49,483 placed | 44,965 at synthesis, 50,685 placed (1,224 spares) | 46,143 at synthesis of its RTL, A0's 50,685 placed | 46,143 at synthesis, 51,884 placed (918 spares) | sign-off `size` |
-| Starting utilization | 52% (compact derivative: derived from the slot) | 51.94% | 51.94% (floorplan of 1.1) | 52.16% (outline of 1.1) | 52.17% (outline of 1.1) | 52.17% (outline of 1.1) | 52.17% (A0's) | 65.62% (derived: 65.6%) | `make utilization` |
-| Power on the workload at TT | at most 55.0 mW (release 1.4) | 69.4 mW | 69.7 mW | 76.1 mW at 1.2 GHz | 51.97 mW | 52.37 mW | 52.37 mW | 52.14 mW | sign-off `power` |
-| Static IR drop per rail, SRAMs at 4 mW | at most 3% | 1.13% (7.9 mV, estimate) | 1.14% (8.0 mV, estimate) | 1.24% (8.7 mV, estimate) | 0.83% (5.8 mV, estimate) | 0.84% (5.9 mV, estimate) | 0.84% (5.9 mV, estimate) | 0.93% (6.5 mV, estimate) | sign-off `ir` |
+| Cells | about 50,000 (at most 75,000) | 44,641 at synthesis, 49,467 placed | 45,527 at synthesis, 50,492 placed | 45,612 at synthesis, 50,201 placed | 44,965 at synthesis, 49,483 placed | 44,965 at synthesis, 50,685 placed (1,224 spares) | 45,264 at synthesis of its RTL, A0's 50,685 placed | 45,264 at synthesis, 51,429 placed (918 spares) | sign-off `size` |
+| Starting utilization | 52% (compact derivative: derived from the slot) | 51.94% | 51.94% (floorplan of 1.1) | 52.16% (outline of 1.1) | 52.17% (outline of 1.1) | 52.17% (outline of 1.1) | 52.17% (A0's) | 65.54% (derived: 65.6%) | `make utilization` |
+| Power on the workload at TT | at most 55.0 mW (release 1.4) | 69.4 mW | 69.7 mW | 76.1 mW at 1.2 GHz | 51.97 mW | 52.37 mW | 52.37 mW | 52.09 mW | sign-off `power` |
+| Static IR drop per rail, SRAMs at 4 mW | at most 3% | 1.13% (7.9 mV, estimate) | 1.14% (8.0 mV, estimate) | 1.24% (8.7 mV, estimate) | 0.83% (5.8 mV, estimate) | 0.84% (5.9 mV, estimate) | 0.84% (5.8 mV, estimate) | 0.93% (6.5 mV, estimate) | sign-off `ir` |
 | Strap share of M6 tracks | at most 25% | 23.1% | 23.1% | 23.1% | 23.1% | 23.1% | 23.1% | 22.9% | `make strap-share` |
 | Strap share of M7 tracks | at most 25% | 17.0% | 17.0% | 17.0% | 17.0% | 17.0% | 17.0% | 16.9% | `make strap-share` |
 | Shapes on M8, M9, V7, V8 in the GDS | none | 0 | 0 | 0 | 0 | 0 | 0 | 0 | `make removed-layers` |
-| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 in nine more draws, which cover 273 of the 354 windows that the ECO changed | 0 in the run's 137 of 682 windows; 0 in two more draws, 35.1% of the die with it | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 new in the 134 windows that the fix changed | 0 in the run's 108 of 540 windows | sign-off `drc`, `make eco1-drc-windows` |
+| DRC, seven-layer kit | no violation | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 in nine more draws, which cover 273 of the 354 windows that the ECO changed | 0 in the run's 137 of 682 windows; 0 in two more draws, 35.1% of the die with it | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows | 0 in the run's 137 of 682 windows; 0 new in the 171 windows that the fix changed | 0 in the run's 108 of 540 windows | sign-off `drc`, `make eco1-drc-windows` |
 | LVS | clean | pass (metal and vias traced, no device extracted) | pass (the same) | pass (the same) | pass (the same) | pass (the same) | pass (the same) | pass (the same) | sign-off `lvs` |
 | Router violations | 0 | 0 | 0 | 0 | 0 | 0 | 0 | 0 | sign-off `routing` |
-| Frozen against release 1.1 (release 1.4: against release 1.2; A0: against release 1.4; A1: against A0; compact derivative: against A1) | ports, pins, pin order, outline, placement, clock tree (release 1.4: ports, pins, pin order, outline; compact derivative: ports, pin order) | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | \- (new layout; pins, pin order and outline of 1.1) | 0 changes (new layout) | 0 changes (new layout; ports, pins, pin order, outline of the low-power build) | 0 cells added, removed, moved or resized, 49 nets rerouted (base layers, clock tree, ports, pins, pin order, outline of A0) | 0 changes (new layout; ports and pin order of A1) | sign-off `frozen` |
-| Scan shift through all nine chains | every chain | pass (8,942 flops) | pass (9,047 flops) | pass (9,047 flops) | pass (9,050 flops) | pass (9,118 flops, 68 of them spares) | pass (9,118 flops) | pass (9,052 flops, 51 of them spares) | `make scan-shift` |
+| Frozen against release 1.1 (release 1.4: against release 1.2; A0: against release 1.4; A1: against A0; compact derivative: against A1) | ports, pins, pin order, outline, placement, clock tree (release 1.4: ports, pins, pin order, outline; compact derivative: ports, pin order) | \- | 0 changes beyond the listed 67 removed cells and 105 new flops | \- (new layout; pins, pin order and outline of 1.1) | 0 changes (new layout) | 0 changes (new layout; ports, pins, pin order, outline of the low-power build) | 0 cells added, removed, moved or resized, 67 nets rerouted, one spare flop moved from a `clk_core` to a `clk_reg` leaf net and excepted (base layers, clock tree, ports, pins, pin order, outline of A0) | 0 changes (new layout; ports and pin order of A1) | sign-off `frozen` |
+| Scan shift through all nine chains | every chain | pass (8,942 flops) | pass (9,047 flops) | pass (9,047 flops) | pass (9,050 flops) | pass (9,118 flops, 68 of them spares) | pass (9,118 flops, 61 in chain 8) | pass (9,104 flops, 51 of them spares) | `make scan-shift` |
 | No unknown control output after reset | none | pass | pass | pass (harness copy at 833 ps) | pass | pass | pass | pass | `make reset-x` |
 | Rise-only decodes: reports with a negative change; reports of such decodes | 0; at least 1 in each run with them (A1) | \- | \- | \- | \- | \- | 0; 21 (alias) and 17 (budget) | 0; 21 (alias) and 17 (budget) | sign-off `goals` |
 | Layers that the metal fix changes | none under M1 (A1) | \- | \- | \- | \- | \- | M2 to M7 and V1 to V6, none under M1 | \- | `make a1-masks` |
@@ -124,10 +129,25 @@ with the 4 mW that sign-off adds to each bank's own model
 
 ## What is signed off, what is open
 
-Signed off: every target in the table above for all seven configurations, on
-one clean rebuild at the release bars with nothing pending (commit `6b520b8`;
-releases 1.1 to 1.5 also on `3db984d`, releases 1.1 to 1.4 on `eff8a82`).
-The release run on `6b520b8` (`make signoff` in a clean clone with an empty build folder) took 13,974 s (3 h 52 min) and exited 0: all seven sign-off runs ended with **SIGNOFF PASS** at the release bars, and every hand-off check, own check, abstract compare, mutant proof, long bench, lockstep run, equivalence proof and faulty copy of the seven passed.
+Signed off: every target in the table above for all seven configurations at
+the release bars with nothing pending. A1 and the compact derivative, which
+release 1.7 changed, were signed off on commit `b3c618b`, and the five others
+on commit `6b520b8` (releases 1.1 to 1.5 also on `3db984d`, releases 1.1 to
+1.4 on `eff8a82`).
+
+The release run of release 1.7 (`make signoff-a1-compact` in a clean clone of
+`b3c618b` with an empty build folder) rebuilt all seven layouts and took
+8,397 s (2 h 20 min) and exited 0. The five final DEFs that release 1.7 does not change kept the
+SHA-256 sums that the release run on `6b520b8` signed off (release 1.1
+bb5233a9..., release 1.2 af1a98b5..., the grade 35ffcd1c..., release 1.4
+251ea87b..., A0 897bf894...), and A1's and the compact derivative's are
+a4a4a5d2... and 0ce5f646..., the same as those of the layouts whose record
+runs wrote their rows. Both sign-off runs ended with **SIGNOFF PASS** at the
+release bars, and every hand-off check, own check, abstract compare, mutant
+proof, long bench, lockstep run, equivalence proof and faulty copy of the two
+passed. The release run on `6b520b8` (`make signoff`, all seven
+configurations) took 13,974 s (3 h 52 min) and exited 0 with seven SIGNOFF
+PASS.
 Both acceptance reports come from the project's own scripts: `make
 removed-layers` (no shape on M8, M9, V7, V8) and `make strap-share`. The RTL
 of release 1.1 is frozen at commit `dccb88d`, and release 1.2 changes it only
@@ -135,10 +155,10 @@ through the patches in `eco/`.
 
 Open, with figure and cause (none of them is a sign-off item):
 
-- The compact derivative's global routing ends 10 gcell edges over the
-  adjusted capacity, one track each with free tracks, in row 1's north channel
-  and beside the north tier's pin edges; detailed routing ends with no
-  violation (runs/compact_derivative.rst). Its first floorplan, without the
+- The compact derivative's global routing ends 2 gcell edges over the
+  adjusted capacity, one track each with free tracks, in row 1's north
+  channel; detailed routing ends with no violation (runs/withdrawn_requests.rst,
+  and runs/compact_derivative.rst for release 1.6's 10 edges). Its first floorplan, without the
   density caps at the north mouths, overflowed on 51 edges and was not taken
   to detailed routing.
 - The compact derivative has 51 spare clusters where the plan expected about
@@ -146,14 +166,24 @@ Open, with figure and cause (none of them is a sign-off item):
   spares' own power was not measured apart. Its pins are placed for the block
   alone: the next chip's top routes to new places, and to descriptor pins at
   0.144 um.
-- Six of the metal fix's 40 nets rise to M6 and M7 in detailed routing, above
-  their M2 to M5 global routes, so A1 remakes the masks of M2 to M7 and V1 to
-  V6 where the plan hoped for M2 to M5. Holding the router at M5 rerouted
-  5,959 nets, so it was not kept.
+- Six of the metal fix's 58 nets (five of ECO 2's, and ECO 3's
+  `u_reg_port._001_`) rise to M6 and M7 in detailed routing, above their M2 to
+  M5 global routes, so A1 remakes the masks of M2 to M7 and V1 to V6 where the
+  plan hoped for M2 to M5. Holding the router at M5 rerouted 5,959 nets in
+  release 1.5, so it was not kept.
+- Release 1.7's testbench cases check that a request raised behind a withdrawn
+  access gets exactly one acknowledge, within 8 edges of its raise with the
+  core running and 6 to 12 edges after a core reset ends. The bound after a
+  core reset rests on reasoning about the two synchronizers, since the
+  interface specification gives no timing there, and the upper bounds and the
+  count were never seen to fail. Sign-off's draw puts one mutant into the
+  withdrawn flag (stuck at 0 in `reg_ack`'s logic), which `reg_reset` catches.
+  The faulty copy of `a1-equiv-final-bad` is ECO 2's read-back gate; no faulty
+  copy of ECO 3's gates was proved different.
 - A1's DRC of the windows that the fix changed takes the kit deck's markers of
   rules that A0 itself breaks in the same clips (M4.S.5 and M5.S.5, the stock
-  markers that sign-off's `drc` does not count) as stock: the fix adds six of
-  them. No marker of a rule that A0 keeps clean in those clips is new.
+  markers that sign-off's `drc` does not count) as stock: the fix with ECO 3
+  adds 24 of them in 171 windows. No marker of a rule that A0 keeps clean in those clips is new.
 - No logic cell of A0 is more than 23.4 um from a spare of any kind, a little
   more than the 21 um of a cluster at its bin's centre, because clusters moved
   off a bank stand nearer their bin's edge. Nine of the 68 clusters stand in
@@ -214,9 +244,10 @@ Open, with figure and cause (none of them is a sign-off item):
   again, but DECODE_REPORTS bit 11 stuck at 0 now has no effect at all: the
   bound of 768 commits keeps the count below 2,048. That rests on the
   specification's argument, which is not proved.
-- The scan enable of the 60 `clk_reg` flops of chain 8 is timed by the
-  project's own script only, because sign-off would count a `clk_core` budget
-  into them as a crossing of 1 ns (runs/scan_enable.rst).
+- The scan enable of the `clk_reg` flops of chain 8 (60, and 61 in A1 and the
+  compact derivative) is timed by the project's own script only, because
+  sign-off would count a `clk_core` budget into them as a crossing of 1 ns
+  (runs/scan_enable.rst).
 - Each bank's clock leads its launching flops by only 3.1 to 17.6 ps at FF,
   less than the 30 to 45 ps the specification planned, and 25 SRAM inputs are
   still driven from a hold buffer.
@@ -255,6 +286,72 @@ Not checked, and why:
   come from a working sign-off run on the layout of commit 3e8052d, which
   `make` no longer builds.
 
+## Release 1.7: withdrawn register requests
+
+Release 1.7 mends the register port in revision A1 and the compact derivative
+(functional ECO 3). The port remembers that the access in flight was
+withdrawn, and a request that the host raises behind it is acknowledged only
+once that request has been carried out (interface specification, section
+Register handshake; specification, section Functional ECO 3).
+
+These released configurations keep the defect: release 1.1 (`cactus_hcd`),
+release 1.2 (`cactus_hcd_eco1`), release 1.3 (`cactus_hcd_1200`), release 1.4
+(`cactus_hcd_lp`) and revision A0 (`cactus_hcd_a0`), whose RTL and layouts are
+unchanged, and revision A1 and the compact derivative as released in 1.5
+(`3db984d`) and 1.6 (`6b520b8`). Their port raises `reg_ack` at the finish of
+any access while `reg_req` is high, so a request raised before a withdrawn
+access has finished in the core takes that access's acknowledge and is never
+carried out. A write is then lost, or a read returns another register, with no
+sign to the host. From release 1.7, A1 and the compact derivative carry
+the mend. Their figures are from the release run on commit `b3c618b`
+(runs/withdrawn_requests.rst). For a chip team:
+
+- RTL and test. One patch, `a1/reg_port.patch`, adds the flag to
+  `hcd_reg_port` in A1's copy, which the compact derivative synthesizes too.
+  The testbench's `reg_reset` run now ends with a read and a write withdrawn
+  after one and after two `clk_reg` edges, each followed one cycle later by
+  another access, with the core running and inside a core reset
+  (`a1/tb_withdraw.patch`). It checks the acknowledge timing and every value
+  read back, and `make a1-withdraw-bad` shows that it fails on A1's RTL
+  without the mend.
+- A1 in metal. ECO 3 is made in the same stage as ECO 2 on A0's routed
+  database, from one spare flop and five spare gates in clusters 002 and 003
+  (`a1/eco3.netlist`); ECO 2 keeps its spares. A0's spare flops all hang on
+  the `clk_core` tree, so the flag's flop is moved in metal to the leaf net of
+  the port's own `clk_reg` flops and from chain 2 into chain 8. The fix as a
+  whole changes 58 nets, adds, removes, moves and resizes no cell, and still
+  remakes the masks of M2 to M7 and V1 to V6 only. A1's frozen table excepts
+  that one spare from the clock tree, with its reason.
+- Compact derivative. A new layout from A1's mended RTL with the same
+  floorplan script, pins, grid, spares and tree steps as release 1.6.
+- Timing, power and checks: the A1 and compact derivative columns of the
+  targets table.
+
+Sign-off on the release run (`make signoff-a1-compact`, the other five
+configurations as signed off on `6b520b8`):
+
+```
+SIGNOFF PASS cactus_hcd_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS cactus_hcd_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+cactus_hcd_a1, --release (check lines as report.json gives them):
+PASS  frozen       7 of 7 items passed   base_layers, clock_tree, ports, pins, pin_order,
+                                         outline 0 changes; 0 frozen.except names that
+                                         match no change
+PASS  slack       36 of 36 items passed  setup +72.4 ps at SS, hold +8.0 ps at FF
+PASS  bench       16 of 16 items passed  run/test=reg_reset,seed=4 BENCH PASS
+PASS  record      21 of 21 items passed
+
+cactus_hcd_compact, --release:
+PASS  frozen       2 of 2 items passed   ports 0 changes, pin_order 0 changes
+PASS  slack       36 of 36 items passed  setup +40.4 ps at SS, hold +9.6 ps at FF
+PASS  clocks      16 of 16 items passed  slew 26.4 ps, port registers 19.5 ps
+PASS  power        4 of 4 items passed   52.09 mW (goal at most 55)
+PASS  ir           2 of 2 items passed   0.93% (6.5 mV)
+PASS  drc          3 of 3 items passed   0 in 108 of 540 windows
+PASS  goals       11 of 11 items passed  die 52,051 um2 (at most 52,114)
+```
+
 ## Release 1.6: compact derivative in the next chip's slot
 
 Release 1.6 is `cactus_hcd_compact`, revision A1's function laid out in the
@@ -263,13 +360,15 @@ slot that the next chip gives each instance: at most 270.2 x 193.0 um and
 testbench are A1's (the patches in `eco/`, `lp/` and `a1/`), synthesized
 whole, so RISE_ONLY is ordinary logic here. Clocks, modes, constraints, port
 budgets, pin sides and the order of the pins along each edge are A1's; the
-outline, bank places, pin places, grid, spares, tree and wiring are new. Its
-figures are from the release run on commit `6b520b8`
-(runs/compact_derivative.rst). For a chip team:
+outline, bank places, pin places, grid, spares, tree and wiring are new.
+Release 1.7 made the layout again, with the same scripts, from A1's mended
+RTL, and the figures below are from its release run on commit `b3c618b`
+(runs/withdrawn_requests.rst). Those of release 1.6's layout are in
+runs/compact_derivative.rst. For a chip team:
 
 - Outline. The tallest core on the row grid whose die, at W:H 1.4, fits the
   slot: die 270.000 x 192.780 um (52,050.6 um2, ratio 1.4006), core
-  265.680 x 188.460 um. The starting utilization that follows is 65.62%
+  265.680 x 188.460 um. The starting utilization that follows is 65.54%
   (A1's cells at scan size and the nine banks), which the floorplan check
   holds in place of the product's 52%.
 - Floorplan. The product's arrangement: the rows own the thirds, each a
@@ -281,8 +380,8 @@ figures are from the release run on commit `6b520b8`
   at most 30% dense where the band meets the mouths of the north tier's pin
   edges: the first global route overflowed at the corner of bank 1,0's pin
   edge (51 gcell edges), and with the caps the route stage's global route left
-  10 single-track edges, all with free tracks, and detailed routing ended with
-  no violation.
+  2 single-track edges (10 in release 1.6's layout), all with free tracks, and
+  detailed routing ended with no violation.
 - Pins. The descriptor buses have 97 pins a side on M4 at 0.144 um, three
   tracks, bit i entering and leaving at the same height; the south and report
   pins keep A1's order at 0.192 um in the south gap and in the mouth of row
@@ -294,43 +393,20 @@ figures are from the release run on commit `6b520b8`
   them as the flow writes them (`make compact-power-sources`). A0's spare
   rules give 51 clusters (918 cells); no logic cell is more than 21.9 um from a
   spare of any kind, and the array raises the utilization of the routed block
-  from 66.61% to 66.82% (`make compact-spares`). Bank gates, tree and bank
-  lead follow the low-power build: the bank clock leads its flops by 16.3 to
-  25.3 ps at FF, and the spare flops' clock arrives within the other flops'
+  from 66.57% to 66.78% (`make compact-spares`). Bank gates, tree and bank
+  lead follow the low-power build: the bank clock leads its flops by 11.0 to
+  24.8 ps at FF, and the spare flops' clock arrives within the other flops'
   range.
-- Timing: setup +68.8 ps at SS, hold +7.9 ps at FF and +19.5 ps at SS; clock
-  slew 28.2 ps, port-register skew 21.3 ps.
-- Power on the workload at TT: 52.14 mW, under the 55.0 mW goal; static drop
+- Timing: setup +40.4 ps at SS, hold +9.6 ps at FF and +27.7 ps at SS, the
+  same in both modes; clock slew 26.4 ps, port-register skew 19.5 ps.
+- Power on the workload at TT: 52.09 mW, under the 55.0 mW goal; static drop
   0.93%.
 
 <img src="doc/images/cactus_hcd_compact.png" width="403" alt="Routed layout of the compact derivative: nine banks in two tiers, logic coloured by row">
 
 The picture is drawn at release 1.1's scale (`make compact-picture`), so it
-shows the smaller outline beside release 1.1's picture above. Sign-off on the
-release run is below. Its `slack` line gives the func mode, and the hold
-figures above are the worse ones of the shift mode.
-
-```
-SIGNOFF PASS cactus_hcd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS cactus_hcd_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS cactus_hcd_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
-SIGNOFF PASS cactus_hcd_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS cactus_hcd_a0: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS cactus_hcd_a1: 30 passed; not applicable: antenna, rebuilt, levels, faults
-SIGNOFF PASS cactus_hcd_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
-
-cactus_hcd_compact, --release (check lines as report.json gives them):
-PASS  frozen      2 of 2 items passed    ports 0 changes, pin_order 0 changes
-PASS  slack      36 of 36 items passed   setup +68.8 ps at SS, hold +9.3 ps at FF
-PASS  clocks     16 of 16 items passed   slew 28.2 ps, port registers 21.3 ps
-PASS  power       4 of 4 items passed    52.14 mW (goal at most 55)
-PASS  ir          2 of 2 items passed    0.93% (6.5 mV)
-PASS  routing     6 of 6 items passed    0 router violations
-PASS  drc         3 of 3 items passed    0 in 108 of 540 windows
-PASS  goals      11 of 11 items passed   die 52,051 um2 (at most 52,114), 270 um
-                                         (at most 270.2), 192.78 um (at most 193)
-PASS  record     21 of 21 items passed
-```
+shows the smaller outline beside release 1.1's picture above. Section
+Release 1.7 gives the sign-off lines.
 
 ## Release 1.5: revisions A0 and A1 of the low-power build
 
@@ -342,9 +418,11 @@ on A0's routed database from those spares: bit 16 of THRESHOLD becomes
 RISE_ONLY, and while its copy sampled at the decode start is set, a key whose
 change is negative is peeled but neither reported nor counted in
 DECODE_REPORTS. Both keep the low-power build's outline, pins, pin order and
-feed points, and their abstracts are the low-power build's. Their figures are
-from the release run on commit `3db984d` (runs/spare_array.rst,
-runs/metal_fix_a1.rst). For a chip team:
+feed points, and their abstracts are the low-power build's. Since release
+1.7, A1 also carries functional ECO 3 (section Release 1.7). A0's figures are
+from the release run on commit `3db984d` (runs/spare_array.rst), and A1's from
+the release run on commit `b3c618b` (runs/metal_fix_a1.rst,
+runs/withdrawn_requests.rst). For a chip team:
 
 - Spare array. `flow/spares.tcl` runs in the placement stage after global
   placement and puts a cluster of 17 spares and a tie cell into each of the 68
@@ -361,13 +439,15 @@ runs/metal_fix_a1.rst). For a chip team:
   low-power build's RTL, with patches for the model and the testbench. The
   gate sits in the commit unit, so a falling key under RISE_ONLY needs no
   report slot. In metal it takes two spare flops and 14 spare gates in five
-  clusters (`a1/eco2.netlist`, `flow/eco2.tcl`), changes 40 nets (657 um),
-  adds, removes, moves and resizes no cell, and remakes the masks of M2 to M7
-  and V1 to V6; no layer under M1 changes (`make a1-masks`). Software must
+  clusters (`a1/eco2.netlist`, `flow/eco2.tcl`) and changes 40 nets, and with
+  ECO 3 the fix changes 58 nets (1,039 um), adds, removes, moves and resizes
+  no cell, and remakes the masks of M2 to M7 and V1 to V6; no layer under M1
+  changes (`make a1-masks`). Software must
   clear THRESHOLD bit 16, which earlier builds ignored.
 - Timing. A0: setup +72.3 ps at SS and hold +8.0 ps at FF. A1: setup
-  +72.3 ps and hold +8.0 ps; its ECO paths keep at least +200 ps of setup
-  at SS and +31 ps of hold at FF.
+  +72.4 ps and hold +8.0 ps; the paths of ECO 2 keep at least +200 ps of
+  setup at SS and +32 ps of hold at FF, and those of ECO 3 at least +5,270 ps
+  and +27.6 ps (`clk_reg`).
 - Power on the workload at TT: A0 52.37 mW, A1 52.37 mW, under the 55.0 mW goal.
 - Function. The testbench puts rise-only decodes into six of its twelve runs;
   no report of a rise-only decode has a negative change, and such decodes
@@ -375,11 +455,11 @@ runs/metal_fix_a1.rst). For a chip team:
   A0's RTL beside A1's on A0's twelve runs, with bit 16 of THRESHOLD writes
   cleared, and finds no difference at any port.
 
-<img src="doc/images/cactus_hcd_a1.png" width="450" alt="Routed layout of revision A1: the spare clusters in blue, the spares that ECO 2 uses in red">
+<img src="doc/images/cactus_hcd_a1.png" width="450" alt="Routed layout of revision A1: the spare clusters in blue, the spares that ECOs 2 and 3 use in red">
 
 The picture shows A1's routed layout with the logic in grey, the 68 spare
-clusters in blue and the 16 spares that ECO 2 took into use in red, drawn
-larger than they are. It is drawn by `make a1-picture`. The specification's
+clusters in blue and the 22 spares that ECOs 2 and 3 took into use in red,
+drawn larger than they are. It is drawn by `make a1-picture`. The specification's
 sections Spare-cell array of revision A0 and Functional ECO 2 describe both
 revisions, and doc/design_review.rst keeps the findings MF-1 to MF-4 of their
 review.
@@ -612,6 +692,8 @@ Everything is rebuilt from this checkout and the installed tools by make:
 | `make eco1-frozen-except`, `make eco1-bench4`, `make eco1-gate-bench` | release 1.2's frozen table against its two layouts, and its twelve runs in the four-state simulator and on its routed netlist |
 | `make eco1-power-breakdown`, `make g1200-power-breakdown` | the power of release 1.2 and of the grade by bank pin, unit and clock tree, and the banks' activity, from the sign-off folders of a release run (`ECO1_POWER_RECORD`, `G12_POWER_RECORD`) |
 | `make a1-equiv-final`, `make a1-equiv-final-bad` | revision A1's final netlist proved equal to its RTL with A1's synthesis stages as hints, and the same job on a faulty copy, which must end on a difference |
+| `make a1-withdraw-bad` | release 1.7: the testbench's `reg_reset` run on A1's RTL without the register port mend, which must fail on an acknowledged withdrawn access |
+| `make signoff-a1-compact` | the rebuild of `make signoff`, then only revision A1's and the compact derivative's release steps, in three chains |
 | `make compact` | release 1.6: the compact derivative from A1's synthesis through every layout stage to the timing ECO stage and GDS, under `build/compact` |
 | `make compact-grt-probe` | the global route of the derivative's tree checkpoint without repair, with its congestion map (`scripts/congestion_map.py`) |
 | `make compact-views`, `make compact-check-views`, `make compact-check-abstract`, `make compact-check-abstract-bad`, `make compact-check-floorplan`, `make compact-check-floorplan-bad` | the derivative's hand-off views, its abstract against A1's by edge and order, the floorplan check against the slot and A1's pin order, each with a faulty copy that must fail |
@@ -632,14 +714,15 @@ configuration, the lockstep run against release 1.2, its flow through
 placement, the equivalence proof of its placed netlist, the early sign-off
 and its floorplan check, A0's placement with its spares, equivalence, early
 sign-off, floorplan and spare checks, A1's testbench, lockstep run, model
-test and live-bit bench, and for release 1.6 the compact derivative's flow
+test, live-bit bench and the `reg_reset` run without the register port mend,
+and for release 1.6 the compact derivative's flow
 through global placement with its spares from A1's synthesis, the equivalence
 proof of its placed netlist, the early sign-off, the floorplan check against
 the slot and A1's pin order with its faulty copies, the spare report and the
 feed-point check. The steps run in seven lanes side by side, after release
 1.1's placement, from which release 1.4 and the derivative take their pins'
-places and order. All 40 passed in 17 min 54 s (1,074 s) on a clean clone of
-`d02b6e2` with an empty HOME, beside a sign-off run of the derivative.
+places and order. All 41 passed in 21 min 2 s (1,262 s) on a clean clone of
+`b3c618b` with an empty HOME, beside the layout builds of the release run.
 `build/` should be a link to a folder outside the checkout.
 
 The project needs the machine's sign-off command `signoff`, which judges the
